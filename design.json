@@ -1,0 +1,54 @@
+{
+  "top": "rxss_top",
+  "files": [
+    "rtl/rxss_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/lockup_latch.sv",
+    "rtl/lane_capture.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/deskew_buffer.sv",
+    "rtl/chain_control.sv",
+    "rtl/golay_correlator.sv",
+    "rtl/energy_unit.sv",
+    "rtl/rxss_chain.sv",
+    "rtl/metric_ram.sv",
+    "rtl/register_file.sv",
+    "rtl/config_crossing.sv",
+    "rtl/sweep_control.sv",
+    "rtl/record_crossbar.sv",
+    "rtl/bank_pipeline.sv",
+    "rtl/beam_ranker.sv",
+    "rtl/result_link.sv",
+    "rtl/rxss_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lane_rclk", "period_ns": 2.272, "target_ns": 2.272},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_cfg_n", "active": "low", "sync": false},
+    {"port": "rst_lane_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rxss_tb",
+    "files": ["rtl/model/fakeram_256x64.sv", "tb/rxss_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rxss_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rxss_top/config.mk", "sdc": ["constraints/rxss_top_func.sdc"]},
+  "goal": {"figure": "bench_sustained_gsps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,92 @@
+{
+  "top": "rxss_chain",
+  "files": [
+    "rtl/rxss_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/lockup_latch.sv",
+    "rtl/lane_capture.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/deskew_buffer.sv",
+    "rtl/chain_control.sv",
+    "rtl/golay_correlator.sv",
+    "rtl/energy_unit.sv",
+    "rtl/rxss_chain.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_rclk",
+      "period_ns": 2.272,
+      "target_ns": 2.272
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_lane_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rxss_tb",
+    "files": [
+      "rtl/rxss_pkg.sv",
+      "rtl/metric_ram.sv",
+      "rtl/register_file.sv",
+      "rtl/config_crossing.sv",
+      "rtl/sweep_control.sv",
+      "rtl/record_crossbar.sv",
+      "rtl/bank_pipeline.sv",
+      "rtl/beam_ranker.sv",
+      "rtl/result_link.sv",
+      "rtl/rxss_top.sv",
+      "rtl/model/fakeram_256x64.sv",
+      "tb/rxss_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_chain_0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rxss_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rxss_chain/config.mk",
+    "sdc": [
+      "constraints/rxss_chain_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

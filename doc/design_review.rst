@@ -1,0 +1,155 @@
+RXSS design review
+==================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each fault below was shown with a failing
+case, and the specification was fixed as stated. The last column names the
+testbench run or flow run that covers the fix. Runs are those of the RXSS
+verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Lockstep advance from a registered ready level decides on a level two
+       cycles old, so back-to-back advances can read an empty buffer; waiting
+       for a fresh level halves the rate and overflows the earliest chain.
+     - medium
+     - Credit count per chain at the top, one credit per entry written, one
+       taken per advance. Deskew buffer of ``DESKEW_DEPTH`` + 16 entries,
+       derived in the specification.
+     - ``workload``, ``skew``; buffer overflow flags read after every sweep
+   * - DR-2
+     - Bank address and pass flags from the live field counter, which runs up
+       to a field ahead of the records: slot-7 records land on the next
+       sector, and pass 0 accumulates onto stale entries.
+     - medium
+     - Two-entry field descriptor queue, pushed at each start and popped with
+       the slot-7 records; slot index checked.
+     - ``passes``
+   * - DR-3
+     - Gather without limit: one missing marker stalls all chains, their
+       buffers overflow and fields pair wrongly for the rest of the sweep. An
+       arm between two chains' markers pairs field 0 with field 1.
+     - high
+     - Marker window of ``DESKEW_DEPTH`` + ``WINDOW_MARGIN`` entries after the
+       first marker; chains without a marker are skipped for the field, with
+       flagged records.
+     - ``skew``, ``faults``, ``tolerance``
+   * - DR-4
+     - Buffers stop at any marker even with no sweep armed, so the next
+       sweep starts from stale entries; a re-enabled chain is misaligned the
+       same way.
+     - high
+     - Markers act only while armed; unarmed and disabled chains discard
+       every entry.
+     - ``rearm``
+   * - DR-5
+     - A reset of one side of the command toggle handshake replays the last
+       command, loses a write that it acknowledges, or takes defaults as a
+       command.
+     - high
+     - Toggles are cleared only when both sides are in reset; a single
+       domain's reset leaves them, a pending command completes or waits for
+       the core; ``cfg_ack`` is withheld while the core is in reset.
+     - ``resets``, ``reset_all``
+   * - DR-6
+     - Dump and report share the link unguarded: a dump delays the report past
+       2,200 cycles, a dump collides with the read-modify-write, a start
+       overwrites a stalled report.
+     - high
+     - Dump refused during a sweep or a leaving frame, start refused while a
+       frame leaves, each with a sticky status bit; report copied into a
+       17-word buffer.
+     - ``conflicts``
+   * - DR-7
+     - A 32-bit bank sum of full-scale window energies saturates at the
+       second repeat, and the strongest beams tie at all ones.
+     - medium
+     - Window energy shifted right by 10 bits, so 16 full-scale records fit;
+       saturation flagged; ties broken by chain, sector and weight vector.
+     - ``fullscale``
+   * - DR-8
+     - Hold planned at FF only misses at SS on every lane input, because the
+       lane inputs are timed from the pin edge.
+     - high
+     - Setup and hold repaired at SS and FF in both modes; lane tree target
+       150 ps at SS; lane hold padding in the partition's cell count.
+     - placed and routed timing at SS and FF, both modes (open until the
+       routed run)
+   * - DR-9
+     - An IR split of 2.0% top and 1.0% partition fails at the top, which
+       has no upper metal over the PLL keep-out.
+     - medium
+     - 2.5% top and 0.5% partition, M9 source points at 50 um or less
+       around the keep-out.
+     - sign-off IR at both levels (open until the routed run)
+   * - DR-10
+     - In ``shift`` the core and lane registers see ``scan_clk`` through
+       paths several hundred picoseconds apart, so a lane-to-core chain step
+       misses hold.
+     - medium
+     - Chains begin and end on core registers, with a lockup latch at every
+       step between lane and core registers.
+     - shift-mode timing at SS and FF, scan shift simulation (open until
+       scan is stitched)
+   * - DR-11
+     - Lanes cannot be stalled, so a chain held full by a gather or skip
+       overflows its elastic buffer and loses the next marker.
+     - medium
+     - Covered by DR-3 and DR-4: every wait is bounded and unarmed or skipped
+       chains discard. Overflow of either buffer sets a sticky flag.
+     - ``overflow``; overflow flags read after every sweep
+   * - R2-1
+     - A skipped chain takes the late marker of the same field as its next
+       marker, opens a new window in mid-field, and labels later sectors
+       wrongly.
+     - high
+     - After a skip or a drop the chain discards half a field of entries,
+       markers included, before it searches again.
+     - ``skew``
+   * - R2-2
+     - The marker window closes after exactly ``DESKEW_DEPTH`` entries, so a
+       chain at the full permitted skew is skipped at some lane phases.
+     - medium
+     - Window and buffer both carry ``WINDOW_MARGIN`` = 4 entries for word
+       quantization, synchronizer uncertainty and drift.
+     - ``skew`` at exactly the depth with drifting phases, ``tolerance``
+   * - R2-3
+     - A lane that stops without a reset starves its credits, stalls every
+       chain and overflows their buffers; if it never returns the sweep never
+       ends.
+     - high
+     - A started chain that blocks an advance with no credit for
+       ``DROP_CYCLES`` = 8 cycles is dropped and flagged; the buffer margin
+       covers the wait.
+     - ``faults``
+   * - R2-4
+     - Invalid, skipped or disabled chains leave an older sweep's sums in
+       the banks, which later passes add to and the ranker can report.
+     - high
+     - The first pass writes every entry, with zero energy and count for an
+       invalid record; later invalid records add nothing but their chain
+       error flag; only entries with a count are ranked.
+     - ``passes``, ``rearm``
+   * - R2-5
+     - Realigning the command toggles at reset exit repeats a command after
+       a cfg reset, or acknowledges a command that a core reset swallowed.
+     - high
+     - Neither toggle is changed by one domain's reset; the cfg side holds
+       its toggle and code, and the core answers a pending command after its
+       reset ends.
+     - ``resets``
+   * - R2-6
+     - Credits stay in the top's count when a lane reset flushes a buffer or
+       entries are discarded, so a later advance reads an empty buffer.
+     - high
+     - Credits only for entries written; the count is cleared on a flush
+       (``aln_flush``), a skip, a drop and at disarm.
+     - ``faults``

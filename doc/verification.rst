@@ -1,0 +1,196 @@
+RXSS verification
+=================
+
+The reference model in ``model/`` computes every record, bank entry, metric
+dump and beam report from the lane samples, as the RXSS specification
+defines them. It writes the test cases into ``tests/cases/``: the sample
+stream of each lane, the events of the run, and the expected dumps and
+reports. The top-level testbench ``tb/rxss_tb.sv`` plays the streams into the
+eight lanes with their own skews and drifting phases, drives the register
+port and the resets, and compares the result link's frames word by word with
+the expected files. The partition is tested where it stands, inside the top.
+
+Case files
+----------
+
+Each run of the testbench reads one folder ``tests/cases/NAME/``, where NAME
+is the run's ``+test=`` argument. Every file is read with ``$readmemh``, so
+values are hexadecimal and separated by white space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``setup.hex``
+     - 32 words, listed below
+   * - ``lane_C.hex``
+     - lane C's stream (C = 0 to 7), one line per lane clock: a 66-bit value
+       with ``lane_valid`` in bit 65, ``lane_start`` in bit 64 and
+       ``lane_data`` in bits 63:0
+   * - ``fields.hex``
+     - for each field of the run in order, eight words: the line of each
+       lane's stream that holds the field's marker word (or that would hold it
+       where the marker is missing)
+   * - ``events.hex``
+     - five words per event, listed below, ended by an event of kind 0
+   * - ``report_K.hex``
+     - the K-th beam report of the run (K = 0, 1, ...), 17 words
+   * - ``dump_K.hex``
+     - the K-th metric dump of the run, 4,096 words
+
+``setup.hex``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 0 to 5
+     - ``CHAIN_ENABLE``, ``SECTOR_COUNT``, ``PASS_COUNT``, ``SLOT_LENGTH``,
+       ``WINDOW_START``, ``WINDOW_LENGTH`` for every sweep of the run unless
+       an event writes a register
+   * - 6 to 13
+     - delay of lane C's stream in ps (the chain skew, applied to the whole
+       stream)
+   * - 14
+     - number of lines in each lane stream
+   * - 15
+     - number of fields in ``fields.hex``
+   * - 16
+     - number of beam reports expected
+   * - 17
+     - number of metric dumps expected
+   * - 18
+     - 1 if the lane phases drift, 0 if they stay fixed
+   * - 19 to 31
+     - zero
+
+Events (``events.hex``), each five words: kind, target, field, offset,
+argument. The event happens when lane 0's stream reaches line
+``fields[field][0] + offset`` (the offset is 32-bit two's complement, so a
+negative offset names a line before the field's marker). The bench applies
+the events in the order of the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - action
+     - target
+     - argument
+   * - 1
+     - write the start command; the model places the sweep's first field at
+       least 128 lines after this event
+     - unused
+     - unused
+   * - 2
+     - write the dump command once every report before it has left
+     - unused
+     - unused
+   * - 3
+     - write a register
+     - address
+     - value
+   * - 4
+     - assert ``rst_lane_n[target]``
+     - chain
+     - length in ns
+   * - 5
+     - assert ``rst_core_n``
+     - unused
+     - length in ns
+   * - 6
+     - assert ``rst_cfg_n``
+     - unused
+     - length in ns
+   * - 7
+     - hold ``res_ready`` low
+     - unused
+     - length in ns
+   * - 8
+     - read ``STATUS``, expect bits 11:8 equal to the argument, then clear
+       them
+     - unused
+     - expected bits 11:8
+
+Events that the model needs for its expected output (missing markers, stopped
+lanes) are in the streams themselves: a missing marker is a field whose
+marker word has ``lane_start`` low, and a stopped lane is a run of lines with
+``lane_valid`` low.
+
+How the model decides alignment
+-------------------------------
+
+The model does not simulate cycles. It decides, for each field and chain,
+whether the chain is aligned, from the rules of the specification:
+
+- A chain is skipped for a field when its marker is missing, when the field
+  is the first after a lane reset that ended less than 100 lines before the
+  field's marker, or when its marker arrives ``DESKEW_DEPTH`` +
+  ``WINDOW_MARGIN`` + 4 entries or more after the first chain's (lane delay
+  and stream position together). A skew in between is not used in a case
+  whose records are compared exactly.
+- A chain whose lane stops, or is reset, during slot w of a field, between
+  the window's last tap and the slot's end, keeps its records of slots 0 to
+  w and loses those of slots w+1 to 7. Cases place such events only there.
+- A disabled chain's records are not valid and carry no chain error.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - A full sweep of 32 sectors, 8 weight vectors and 8 chains at the full
+       lane rate, with drifting phases and skews up to the depth. Every dump
+       word and report word matches. Prints ``FIGURE report_cycles`` (core
+       cycles from the last sample of the last field at the lane ports to the
+       last report word) and ``FIGURE sustained_gsps`` (all lane samples of
+       the sweep divided by its duration, 0 unless every word matched).
+   * - ``passes``
+     - A one-pass sweep, then a two-pass sweep over fewer sectors on the same
+       banks, with the shortest field gap: entries accumulate over passes,
+       the first pass overwrites the older sweep, and pass flags follow the
+       records, not the field counter (DR-2, second review case 4).
+   * - ``skew``
+     - Chain skew of exactly ``DESKEW_DEPTH`` entries (aligned), one chain
+       beyond the upper bound (skipped, flagged, and back at the next field),
+       and a sweep armed between two chains' markers (DR-1, DR-3, second
+       review cases 1 and 2).
+   * - ``tolerance``
+     - One chain's skew grows by one word per field. Entries are either
+       correct or flagged, and the run prints ``FIGURE deskew_tolerance``,
+       the largest skew in samples below which every field was aligned.
+   * - ``faults``
+     - A missing marker, a lane stopped for 40 lane clocks without a reset,
+       and a lane reset in mid-field: only that chain's records are lost, the
+       sweep ends and the report is sent (DR-3, DR-11, second review cases 3
+       and 6).
+   * - ``rearm``
+     - Fields arrive between two sweeps, and a chain disabled in one sweep is
+       enabled in the next (DR-4).
+   * - ``resets``
+     - Core, cfg and lane resets each alone in mid-traffic, with the command
+       toggles at 0 and at 1, and a register access in the first cycle after
+       each reset ends (DR-5, second review case 5).
+   * - ``reset_all``
+     - Every reset together at its minimum length from a random state, then a
+       full check of a short sweep.
+   * - ``conflicts``
+     - Dump during a sweep, start during a stalled report, ``res_ready`` low
+       for a long time, unknown command, out-of-range values (DR-6).
+   * - ``fullscale``
+     - Sixteen passes of full-scale fields and equal energies on several
+       beams: no overflow, and ties broken by chain, sector and weight
+       vector (DR-7).
+   * - ``overflow``
+     - A lane clocked faster than 440 MHz until its elastic buffer overflows:
+       the flag is set and the other chains are unaffected (DR-11).
+
+The bench also checks, in every run, that no deskew buffer is read empty and
+that no elastic or deskew buffer overflows except in ``overflow``, through the
+``CHAIN_FLAGS`` register read after every sweep.

@@ -1,0 +1,797 @@
+#!/usr/bin/env python3
+# RXSS test case generator
+
+import os
+import shutil
+import sys
+import time
+
+import numpy as np
+
+import rxss_model as m
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 model/make_cases.py"
+
+SLOT_LENGTH = 384
+FIELD_WORDS = 2 * SLOT_LENGTH
+LEAD_LINES = 96
+ARM_LEAD = 160
+GAP = 8
+REPORT_GAP = 1000
+TAIL = 64
+NOISE_SIGMA = 2.0
+
+
+def entries(count):
+    return count * m.ENTRY_PS
+
+
+# Signal content
+class Scene:
+    def __init__(self, seed, sectors, window_start, window_length, fullscale=False):
+        self.seed = seed
+        self.sectors = sectors
+        self.window_start = window_start
+        self.window_length = window_length
+        self.fullscale = fullscale
+        rng = np.random.default_rng([seed, 1])
+        shape = (m.CHAINS, sectors, m.SLOTS)
+
+        # draw weak beams everywhere
+        self.amplitude = rng.uniform(4.0, 14.0, shape)
+        self.phase = rng.uniform(0.0, 2 * np.pi, shape)
+        self.peak = rng.integers(2, window_length - 6, shape)
+
+        # draw each chain's multipath
+        self.multipath = []
+        for chain in range(m.CHAINS):
+            second = rng.integers(3, 7)
+            third = rng.integers(8, 15)
+            taps = [(0, 1.0 + 0j)]
+            taps.append((second, rng.uniform(0.2, 0.45) * np.exp(1j * rng.uniform(0, 2 * np.pi))))
+            taps.append((third, rng.uniform(0.08, 0.2) * np.exp(1j * rng.uniform(0, 2 * np.pi))))
+            self.multipath.append(taps)
+        self.q_scale = np.ones(shape)
+        self.copies = {}
+
+    def set(self, chain, sector, slot, amplitude, peak=None):
+        self.amplitude[chain, sector, slot] = amplitude
+        if peak is not None:
+            self.peak[chain, sector, slot] = peak
+
+    def copy(self, target, source):
+        self.copies[target] = source
+
+    def slot_phase(self, chain, sector, slot):
+        last_tap = self.window_start + int(self.peak[chain, sector, slot])
+        return (255 - last_tap) % 256
+
+    def field(self, chain, sector, instance=0):
+        taps = np.arange(SLOT_LENGTH)
+        if self.fullscale:
+            samples_i = np.zeros(m.SLOTS * SLOT_LENGTH, dtype=np.int64)
+            samples_q = np.zeros(m.SLOTS * SLOT_LENGTH, dtype=np.int64)
+            for slot in range(m.SLOTS):
+                chips = m.TRAINING[(taps + self.slot_phase(chain, sector, slot)) % 256]
+                amplitude = self.amplitude[chain, sector, slot]
+                rotation = 1 if self.phase[chain, sector, slot] < np.pi else -1
+                span = slice(slot * SLOT_LENGTH, (slot + 1) * SLOT_LENGTH)
+                samples_i[span] = full_scale(chips, amplitude)
+                samples_q[span] = full_scale(rotation * chips, amplitude * self.q_scale[chain, sector, slot])
+        else:
+            clean = np.zeros(m.SLOTS * SLOT_LENGTH, dtype=np.complex128)
+            for slot in range(m.SLOTS):
+                chips = m.TRAINING[(taps + self.slot_phase(chain, sector, slot)) % 256]
+                gain = self.amplitude[chain, sector, slot] * np.exp(1j * self.phase[chain, sector, slot])
+                clean[slot * SLOT_LENGTH:(slot + 1) * SLOT_LENGTH] = gain * chips
+            received = np.zeros_like(clean)
+            for delay, gain in self.multipath[chain]:
+                received[delay:] += gain * clean[:len(clean) - delay]
+            rng = np.random.default_rng([self.seed, 2, chain, sector, instance])
+            received += rng.normal(0, NOISE_SIGMA, len(clean)) + 1j * rng.normal(0, NOISE_SIGMA, len(clean))
+            samples_i = np.clip(np.round(received.real), -128, 127).astype(np.int64)
+            samples_q = np.clip(np.round(received.imag), -128, 127).astype(np.int64)
+
+        # copy slots that must tie exactly
+        for (target_chain, target_sector, target_slot), source in self.copies.items():
+            if (target_chain, target_sector) != (chain, sector):
+                continue
+            source_i, source_q = self.field(source[0], source[1], instance)
+            source_span = slice(source[2] * SLOT_LENGTH, (source[2] + 1) * SLOT_LENGTH)
+            target_span = slice(target_slot * SLOT_LENGTH, (target_slot + 1) * SLOT_LENGTH)
+            samples_i[target_span] = source_i[source_span]
+            samples_q[target_span] = source_q[source_span]
+        return samples_i, samples_q
+
+
+def full_scale(chips, amplitude):
+    if amplitude >= 127:
+        return np.where(chips > 0, 127, -128)
+    return np.round(amplitude * chips).astype(np.int64)
+
+
+# Case assembly
+class Builder:
+    def __init__(self, name, registers, delays, drift=1, seed=0):
+        self.name = name
+        self.registers = list(registers)
+        self.delays = list(delays)
+        self.drift = drift
+        self.rng = np.random.default_rng([seed, 3])
+        self.lanes = [[] for _ in range(m.CHAINS)]
+        self.base = 0
+        self.fields = []
+        self.events = []
+        self.description = []
+        self.allow_uncertain = False
+
+    def noise_lines(self, count):
+        values = np.round(self.rng.normal(0, NOISE_SIGMA, (2, 4 * count))).astype(np.int64)
+        words = m.pack_words(values[0], values[1])
+        return [m.lane_line(1, 0, int(w)) for w in words]
+
+    def pad(self, chain, line):
+        lane = self.lanes[chain]
+        if len(lane) > line:
+            raise ValueError("%s: lane %d already at line %d, past %d" % (self.name, chain, len(lane), line))
+        lane += self.noise_lines(line - len(lane))
+
+    def advance(self, count):
+        self.base += count
+
+    def field(self, scene, sector, shift=None, missing=(), gap=GAP, instance=0):
+        shift = shift or {}
+        self.base += gap
+        markers = []
+        for chain in range(m.CHAINS):
+            marker = self.base + shift.get(chain, 0)
+            self.pad(chain, marker)
+            samples_i, samples_q = scene.field(chain, sector, instance)
+            words = m.pack_words(samples_i, samples_q)
+            start = 0 if chain in missing else 1
+            self.lanes[chain] += [m.lane_line(1, start if k == 0 else 0, int(w)) for k, w in enumerate(words)]
+            markers.append(marker)
+        self.fields.append(markers)
+        self.base += FIELD_WORDS
+        return len(self.fields) - 1
+
+    def stop(self, field_index, chain, offset, length):
+        line = self.fields[field_index][chain] + offset
+        for k in range(line, line + length):
+            self.lanes[chain][k] = m.lane_line(0, 0, 0)
+
+    def event(self, kind, line, target=0, argument=0):
+        self.events.append((line, kind, target, argument))
+
+    def write(self, line, address, value):
+        self.event(m.EVENT_WRITE, line, address, value)
+
+    def restore(self, line):
+        for address, value in zip(m.SETUP_ADDRESSES, self.registers):
+            self.write(line, address, value)
+
+    def marker(self, field_index, chain=0):
+        return self.fields[field_index][chain]
+
+    def field_end(self, field_index):
+        return max(self.fields[field_index]) + FIELD_WORDS
+
+    def finish(self):
+        # pad every lane to a common length
+        last_event = max([line for line, *_ in self.events] + [0])
+        length = max(self.base, last_event + 1) + TAIL
+        for chain in range(m.CHAINS):
+            self.pad(chain, length)
+
+        # name each event by the field before it
+        starts = [markers[0] for markers in self.fields]
+        events = []
+        for line, kind, target, argument in sorted(self.events, key=lambda e: e[0]):
+            index = 0
+            for k, start in enumerate(starts):
+                if start <= line:
+                    index = k
+            events.append(m.Event(kind, target, index, line - starts[index], argument))
+        setup = self.registers + self.delays + [length, len(self.fields), 0, 0, self.drift] + [0] * 13
+        return m.Case(setup=setup, lanes=self.lanes, fields=self.fields, events=events)
+
+
+def write_case(builder, case, result, summary):
+    folder = os.path.join(CASES, builder.name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+
+    # fill in the counts and the status reads
+    case.setup[16] = len(result.reports)
+    case.setup[17] = len(result.dumps)
+    reads = iter(result.status_reads)
+    for event in case.events:
+        if event.kind == m.EVENT_STATUS:
+            event.argument = next(reads)
+
+    def save(name, lines):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    save("setup.hex", ["%08x" % word for word in case.setup])
+    for chain in range(m.CHAINS):
+        save("lane_%d.hex" % chain, ["%017x" % line for line in case.lanes[chain]])
+    save("fields.hex", [" ".join("%08x" % line for line in markers) for markers in case.fields])
+    rows = []
+    for event in case.events + [m.Event(m.EVENT_END)]:
+        words = [event.kind, event.target, event.field, event.offset & 0xFFFFFFFF, event.argument]
+        rows.append(" ".join("%08x" % word for word in words))
+    save("events.hex", rows)
+    for k, report in enumerate(result.reports):
+        save("report_%d.hex" % k, ["%08x" % word for word in report])
+    for k, dump in enumerate(result.dumps):
+        save("dump_%d.hex" % k, ["%08x" % word for word in dump])
+    save("README.md", readme(builder, case, result, summary))
+
+
+def readme(builder, case, result, summary):
+    lines = [
+        "# Case %s" % builder.name,
+        "",
+        "Generated by `%s`. The next run overwrites every file here." % COMMAND,
+        "",
+    ]
+    lines += builder.description
+    lines += ["", "| sweep | fields | chains not aligned | report |", "|---|---|---|---|"]
+    report = 0
+    for number, sweep in enumerate(result.sweeps):
+        notes = []
+        for decision in sweep.fields:
+            for chain, reason in decision.notes:
+                notes.append("field %d, chain %d, %s" % (decision.index, chain, reason))
+            for chain in decision.uncertain:
+                notes.append("field %d, chain %d, between the bounds" % (decision.index, chain))
+        if sweep.aborted:
+            outcome = "aborted"
+        else:
+            outcome = "report_%d.hex" % report
+            report += 1
+        fields = "%d to %d" % (sweep.fields[0].index, sweep.fields[-1].index) if sweep.fields else "none"
+        lines.append("| %d | %s | %s | %s |" % (number, fields, "<br>".join(notes) or "none", outcome))
+    lines += ["", summary]
+    return lines
+
+
+def check(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def aligned(result, sweep, field_position):
+    return result.sweeps[sweep].fields[field_position].aligned
+
+
+# Runs
+def workload():
+    registers = [0xFF, 32, 1, SLOT_LENGTH, 256, 64]
+    delays = [3408, 0, 12496, entries(16), 7952, 15904, 1136, 10224]
+    build = Builder("workload", registers, delays, seed=11)
+    scene = Scene(11, 32, 256, 64)
+
+    # place strong beams that share chains and sectors
+    for chain, sector, slot, amplitude in [
+        (3, 7, 2, 60), (3, 12, 5, 57), (5, 7, 4, 55), (0, 20, 1, 53),
+        (6, 20, 6, 50), (1, 3, 0, 48), (2, 28, 7, 46), (4, 15, 3, 44),
+        (7, 9, 2, 42), (6, 25, 5, 40), (5, 30, 1, 38), (7, 31, 0, 36),
+        (2, 0, 4, 34), (0, 16, 6, 100),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+
+    # tie a beam with its twin on another sector and another chain
+    scene.copy((1, 11, 0), (1, 3, 0))
+    scene.copy((0, 15, 3), (4, 15, 3))
+    build.description = [
+        "A full sweep of 32 sectors, 8 weight vectors and 8 chains with fields",
+        "8 lane words apart and chain skews up to 16 entries. Chain 1's beam on",
+        "sector 3, slot 0 is repeated exactly on sector 11, and chain 4's beam on",
+        "sector 15, slot 3 on chain 0, so the ranker sees exact ties. The beam of",
+        "chain 0 on sector 16, slot 6 clips.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    for sector in range(32):
+        build.field(scene, sector)
+    build.event(m.EVENT_DUMP, build.field_end(31) + 40)
+    return build
+
+
+def passes():
+    registers = [0xFF, 4, 1, SLOT_LENGTH, 280, 48]
+    delays = [0, 4544, 2272, 9088, 13632, 1136, 6816, 11360]
+    build = Builder("passes", registers, delays, seed=12)
+    scene = Scene(12, 4, 280, 48)
+    for chain, sector, slot, amplitude in [
+        (0, 0, 3, 50), (1, 1, 4, 47), (2, 2, 5, 45), (3, 3, 6, 43),
+        (4, 0, 7, 41), (5, 1, 0, 40), (6, 3, 1, 39), (7, 2, 2, 37),
+        (7, 0, 4, 52), (2, 1, 6, 49),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "A one-pass sweep of 4 sectors (window 280, 48 taps), then a two-pass",
+        "sweep of 2 sectors on the same banks. Every field follows the previous",
+        "one with no lane word between them. The dump after the second sweep",
+        "holds two-pass sums for sectors 0 and 1 and the first sweep's records",
+        "for sectors 2 and 3.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD)
+    for sector in range(4):
+        build.field(scene, sector, gap=0)
+    start = build.field_end(3) + REPORT_GAP
+    build.write(start - 40, 0x04, 2)
+    build.write(start - 40, 0x05, 2)
+    build.event(m.EVENT_START, start)
+    build.base = start + ARM_LEAD
+    for position in range(4):
+        build.field(scene, position % 2, gap=0, instance=1 + position // 2)
+    build.event(m.EVENT_DUMP, build.field_end(7) + 40)
+    return build
+
+
+def skew():
+    registers = [0xFF, 3, 1, SLOT_LENGTH, 256, 64]
+    delays = [0, 2272, 4544, 1136, 9088, 5680, entries(16), 3408]
+    build = Builder("skew", registers, delays, seed=13)
+    scene = Scene(13, 3, 256, 64)
+    for chain, sector, slot, amplitude in [
+        (6, 1, 3, 60), (6, 2, 5, 58), (6, 0, 1, 56), (2, 0, 4, 54),
+        (2, 1, 6, 70), (0, 2, 0, 45), (4, 1, 2, 42), (1, 0, 7, 40),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "Chain 6's lane is delayed by exactly 16 entries (18,176 ps) for the",
+        "whole run. In field 1 its marker is also 6 lane words late in the",
+        "stream, 28 entries after chain 0's, so it is skipped there and aligned",
+        "again in field 2. In field 3, chain 2's marker is placed 150 lane words",
+        "ahead of the other chains' markers, and the second sweep is started",
+        "20 words after it. Chain 2 has missed that marker, so it is skipped for",
+        "field 3 and aligned from field 4 on. Chains 6 and 2 carry the strongest",
+        "beams, so both losses and both returns show in the reports.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - 16)
+    build.field(scene, 0, gap=16)
+    build.field(scene, 1, gap=16, shift={6: 6})
+    build.field(scene, 2, gap=16)
+
+    start = build.field_end(2) + REPORT_GAP
+    build.write(start - 40, 0x04, 2)
+    build.base = start + 130 - 16
+    build.event(m.EVENT_START, start)
+    build.field(scene, 0, gap=16, shift={2: -150}, instance=1)
+    build.field(scene, 1, gap=16, instance=1)
+    return build
+
+
+def tolerance():
+    registers = [0xFF, 6, 1, SLOT_LENGTH, 256, 64]
+    delays = [0, 1136, 568, entries(14), 2272, 0, 1704, 1136]
+    build = Builder("tolerance", registers, delays, seed=14)
+    build.allow_uncertain = True
+    scene = Scene(14, 6, 256, 64)
+    for sector in range(6):
+        for slot in range(m.SLOTS):
+            scene.set(3, sector, slot, 5.0)
+    for chain, sector, slot, amplitude in [
+        (0, 0, 0, 50), (1, 1, 1, 49), (2, 2, 2, 48), (4, 3, 3, 47),
+        (5, 4, 4, 46), (6, 5, 5, 45), (7, 0, 6, 44), (0, 1, 7, 43),
+        (1, 2, 0, 42), (2, 3, 1, 41), (4, 4, 2, 40), (5, 5, 3, 39),
+        (6, 0, 4, 38), (7, 1, 5, 37), (0, 2, 6, 36), (1, 3, 7, 35),
+        (2, 4, 0, 34), (4, 5, 1, 33),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "Chain 3's lane is delayed by 14 entries and its marker moves one lane",
+        "word (2 entries) later in each field: 14, 16, 18, 20, 22 and 24 entries",
+        "after chain 0's. Fields 0 and 1 must be aligned, field 5 must be",
+        "skipped, and fields 2 to 4 lie between the bounds, where the expected",
+        "files assume alignment and a flagged record is also accepted. Chain 3's",
+        "beams are too weak to reach the ranker's list, so the report does not",
+        "depend on the outcome between the bounds.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    for sector in range(6):
+        build.field(scene, sector, shift={3: sector})
+    build.event(m.EVENT_DUMP, build.field_end(5) + 40)
+    return build
+
+
+def faults():
+    registers = [0xFF, 4, 1, SLOT_LENGTH, 256, 64]
+    delays = [0, 1136, 568, 2272, 0, 0, 0, 1136]
+    build = Builder("faults", registers, delays, seed=15)
+    scene = Scene(15, 4, 256, 64)
+    for chain, sector, slot, amplitude in [
+        (2, 0, 5, 58), (5, 1, 6, 56), (5, 1, 0, 30), (6, 2, 7, 54),
+        (6, 2, 1, 35), (2, 1, 2, 52), (5, 2, 3, 50), (6, 3, 4, 48),
+        (0, 3, 1, 45), (1, 0, 0, 42), (3, 2, 2, 40), (4, 1, 4, 38),
+        (7, 3, 6, 36),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "Chain 2's marker of field 0 is missing. Chain 5's lane stops for 40",
+        "lane clocks from word 190 of field 1 (sample 376 of slot 1), and chain 6's",
+        "lane is reset for 60 ns when it reaches word 286 of field 2 (sample 376",
+        "of slot 2). Chain 5 keeps slots 0 and 1 of field 1 and chain 6 keeps",
+        "slots 0 to 2 of field 2. Every chain is aligned again in the next field.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    build.field(scene, 0, missing={2})
+    build.field(scene, 1)
+    build.field(scene, 2)
+    build.field(scene, 3)
+    build.stop(1, 5, 96 + 94, 40)
+    build.event(m.EVENT_LANE_RESET, build.marker(2) + 2 * 96 + 94, 6, 60)
+    build.event(m.EVENT_DUMP, build.field_end(3) + 40)
+    return build
+
+
+def rearm():
+    registers = [0xF7, 2, 1, SLOT_LENGTH, 262, 30]
+    delays = [1136, 0, 4544, 9088, 2272, 6816, 0, 3408]
+    build = Builder("rearm", registers, delays, seed=16)
+    scene = Scene(16, 2, 262, 30)
+    for chain, sector, slot, amplitude in [
+        (3, 0, 2, 60), (3, 1, 5, 58), (0, 1, 1, 50), (1, 0, 3, 48),
+        (4, 1, 6, 46), (5, 0, 7, 44), (6, 1, 0, 42), (7, 0, 4, 40),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "Chain 3 is disabled in the first sweep (window 262, 30 taps) and enabled",
+        "in the second. Two fields pass between the sweeps while no sweep runs,",
+        "and the second sweep is started while the second of them is on the air.",
+        "Chain 3 carries the strongest beams, which appear only in the second",
+        "report.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    build.field(scene, 0)
+    build.field(scene, 1)
+    build.field(scene, 1, instance=1)
+    build.field(scene, 0, instance=1)
+    start = build.marker(3) + 400
+    build.write(start - 40, 0x03, 0xFF)
+    build.event(m.EVENT_START, start)
+    build.field(scene, 0, instance=2)
+    build.field(scene, 1, instance=2)
+    check(build.marker(4) - start >= 128 + 100, "rearm: second sweep too close to its start")
+    return build
+
+
+def resets():
+    registers = [0xFF, 2, 1, SLOT_LENGTH, 256, 64]
+    delays = [0, 568, 1136, 0, 0, 1704, 568, 1136]
+    build = Builder("resets", registers, delays, seed=17)
+    scene = Scene(17, 2, 256, 64)
+    for chain, sector, slot, amplitude in [
+        (1, 0, 0, 40), (1, 0, 4, 60), (4, 1, 1, 30), (4, 1, 6, 57),
+        (0, 1, 3, 50), (2, 0, 5, 48), (3, 1, 2, 46), (5, 0, 6, 44),
+        (6, 1, 7, 42), (7, 0, 1, 40),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "Four sweeps of 2 sectors. The command toggle is 1 after the first and",
+        "third start and 0 after the second and fourth. Sweep A: chain 1's lane",
+        "is reset at sample 376 of slot 0 of field 0, and the cfg side is reset",
+        "during field 1, after which the registers are written again. Sweep B is",
+        "ended by a core reset in its first field, and so is sweep C. Sweep D:",
+        "the cfg side is reset in field 0 and chain 4's lane at sample 376 of",
+        "slot 1 of field 1. Every reset lasts 60 ns. Sweeps B and C send no",
+        "report.",
+    ]
+
+    # sweep A
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    build.field(scene, 0)
+    build.field(scene, 1)
+    build.event(m.EVENT_LANE_RESET, build.marker(0) + 94, 1, 60)
+    build.event(m.EVENT_CFG_RESET, build.marker(1) + 300, 0, 60)
+    build.restore(build.marker(1) + 340)
+
+    # sweeps B and C end in core resets
+    start = build.field_end(1) + REPORT_GAP
+    build.event(m.EVENT_START, start)
+    build.base = start + ARM_LEAD - GAP
+    build.field(scene, 0, instance=1)
+    build.event(m.EVENT_CORE_RESET, build.marker(2) + 300, 0, 60)
+    build.event(m.EVENT_START, build.marker(2) + 340)
+    build.field(scene, 1, instance=1)
+    build.event(m.EVENT_CORE_RESET, build.marker(3) + 300, 0, 60)
+    build.event(m.EVENT_START, build.marker(3) + 340)
+
+    # sweep D
+    build.field(scene, 0, instance=2)
+    build.field(scene, 1, instance=2)
+    build.event(m.EVENT_CFG_RESET, build.marker(4) + 200, 0, 60)
+    build.restore(build.marker(4) + 240)
+    build.event(m.EVENT_LANE_RESET, build.marker(5) + 96 + 94, 4, 60)
+    build.event(m.EVENT_STATUS, build.field_end(5) + 40)
+    return build
+
+
+def reset_all():
+    registers = [0xFF, 2, 1, SLOT_LENGTH, 256, 64]
+    delays = [2272, 0, 6816, 11360, 1136, 4544, 9088, 13632]
+    build = Builder("reset_all", registers, delays, seed=18)
+    scene = Scene(18, 2, 256, 64)
+    for chain, sector, slot, amplitude in [
+        (0, 0, 0, 50), (1, 1, 1, 48), (2, 0, 2, 46), (3, 1, 3, 44),
+        (4, 0, 4, 42), (5, 1, 5, 40), (6, 0, 6, 38), (7, 1, 7, 36),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "A sweep is started and every reset (core, cfg and all eight lanes) is",
+        "asserted together for 60 ns in the middle of its first field. The",
+        "registers are written again and a new sweep of 2 sectors follows, whose",
+        "report and dump are compared.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    build.field(scene, 1, instance=1)
+    line = build.marker(0) + 300
+    for chain in range(m.CHAINS):
+        build.event(m.EVENT_LANE_RESET, line, chain, 60)
+    build.event(m.EVENT_CORE_RESET, line, 0, 60)
+    build.event(m.EVENT_CFG_RESET, line, 0, 60)
+    build.restore(line + 40)
+    build.event(m.EVENT_START, line + 60)
+    build.field(scene, 0)
+    build.field(scene, 1)
+    build.event(m.EVENT_DUMP, build.field_end(2) + 40)
+    return build
+
+
+def conflicts():
+    registers = [0xFF, 2, 1, SLOT_LENGTH, 256, 64]
+    delays = [0, 3408, 1136, 6816, 2272, 9088, 4544, 568]
+    build = Builder("conflicts", registers, delays, seed=19)
+    scene = Scene(19, 2, 256, 64)
+    for chain, sector, slot, amplitude in [
+        (0, 1, 5, 55), (1, 0, 2, 52), (2, 1, 7, 50), (3, 0, 0, 48),
+        (4, 1, 3, 46), (5, 0, 6, 44), (6, 1, 1, 42), (7, 0, 4, 40),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "Before the sweep, a start with WINDOW_START + WINDOW_LENGTH beyond the",
+        "slot and a start with no chain enabled are refused. During the sweep a",
+        "dump is refused and SECTOR_COUNT is written, which the running sweep",
+        "ignores. res_ready is held low for 4,000 ns from word 600 of the last",
+        "field, and a start during that hold is refused. After the report a dump",
+        "is taken and a start during the dump is refused. Then an unknown",
+        "command and out-of-range register values are refused. Every refusal is",
+        "read back from STATUS.",
+    ]
+
+    # refusals before the sweep
+    line = 40
+    build.write(line, 0x07, 330)
+    build.event(m.EVENT_START, line + 2)
+    build.event(m.EVENT_STATUS, line + 8)
+    build.write(line + 10, 0x07, 256)
+    build.write(line + 12, 0x03, 0)
+    build.event(m.EVENT_START, line + 14)
+    build.event(m.EVENT_STATUS, line + 20)
+    build.write(line + 22, 0x03, 0xFF)
+
+    # sweep with a refused dump
+    start = line + 240
+    build.event(m.EVENT_START, start)
+    build.base = start + ARM_LEAD - GAP
+    build.field(scene, 0)
+    build.field(scene, 1)
+    build.event(m.EVENT_DUMP, build.marker(0) + 200)
+    build.event(m.EVENT_STATUS, build.marker(0) + 210)
+    build.write(build.marker(1) + 100, 0x04, 5)
+    build.event(m.EVENT_HOLD, build.marker(1) + 600, 0, 4000)
+
+    # start during the held report
+    end = build.field_end(1)
+    build.event(m.EVENT_START, end + 1100)
+    build.event(m.EVENT_STATUS, end + 1110)
+
+    # dump, start during the dump, bad values
+    build.event(m.EVENT_DUMP, end + 1650)
+    build.event(m.EVENT_START, end + 1700)
+    build.event(m.EVENT_STATUS, end + 1706)
+    build.write(end + 1710, 0x01, 3)
+    build.write(end + 1712, 0x01, 0)
+    build.write(end + 1714, 0x04, 33)
+    build.write(end + 1716, 0x04, 0)
+    build.write(end + 1718, 0x05, 17)
+    build.write(end + 1720, 0x06, 385)
+    build.write(end + 1722, 0x06, 382)
+    build.write(end + 1724, 0x07, 255)
+    build.write(end + 1726, 0x08, 66)
+    build.write(end + 1728, 0x08, 3)
+    build.write(end + 1730, 0x03, 0x100)
+    build.event(m.EVENT_STATUS, end + 1740)
+    return build
+
+
+def fullscale():
+    registers = [0xFF, 1, 16, SLOT_LENGTH, 256, 64]
+    delays = [0, 2272, 4544, 6816, 9088, 1136, 3408, 5680]
+    build = Builder("fullscale", registers, delays, seed=20)
+    scene = Scene(20, 1, 256, 64, fullscale=True)
+    scene.amplitude = np.random.default_rng([20, 4]).uniform(60.0, 118.0, scene.amplitude.shape)
+
+    # tie the strongest beams exactly
+    for chain, slot in [(4, 6), (2, 3), (1, 7), (1, 5), (6, 0)]:
+        scene.set(chain, 0, slot, 128, 30)
+        scene.phase[chain, 0, slot] = 1.0
+
+    # clip I alone on a few weaker beams
+    for chain, slot, peak in [(2, 4, 5), (5, 1, 40), (0, 0, 20)]:
+        scene.set(chain, 0, slot, 128, peak)
+        scene.q_scale[chain, 0, slot] = 0.5
+    build.description = [
+        "Sixteen passes of one sector. Five beams carry clipped full-scale",
+        "training (I and Q at -128 and +127) with identical samples in every",
+        "pass: chain 1 slots 5 and 7, chain 2 slot 3, chain 4 slot 6 and chain 6",
+        "slot 0. The ranker must order them by chain and then weight vector, so",
+        "the report holds chain 1, slot 5. Three more beams clip on I only",
+        "(chain 2 slot 4, chain 5 slot 1, chain 0 slot 0) and every other beam",
+        "carries unclipped training. Ties between sectors are in `workload`.",
+        "Note that the window energy of clean training is the power of its",
+        "single peak, so the bank energies stay far below 2^31.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    for position in range(16):
+        build.field(scene, 0, instance=position)
+    build.event(m.EVENT_DUMP, build.field_end(15) + 40)
+    return build
+
+
+def overflow():
+    registers = [0x7F, 2, 1, SLOT_LENGTH, 256, 64]
+    delays = [0, 1136, 2272, 3408, 4544, 5680, 6816, 0]
+    build = Builder("overflow", registers, delays, seed=21)
+    scene = Scene(21, 2, 256, 64)
+    for chain, sector, slot, amplitude in [
+        (7, 0, 3, 70), (0, 1, 4, 50), (1, 0, 5, 48), (2, 1, 6, 46),
+        (3, 0, 7, 44), (4, 1, 0, 42), (5, 0, 1, 40), (6, 1, 2, 38),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "Chain 7 is disabled and the testbench clocks lane 7 faster than",
+        "440 MHz until its elastic buffer overflows. The expected report and",
+        "records are those of the other seven chains, with chain 7's records",
+        "invalid and without chain error. Lane 7 carries the strongest beam,",
+        "which must not appear in the report.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    build.field(scene, 0)
+    build.field(scene, 1)
+    return build
+
+
+RUNS = [workload, passes, skew, tolerance, faults, rearm, resets, reset_all, conflicts, fullscale, overflow]
+
+
+# Checks of each run's intent
+def expect(name, result):
+    fields = [d for sweep in result.sweeps for d in sweep.fields]
+
+    def chain_aligned(index, chain):
+        return next(d for d in fields if d.index == index).aligned[chain]
+
+    if name == "workload":
+        check(all(all(d.aligned) for d in fields), "workload: every field aligned")
+    if name == "skew":
+        check(all(chain_aligned(0, c) for c in range(8)), "skew: depth aligned")
+        check(not chain_aligned(1, 6) and chain_aligned(2, 6), "skew: chain 6 skipped once")
+        check(not chain_aligned(3, 2) and chain_aligned(4, 2), "skew: chain 2 joins at field 4")
+    if name == "tolerance":
+        check(chain_aligned(1, 3) and not chain_aligned(5, 3), "tolerance: bounds")
+    if name == "faults":
+        check(not chain_aligned(0, 2) and chain_aligned(1, 2), "faults: missing marker")
+        lost = {d.index: d.lost_from for d in fields}
+        check(lost[1][5] == 2 and lost[2][6] == 3, "faults: lost slots")
+    if name == "resets":
+        check(len(result.reports) == 2 and sum(s.aborted for s in result.sweeps) == 2, "resets: two aborted sweeps")
+
+
+def check_invalid_slots(name, case, result):
+    # Keep clipped samples out of slots whose records are invalid, because
+    # the saturated flag of such a record is 0 here and the specification
+    # does not say whether the unused samples count.
+    alignment = m.Alignment(case, [])
+    for sweep in result.sweeps:
+        config = sweep.config
+        slot_length = config["slot_length"]
+        window_end = config["window_start"] + config["window_length"]
+        for decision in sweep.fields:
+            for chain in range(m.CHAINS):
+                first_lost = decision.lost_from[chain] if decision.aligned[chain] else 0
+                if first_lost == m.SLOTS:
+                    continue
+                samples_i, samples_q = alignment.field_samples(chain, case.fields[decision.index][chain], slot_length)
+                for slot in range(first_lost, m.SLOTS):
+                    span = slice(slot * slot_length, slot * slot_length + window_end)
+                    clipped = np.isin(samples_i[span], (-128, 127)) | np.isin(samples_q[span], (-128, 127))
+                    check(not clipped.any(), "%s: field %d chain %d slot %d clips but is invalid" % (name, decision.index, chain, slot))
+
+
+def main():
+    began = time.time()
+    os.makedirs(CASES, exist_ok=True)
+    rows = []
+    total_lines = 0
+    for run in RUNS:
+        build = run()
+        case = build.finish()
+        result = m.run_case(case, allow_uncertain=build.allow_uncertain)
+        expect(build.name, result)
+        check_invalid_slots(build.name, case, result)
+        lines = case.setup[14]
+        total_lines += lines
+        summary = "\n".join([
+            "| lines | fields | reports | dumps |",
+            "|---|---|---|---|",
+            "| %d | %d | %d | %d |" % (lines, len(case.fields), len(result.reports), len(result.dumps)),
+        ])
+        write_case(build, case, result, summary)
+        rows.append((build.name, lines, len(case.fields), len(result.reports), len(result.dumps)))
+        print("%-10s %6d lines %3d fields %d reports %d dumps" % rows[-1], flush=True)
+    print("%-10s %6d lines" % ("total", total_lines))
+    write_index(rows, total_lines)
+    print("generated %d cases in %.1f s" % (len(rows), time.time() - began))
+    return 0
+
+
+def write_index(rows, total_lines):
+    lines = [
+        "# Test cases",
+        "",
+        "Every file below this folder is generated by `%s` from the" % COMMAND,
+        "reference model. To change a case, you change the generator and run it",
+        "again. Its seeds are fixed, and the output is the same on every run.",
+        "",
+        "The file formats, events and runs are described in the RXSS verification",
+        "document. Two conventions are added here.",
+        "",
+        "- A dump entry that no sweep of the run has defined (power-up contents,",
+        "  or the sectors of a sweep that a core reset ended) is written as two",
+        "  words of `ffffffff`. The low word of a real entry is never all ones,",
+        "  because its count cannot exceed 16. You must skip both words of such",
+        "  an entry when you compare.",
+        "- In `overflow`, chain 7 is disabled and lane 7 is the lane to run fast.",
+        "",
+        "Some frames leave after the last line of the streams (a dump takes 4,096",
+        "core cycles), so the testbench must keep the clocks running after the",
+        "streams end until every expected frame has arrived.",
+        "",
+        "| run | lines | fields | reports | dumps |",
+        "|---|---|---|---|---|",
+    ]
+    for row in rows:
+        lines.append("| %s | %d | %d | %d | %d |" % row)
+    lines.append("| total | %d | | | |" % total_lines)
+    with open(os.path.join(CASES, "README.md"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+# RXSS model self-test
+
+import sys
+import time
+
+import numpy as np
+
+import rxss_model as m
+
+CONFIG = {
+    "enable": 0xFF,
+    "sectors": 2,
+    "passes": 1,
+    "slot_length": 384,
+    "window_start": 256,
+    "window_length": 64,
+}
+
+# Ga128 and Gb128 as tabulated in IEEE 802.11ad, clause on Golay sequences,
+# first chip in the most significant bit and +1 written as 1.
+GA128_TABLE = 0xC059CF563FA6CF56C059CF56C05930A9
+GB128_TABLE = 0x3FA630A9C05930A9C059CF56C05930A9
+
+results = []
+
+
+def check(name, condition, detail=""):
+    results.append(bool(condition))
+    status = "ok  " if condition else "FAIL"
+    print("%s %s%s" % (status, name, "" if condition else "  " + detail), flush=True)
+
+
+def chips(table):
+    return np.array([1 if table >> (127 - k) & 1 else -1 for k in range(128)])
+
+
+def aperiodic(sequence):
+    return np.correlate(sequence, sequence, "full")
+
+
+def training_field(amplitude, offset, slot_length=384):
+    # Place one [Ga, Gb] pair per slot so that it ends on tap WINDOW_START + offset.
+    samples = np.zeros(m.SLOTS * slot_length, dtype=np.int64)
+    for slot in range(m.SLOTS):
+        last = slot * slot_length + 256 + offset
+        samples[last - 255:last + 1] = amplitude * m.TRAINING
+    return samples
+
+
+def full_scale_record(slot):
+    energy = 64 * (1 << 31)
+    return m.Record(slot=slot, energy=energy >> m.ENERGY_SHIFT, peak_power=(1 << 31) >> m.PEAK_SHIFT, valid=True)
+
+
+def candidate(energy, chain, sector, slot):
+    return m.Candidate(m.Entry(energy=energy, count=1), chain, sector, slot)
+
+
+def lane_case(delays, marker_shift, missing=()):
+    # Build a one-sweep case of two fields with the given chain skews.
+    config = dict(CONFIG)
+    field_words = 2 * config["slot_length"]
+    samples = training_field(20, 10)
+    words = m.pack_words(samples, samples)
+    lanes = []
+    fields = [[0] * m.CHAINS, [0] * m.CHAINS]
+    for chain in range(m.CHAINS):
+        lane = [m.lane_line(1, 0, 0)] * 300
+        for index in range(2):
+            lane += [m.lane_line(1, 0, 0)] * (16 + marker_shift.get((index, chain), 0))
+            fields[index][chain] = len(lane)
+            start = 0 if (index, chain) in missing else 1
+            lane += [m.lane_line(1, start if k == 0 else 0, int(w)) for k, w in enumerate(words)]
+            lane += [m.lane_line(1, 0, 0)] * (16 - marker_shift.get((index, chain), 0))
+        lanes.append(lane)
+    length = max(len(lane) for lane in lanes)
+    lanes = [lane + [m.lane_line(1, 0, 0)] * (length - len(lane)) for lane in lanes]
+    setup = [0xFF, 2, 1, 384, 256, 64] + list(delays) + [length, 2, 1, 0, 0] + [0] * 13
+    events = [m.Event(m.EVENT_START, field=0, offset=-200)]
+    return m.Case(setup=setup, lanes=lanes, fields=fields, events=events), field_words
+
+
+def main():
+    began = time.time()
+
+    # Golay pair
+    print("golay pair", flush=True)
+    total = aperiodic(m.GA128) + aperiodic(m.GB128)
+    check("Ga128 and Gb128 complementary at lag 0", total[127] == 256, "sum %d" % total[127])
+    check("Ga128 and Gb128 complementary off lag 0", not np.any(np.delete(total, 127)), "largest %d" % np.abs(np.delete(total, 127)).max())
+    check("Ga128 matches the standard's table", np.array_equal(m.GA128, chips(GA128_TABLE)))
+    check("Gb128 matches the standard's table", np.array_equal(m.GB128, chips(GB128_TABLE)))
+
+    # matched filter relation
+    print("correlator", flush=True)
+    rng = np.random.default_rng(7)
+    x = rng.integers(-128, 128, 1200)
+    y_a, y_b = m.golay_recursion(x)
+    n = 700
+    check("y_a(n) correlates Ga128 with x(n-127..n)", y_a[n] == np.dot(m.GA128, x[n - 127:n + 1]))
+    check("y_b(n) correlates Gb128 with x(n-127..n)", y_b[n] == np.dot(m.GB128, x[n - 127:n + 1]))
+    check("recursion equals brute force on random data", np.array_equal(m.complementary_sum(x), m.complementary_sum_brute(x)))
+    small = rng.integers(-3, 4, 900)
+    check("recursion equals brute force on small values", np.array_equal(m.complementary_sum(small), m.complementary_sum_brute(small)))
+
+    # peak of a training pair in the stream
+    amplitude = 37
+    stream = np.concatenate([rng.integers(-2, 3, 300), amplitude * m.TRAINING, rng.integers(-2, 3, 100)])
+    c = m.complementary_sum(stream)
+    expected_tap = 300 + 255
+    check("training pair peaks at 256 x amplitude", c[expected_tap] - m.complementary_sum(np.concatenate([stream[:300], np.zeros(356, dtype=np.int64)]))[expected_tap] == 256 * amplitude)
+    check("training pair peaks on its last sample", int(np.argmax(np.abs(c))) == expected_tap, "peak at %d" % int(np.argmax(np.abs(c))))
+    clean = np.concatenate([np.zeros(300, dtype=np.int64), amplitude * m.TRAINING])
+    check("peak is exactly 256 x amplitude without noise", m.complementary_sum(clean)[expected_tap] == 256 * amplitude)
+
+    # records from a field
+    print("records", flush=True)
+    offset = 21
+    field_i = training_field(40, offset)
+    field_q = -training_field(25, offset)
+    records = m.field_records(field_i, field_q, CONFIG)
+    peak = (256 * 40) ** 2 + (256 * 25) ** 2
+    check("peak delay is the pair's last tap", all(r.peak_delay == offset for r in records), str([r.peak_delay for r in records]))
+    check("peak power is P >> 16", records[3].peak_power == peak >> 16, "%d" % records[3].peak_power)
+    power = m.tap_power(field_i, field_q)
+    window = power[3 * 384 + 256:3 * 384 + 320]
+    check("energy is the window sum >> 10", records[3].energy == int(window.sum()) >> 10)
+    check("records carry their slot", [r.slot for r in records] == list(range(8)))
+    check("unclipped field is not saturated", not any(r.saturated for r in records))
+    clipped = field_i.copy()
+    clipped[2 * 384 + 5] = -128
+    records = m.field_records(clipped, field_q, CONFIG)
+    check("clipped sample flags its slot only", [r.saturated for r in records] == [w == 2 for w in range(8)])
+    late = field_i.copy()
+    late[2 * 384 + 320] = 127
+    check("clipping after the window is ignored", not m.field_records(late, field_q, CONFIG)[2].saturated)
+    tie = np.zeros(8 * 384, dtype=np.int64)
+    tie_records = m.field_records(tie, tie, CONFIG)
+    check("equal powers give the earliest tap", tie_records[0].peak_delay == 0)
+
+    # record layout
+    record = m.Record(slot=5, energy=0x12345678, peak_power=0xABCD, peak_delay=63, valid=True, saturated=True)
+    word = record.pack()
+    check("record packing", word == 0x12345678_ABCD_3F_C5, "%016x" % word)
+    check("record unpacking", m.Record.unpack(word) == record)
+    check("invalid record of an enabled chain", m.invalid_record(3, True).pack() == 0x23)
+    check("invalid record of a disabled chain", m.invalid_record(3, False).pack() == 0x03)
+
+    # energy scaling at full scale
+    print("accumulation", flush=True)
+    check("full-scale record energy is 2^27", full_scale_record(0).energy == 1 << 27)
+    banks = m.Banks()
+    entry = banks.accumulate(0, 0, full_scale_record(0), True)
+    for _ in range(15):
+        entry = banks.accumulate(0, 0, full_scale_record(0), False)
+    check("16 full-scale records sum to 2^31", entry.energy == 1 << 31, "%d" % entry.energy)
+    check("16 full-scale records do not saturate", not entry.saturated)
+    check("16 records count 16", entry.count == 16 and entry.low_word() & 0x1F == 16)
+    check("a shift of 9 would overflow", 16 * ((64 << 31) >> 9) > m.ENERGY_LIMIT)
+    banks.entries[0][0].energy = m.ENERGY_LIMIT - 5
+    entry = banks.accumulate(0, 0, m.Record(slot=0, energy=10, valid=True), False)
+    check("sum saturates at 2^32 - 1", entry.energy == m.ENERGY_LIMIT and entry.saturated)
+
+    # update rule
+    banks = m.Banks()
+    old = banks.accumulate(4, 2, m.Record(slot=1, energy=999, peak_power=50, peak_delay=9, valid=True), True)
+    entry = banks.accumulate(4, 2, m.Record(slot=1, energy=7, peak_power=3, peak_delay=2, valid=True, saturated=True), True)
+    check("first pass overwrites", entry.energy == 7 and entry.count == 1 and entry.peak_delay == 2 and entry.saturated)
+    entry = banks.accumulate(4, 2, m.invalid_record(1, True), False)
+    check("invalid record adds nothing", entry.energy == 7 and entry.count == 1 and entry.peak_power == 3)
+    check("invalid record ORs chain error", entry.chain_error and entry.valid)
+    entry = banks.accumulate(4, 2, m.Record(slot=1, energy=5, peak_power=3, peak_delay=40, valid=True), False)
+    check("equal peak keeps the older delay", entry.peak_delay == 2 and entry.count == 2 and entry.energy == 12)
+    entry = banks.accumulate(4, 2, m.Record(slot=1, energy=5, peak_power=4, peak_delay=40, valid=True), False)
+    check("larger peak replaces the delay", entry.peak_delay == 40 and entry.peak_power == 4)
+    entry = banks.accumulate(5, 3, m.invalid_record(6, True), True)
+    check("first-pass invalid record writes a zero entry", entry.pack() == 0x20)
+    check("old entry untouched by other addresses", old.energy == 999)
+
+    # crossbar and dump
+    check("crossbar sends chain c slot w to bank (c + w) mod 8", [m.bank_of(c, 5) for c in range(8)] == [5, 6, 7, 0, 1, 2, 3, 4])
+    check("bank address is sector x 8 + slot", m.bank_address(4, 1) == 33)
+    words = banks.dump_words()
+    check("dump has 4,096 words", len(words) == m.DUMP_WORDS)
+    index = 2 * (33 * 8 + 2)
+    check("dump places address 33 chain 2", words[index] == 17 and words[index + 1] == banks.entries[33][2].low_word())
+    check("dump marks unwritten entries", words[0] == m.UNKNOWN_WORD and words[1] == m.UNKNOWN_WORD)
+
+    # ranker order and ties
+    print("ranker", flush=True)
+    ranker = m.Ranker()
+    entries = [
+        candidate(500, 3, 1, 2),
+        candidate(500, 1, 7, 0),
+        candidate(500, 1, 2, 6),
+        candidate(500, 1, 2, 4),
+        candidate(900, 6, 0, 0),
+        candidate(100, 0, 0, 0),
+    ]
+    for item in entries:
+        ranker.insert(item)
+    order = [(c.chain, c.sector, c.slot) for c in ranker.items]
+    check("ties break by chain, sector, weight vector", order == [(6, 0, 0), (1, 2, 4), (1, 2, 6), (1, 7, 0), (3, 1, 2), (0, 0, 0)], str(order))
+    ranker = m.Ranker()
+    for energy in range(40):
+        ranker.insert(candidate(energy, energy % 8, energy % 32, 0))
+    check("ranker keeps the best 16", [c.entry.energy for c in ranker.items] == list(range(39, 23, -1)))
+
+    # disjoint selection
+    ranker = m.Ranker()
+    for item in [
+        candidate(90, 0, 5, 0),
+        candidate(80, 0, 6, 1),
+        candidate(70, 1, 5, 2),
+        candidate(60, 2, 7, 3),
+        candidate(50, 2, 8, 4),
+        candidate(40, 3, 6, 5),
+    ]:
+        ranker.insert(item)
+    beams = [(b.chain, b.sector) for b in ranker.select()]
+    check("selection skips shared chains and sectors", beams == [(0, 5), (2, 7), (3, 6)], str(beams))
+    ranker = m.Ranker()
+    for chain in range(8):
+        for sector in range(2):
+            ranker.insert(candidate(100 - chain - 10 * sector, chain, sector, 0))
+    check("selection stops at the shared sectors", len(ranker.select()) == 2)
+    ranker = m.Ranker()
+    for chain in range(8):
+        ranker.insert(candidate(200 - chain, chain, chain + 10, chain))
+    ranker.insert(candidate(500, 0, 9, 0))
+    check("selection stops at eight beams", len(ranker.select()) == 8)
+
+    # report framing
+    beams = [m.Candidate(m.Entry(energy=0xCAFE, peak_delay=17, saturated=True, count=16), 5, 31, 6)]
+    words = m.report_words(beams, 0x24)
+    check("report has 17 words", len(words) == m.REPORT_WORDS)
+    check("report header", words[0] == 0x52001024, "%08x" % words[0])
+    check("beam description", words[2] == 0xD0111F65, "%08x" % words[2])
+    check("missing beams are zero", not any(words[3:]))
+
+    # lane words
+    print("lane words", flush=True)
+    samples_i = rng.integers(-128, 128, 64)
+    samples_q = rng.integers(-128, 128, 64)
+    packed = m.pack_words(samples_i, samples_q)
+    unpacked_i, unpacked_q = m.unpack_words(packed)
+    check("lane word round trip", np.array_equal(unpacked_i, samples_i) and np.array_equal(unpacked_q, samples_q))
+    check("sample 0 I in the low byte", int(m.pack_words([-1, 0, 0, 2], [0, 3, 0, 0])[0]) == 0x0002_0000_0300_00FF)
+
+    # alignment
+    print("alignment", flush=True)
+    depth = m.DESKEW_DEPTH * m.ENTRY_PS
+    case, _ = lane_case([0, depth, 0, 0, 0, 0, 0, 0], {})
+    result = m.run_case(case)
+    aligned = [f.aligned for f in result.sweeps[0].fields]
+    check("skew of exactly the depth is aligned", all(all(a) for a in aligned))
+    check("aligned sweep has no chain flags", result.reports[0][0] & 0xFF == 0)
+    case, _ = lane_case([0] * 8, {(0, 4): 12})
+    result = m.run_case(case)
+    aligned = [f.aligned for f in result.sweeps[0].fields]
+    check("marker 24 entries late is skipped", not aligned[0][4] and all(aligned[1]))
+    check("skipped chain is flagged", result.reports[0][0] & 0xFF == 0x10)
+    case, _ = lane_case([0] * 8, {(0, 4): 10})
+    try:
+        m.run_case(case)
+        check("skew between the bounds is refused", False)
+    except m.ModelError:
+        check("skew between the bounds is refused", True)
+    case, _ = lane_case([0] * 8, {}, missing={(1, 6)})
+    result = m.run_case(case)
+    check("missing marker skips the chain", not result.sweeps[0].fields[1].aligned[6])
+
+    passed = sum(results)
+    failed = len(results) - passed
+    print("self-test took %.1f s" % (time.time() - began))
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
