@@ -26,29 +26,88 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lane_rclk", "period_ns": 2.272, "target_ns": 2.272},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_rclk",
+      "period_ns": 2.272,
+      "target_ns": 2.272
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_lane_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lane_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxss_tb",
-    "files": ["rtl/model/fakeram_256x64.sv", "tb/rxss_tb.sv"],
+    "files": [
+      "rtl/model/fakeram_256x64.sv",
+      "tb/rxss_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=passes +stall=25 +seed=2",
+      "+test=skew +seed=3",
+      "+test=tolerance +seed=4",
+      "+test=faults +stall=25 +seed=5",
+      "+test=rearm +seed=6",
+      "+test=resets +stall=10 +seed=7",
+      "+test=reset_all +seed=8 +verilator+rand+reset+2",
+      "+test=conflicts +stall=50 +seed=9",
+      "+test=fullscale +seed=10",
+      "+test=overflow +fast_lane=7 +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rxss_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64",
+    "rxss_chain"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxss_top/config.mk", "sdc": ["constraints/rxss_top_func.sdc"]},
-  "goal": {"figure": "bench_sustained_gsps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rxss_top/config.mk",
+    "sdc": [
+      "constraints/rxss_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

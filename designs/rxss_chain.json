@@ -67,7 +67,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=passes +stall=25 +seed=2",
+      "+test=skew +seed=3",
+      "+test=tolerance +seed=4",
+      "+test=faults +stall=25 +seed=5",
+      "+test=rearm +seed=6",
+      "+test=resets +stall=10 +seed=7",
+      "+test=reset_all +seed=8 +verilator+rand+reset+2",
+      "+test=conflicts +stall=50 +seed=9",
+      "+test=fullscale +seed=10",
+      "+test=overflow +fast_lane=7 +seed=11"
     ],
     "instance": "dut.u_chain_0"
   },

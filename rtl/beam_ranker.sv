@@ -37,8 +37,22 @@ module beam_ranker
 
   // hold one arrival per bank port
   logic [7:0] queue_valid;
-  beam_t queue_beam [8];
+  beam_t [7:0] queue_beam;
+  beam_t [7:0] arriving;
   logic [7:0] queue_pick;
+
+  for (genvar port = 0; port < 8; port++) begin : g_arriving
+    assign arriving[port] = {
+      rank_entry[port][63:32],
+      rank_entry[port][ENTRY_SATURATED],
+      rank_entry[port][ENTRY_CHAIN_ERROR],
+      rank_entry[port][4:0],
+      rank_entry[port][15:8],
+      rank_chain[port],
+      rank_sector[port],
+      rank_weight[port]
+    };
+  end
 
   assign queue_pick = queue_valid & (~queue_valid + 8'd1);
 
@@ -53,14 +67,7 @@ module beam_ranker
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
       if (rank_valid[port]) begin
-        queue_beam[port].energy <= rank_entry[port][63:32];
-        queue_beam[port].saturated <= rank_entry[port][ENTRY_SATURATED];
-        queue_beam[port].chain_error <= rank_entry[port][ENTRY_CHAIN_ERROR];
-        queue_beam[port].count <= rank_entry[port][4:0];
-        queue_beam[port].delay <= rank_entry[port][15:8];
-        queue_beam[port].chain <= rank_chain[port];
-        queue_beam[port].sector <= rank_sector[port];
-        queue_beam[port].weight <= rank_weight[port];
+        queue_beam[port] <= arriving[port];
       end
     end
   end
@@ -93,7 +100,7 @@ module beam_ranker
 
   // insert into the sorted list
   logic [15:0] list_valid;
-  beam_t list_beam [16];
+  beam_t [15:0] list_beam;
   logic [42:0] candidate_key;
   logic [15:0] above;
   logic [15:0] take_new;
@@ -188,7 +195,7 @@ module beam_ranker
   logic [31:0] sector_used;
   logic [3:0] beam_count;
   logic [7:0] beam_present;
-  beam_t beam [8];
+  beam_t [7:0] beam;
   logic take;
 
   assign take = fetch_valid & fetch_present & ~chain_used[fetched.chain] & ~sector_used[fetched.sector] & ~beam_count[3];

@@ -26,6 +26,7 @@ module result_link
 
   logic [31:0] word [17];
   logic [4:0] report_index;
+  logic word_valid;
   logic line_full;
   logic [3:0] line_word;
   logic [DUMP_READ_LATENCY-1:0] read_flight;
@@ -114,22 +115,26 @@ module result_link
   end
 
   // store the report or the dump line
+  logic [15:0][31:0] line_words;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_line
+    assign line_words[2 * bank] = dump_data[bank][63:32];
+    assign line_words[2 * bank + 1] = dump_data[bank][31:0];
+  end
+
   always_ff @(posedge clk) begin
     if (start_report) begin
       for (int index = 0; index < 17; index++) begin
         word[index] <= report_words[index];
       end
     end else if (capture) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        word[2 * bank] <= dump_data[bank][63:32];
-        word[2 * bank + 1] <= dump_data[bank][31:0];
+      for (int index = 0; index < 16; index++) begin
+        word[index] <= line_words[index];
       end
     end
   end
 
   // drive the link
-  logic word_valid;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;

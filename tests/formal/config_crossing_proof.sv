@@ -1,0 +1,220 @@
+// Command crossing proof
+
+module config_crossing_proof #(
+  parameter bit LIVENESS = 1,
+  parameter int DONE_BOUND = 24,
+  parameter int REACH = 0
+);
+
+  (* anyseq *) logic cfg_clk;
+  (* anyseq *) logic core_clk;
+  (* anyseq *) logic cfg_reset;
+  (* anyseq *) logic core_reset;
+  (* anyseq *) logic want_send;
+  (* anyseq *) logic pick_watched;
+  (* anyseq *) logic core_refuses;
+
+  logic command_send;
+  logic [1:0] command_code;
+  logic command_done;
+  logic command_refused;
+  logic [31:0] core_status;
+  logic core_command_take;
+  logic [1:0] core_command_code;
+  logic core_command_refused;
+
+  assign core_command_refused = core_refuses;
+
+  config_crossing u_crossing (
+    .cfg_clk              (cfg_clk),
+    .cfg_reset            (cfg_reset),
+    .command_send         (command_send),
+    .command_code         (command_code),
+    .command_done         (command_done),
+    .command_refused      (command_refused),
+    .core_status          (core_status),
+    .core_clk             (core_clk),
+    .core_reset           (core_reset),
+    .core_command_take    (core_command_take),
+    .core_command_code    (core_command_code),
+    .core_command_refused (core_command_refused),
+    .core_status_in       (32'd0)
+  );
+
+  // detect clock edges on the global time step
+  (* gclk *) logic step;
+  logic cfg_clk_last = 0;
+  logic core_clk_last = 0;
+  logic cfg_edge;
+  logic core_edge;
+
+  always @(posedge step) begin
+    cfg_clk_last <= cfg_clk;
+    core_clk_last <= core_clk;
+  end
+
+  assign cfg_edge = cfg_clk & ~cfg_clk_last;
+  assign core_edge = core_clk & ~core_clk_last;
+
+  // keep both clocks running, the core clock at least three times faster
+  logic [2:0] core_wait = 0;
+  logic [4:0] cfg_wait = 0;
+  logic [1:0] core_edges = 0;
+
+  always @(posedge step) begin
+    core_wait <= core_edge ? 3'd0 : core_wait + 3'd1;
+    cfg_wait <= cfg_edge ? 5'd0 : cfg_wait + 5'd1;
+    if (cfg_edge) begin
+      core_edges <= 0;
+    end else if (core_edge && core_edges != 2'd3) begin
+      core_edges <= core_edges + 2'd1;
+    end
+  end
+
+  always @* begin
+    assume (core_wait < 3'd4);
+    assume (cfg_wait < 5'd24);
+    if (cfg_edge) assume (core_edges == 2'd3 && !core_edge);
+  end
+
+  // release each reset on an edge of its own clock, after six cfg cycles
+  logic cfg_reset_last = 1;
+  logic core_reset_last = 1;
+  logic [2:0] cfg_reset_length = 0;
+  logic [2:0] core_reset_length = 0;
+
+  always @(posedge step) begin
+    cfg_reset_last <= cfg_reset;
+    core_reset_last <= core_reset;
+    if (!cfg_reset) begin
+      cfg_reset_length <= 0;
+    end else if (cfg_edge && cfg_reset_length != 3'd7) begin
+      cfg_reset_length <= cfg_reset_length + 3'd1;
+    end
+    if (!core_reset) begin
+      core_reset_length <= 0;
+    end else if (cfg_edge && core_reset_length != 3'd7) begin
+      core_reset_length <= core_reset_length + 3'd1;
+    end
+  end
+
+  always @* begin
+    if (cfg_reset_last & ~cfg_reset) assume (cfg_edge && cfg_reset_length >= 3'd6);
+    if (core_reset_last & ~core_reset) assume (core_edge && core_reset_length >= 3'd6);
+  end
+
+  // hold both resets together at power-up
+  logic [2:0] powerup_cfg = 0;
+  logic [2:0] powerup_core = 0;
+  logic powered;
+
+  assign powered = (powerup_core == 3'd4);
+
+  always @(posedge cfg_clk) begin
+    if (powerup_cfg != 3'd4) powerup_cfg <= powerup_cfg + 3'd1;
+  end
+
+  always @(posedge core_clk) begin
+    if (powerup_cfg == 3'd4 && powerup_core != 3'd4) powerup_core <= powerup_core + 3'd1;
+  end
+
+  always @* begin
+    if (!powered) begin
+      assume (cfg_reset);
+      assume (core_reset);
+    end
+  end
+
+  // drive commands as the register file does
+  logic busy = 0;
+  logic watched_sent = 0;
+  logic watched_busy = 0;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_reset) begin
+      busy <= 0;
+      watched_busy <= 0;
+      command_send <= 0;
+      command_code <= 0;
+    end else begin
+      command_send <= 0;
+      if (!busy && want_send) begin
+        busy <= 1;
+        command_send <= 1;
+        command_code <= (pick_watched && !watched_sent) ? 2'd2 : 2'd1;
+        watched_busy <= pick_watched && !watched_sent;
+        if (pick_watched) watched_sent <= 1;
+      end else if (busy && command_done) begin
+        busy <= 0;
+        watched_busy <= 0;
+      end
+    end
+  end
+
+  // follow the watched command
+  logic [1:0] watched_takes = 0;
+  logic watched_refused = 0;
+  logic watched_abandoned = 0;
+  logic watched_done = 0;
+
+  always @(posedge core_clk) begin
+    if (core_command_take && core_command_code == 2'd2) begin
+      if (watched_takes != 2'd3) watched_takes <= watched_takes + 2'd1;
+      watched_refused <= core_command_refused;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_reset && watched_busy) watched_abandoned <= 1;
+    if (!cfg_reset && watched_busy && command_done) watched_done <= 1;
+  end
+
+  // check order and count
+  always @* begin
+    if (powered) begin
+      assert (watched_takes <= 2'd1);
+      if (core_command_take) assert (!core_reset);
+      if (core_command_take) assert (core_command_code != 2'd0);
+      if (core_command_take && core_command_code == 2'd2) assert (watched_sent);
+      if (command_done && !cfg_reset) assert (busy);
+      if (command_done && !cfg_reset && watched_busy) begin
+        assert (watched_takes == 2'd1);
+        assert (command_refused == watched_refused);
+      end
+    end
+  end
+
+  // finish the watched command after the last reset
+  logic [4:0] waiting = 0;
+
+  always @(posedge cfg_clk) begin
+    if (!LIVENESS || cfg_reset || core_reset || !watched_busy || watched_abandoned || watched_done) begin
+      waiting <= 0;
+    end else if (waiting != 5'd31) begin
+      waiting <= waiting + 5'd1;
+    end
+  end
+
+  always @* begin
+    if (LIVENESS && powered) assert (waiting < DONE_BOUND);
+  end
+
+  // reach the interesting cases
+  logic core_reset_while_watched = 0;
+
+  always @(posedge core_clk) begin
+    if (core_reset && watched_busy) core_reset_while_watched <= 1;
+  end
+
+  // Each REACH setting claims that one case can never happen, so that a
+  // failing run shows a trace of it.
+  always @* begin
+    if (powered) begin
+      if (REACH == 1) assert (!watched_done);
+      if (REACH == 2) assert (!(watched_done && core_reset_while_watched));
+      if (REACH == 3) assert (!(watched_abandoned && watched_takes == 2'd1));
+      if (REACH == 4) assert (!(watched_abandoned && watched_takes == 2'd0 && !busy && !cfg_reset && !core_reset));
+    end
+  end
+
+endmodule
