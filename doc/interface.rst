@@ -293,7 +293,7 @@ for exactly one cycle per transfer, and ``cfg_rdata`` is valid in that cycle
 (zero for a write). If ``cfg_req`` is still high in the cycle after
 ``cfg_ack`` it starts the next transfer. A register read or write takes two
 ``cfg_clk`` cycles. A write of the command register takes until the core has
-taken the command, about four ``cfg_clk`` cycles, and longer while the core
+taken the command, about nine ``cfg_clk`` cycles, and longer while the core
 is in reset.
 
 Registers

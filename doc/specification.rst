@@ -57,7 +57,12 @@ Lane word
 Sample k of a lane word (k = 0 to 3) is in bits 16k+15 to 16k, with I in the
 low byte and Q in the high byte, both 8-bit two's complement. ``lane_start``
 is asserted with the word whose sample 0 is the first sample of a training
-field. A word is taken only when ``lane_valid`` is high.
+field. A word is taken only when ``lane_valid`` is high. A lane clock with
+``lane_valid`` low is idle and carries no sample. Between fields a lane can
+idle for any number of clocks. Inside a field idle clocks must stand alone,
+one at a time, because two or more in a row can starve a chain for
+``DROP_CYCLES`` and drop it from the field (see Skipping and dropping). Idle
+clocks delay a lane, so they count against the deskew tolerance.
 
 Entry
 ~~~~~

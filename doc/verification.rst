@@ -114,10 +114,13 @@ the events in the order of the file.
      - unused
      - expected bits 11:8
 
-Events that the model needs for its expected output (missing markers, stopped
-lanes) are in the streams themselves: a missing marker is a field whose
-marker word has ``lane_start`` low, and a stopped lane is a run of lines with
-``lane_valid`` low.
+Events that the model needs for its expected output are in the streams
+themselves. A missing marker is a field whose marker word has ``lane_start``
+low. Inside a field, a single line with ``lane_valid`` low is an idle clock
+that loses no sample, and a run of eight or more such lines is a stopped lane
+whose words are lost. The model refuses a case with a run of two to seven,
+because its outcome depends on timing. Idle lines carry random data that never
+equals a neighbouring word, so a chain that takes an idle word shows it.
 
 How the model decides alignment
 -------------------------------
@@ -125,6 +128,9 @@ How the model decides alignment
 The model does not simulate cycles. It decides, for each field and chain,
 whether the chain is aligned, from the rules of the specification:
 
+- Idle clocks delay a lane. The widest spread in arrival time of any word
+  of a field over the aligned chains must stay within the larger of the
+  marker skew and ``DESKEW_DEPTH`` entries, or the model refuses the case.
 - A chain is skipped for a field when its marker is missing, when the field
   is the first after a lane reset that ended less than 100 lines before the
   field's marker, or when its marker arrives ``DESKEW_DEPTH`` +
@@ -155,21 +161,26 @@ Runs
      - A one-pass sweep, then a two-pass sweep over fewer sectors on the same
        banks, with the shortest field gap: entries accumulate over passes,
        the first pass overwrites the older sweep, and pass flags follow the
-       records, not the field counter (DR-2, second review case 4).
+       records, not the field counter (DR-2, second review case 4). Every
+       lane idles four times in each field, three of them in the pattern
+       idle, word, idle, word, idle, which lets the elastic buffer's reader
+       catch up with its writer.
    * - ``skew``
      - Chain skew of exactly ``DESKEW_DEPTH`` entries (aligned), one chain
        beyond the upper bound (skipped, flagged, and back at the next field),
        and a sweep armed between two chains' markers (DR-1, DR-3, second
-       review cases 1 and 2).
+       review cases 1 and 2). Chain 0 is also 27 entries late in one field,
+       which overflows its deskew buffer and sets the flag.
    * - ``tolerance``
      - One chain's skew grows by one word per field. Entries are either
        correct or flagged, and the run prints ``FIGURE deskew_tolerance``,
        the largest skew in samples below which every field was aligned.
    * - ``faults``
-     - A missing marker, a lane stopped for 40 lane clocks without a reset,
-       and a lane reset in mid-field: only that chain's records are lost, the
-       sweep ends and the report is sent (DR-3, DR-11, second review cases 3
-       and 6).
+     - A missing marker, lanes stopped for 40 lane clocks without a reset
+       (chains 0, 5 and 3 in three fields), and a lane reset of chain 6 in
+       mid-field: only that chain's records are lost, the sweep ends and the
+       report is sent (DR-3, DR-11, second review cases 3 and 6). Lanes idle
+       inside fields and for five to eight clocks before each marker.
    * - ``rearm``
      - Fields arrive between two sweeps, and a chain disabled in one sweep is
        enabled in the next (DR-4).
@@ -182,7 +193,9 @@ Runs
        full check of a short sweep.
    * - ``conflicts``
      - Dump during a sweep, start during a stalled report, ``res_ready`` low
-       for a long time, unknown command, out-of-range values (DR-6).
+       for a long time, unknown command, out-of-range values (DR-6). Sector 0
+       carries the 16 strongest entries, so the ranker's list fills with one
+       sector and the report holds a single beam.
    * - ``fullscale``
      - Sixteen passes of full-scale fields and equal energies on several
        beams: no overflow, and ties broken by chain, sector and weight

@@ -22,6 +22,19 @@ GAP = 8
 REPORT_GAP = 1000
 TAIL = 64
 NOISE_SIGMA = 2.0
+IDLE_TRIES = 200
+
+IDLE_NOTE = [
+    "Every lane idles for four single lane clocks inside each field. Three",
+    "of them sit before the same three words on every lane, at a point that",
+    "moves from field to field, and the fourth before a random word of its",
+    "own, which is the word after the marker on one lane in turn. Each lies",
+    "in the part of a slot that its record reads, and each carries random",
+    "data that differs from the words around it.",
+]
+PAUSE_NOTE = [
+    "The last five to eight lines before every marker are idle as well.",
+]
 
 
 def entries(count):
@@ -120,9 +133,15 @@ class Builder:
         self.delays = list(delays)
         self.drift = drift
         self.rng = np.random.default_rng([seed, 3])
+        self.idle_rng = np.random.default_rng([seed, 5])
+        self.idle_singles = 0
+        self.idle_burst = 0
+        self.idle_pause = 0
         self.lanes = [[] for _ in range(m.CHAINS)]
         self.base = 0
         self.fields = []
+        self.lengths = []
+        self.word_lines = []
         self.events = []
         self.description = []
         self.allow_uncertain = False
@@ -144,21 +163,92 @@ class Builder:
     def field(self, scene, sector, shift=None, missing=(), gap=GAP, instance=0):
         shift = shift or {}
         self.base += gap
-        markers = []
+        markers = [self.base + shift.get(chain, 0) for chain in range(m.CHAINS)]
+        idle = self.idle_words(markers, missing)
+        count = len(idle[0])
+        lines = []
         for chain in range(m.CHAINS):
-            marker = self.base + shift.get(chain, 0)
-            self.pad(chain, marker)
+            ready = len(self.lanes[chain])
+            self.pad(chain, markers[chain])
+            self.pause(chain, ready)
             samples_i, samples_q = scene.field(chain, sector, instance)
-            words = m.pack_words(samples_i, samples_q)
+            words = [int(w) for w in m.pack_words(samples_i, samples_q)]
             start = 0 if chain in missing else 1
-            self.lanes[chain] += [m.lane_line(1, start if k == 0 else 0, int(w)) for k, w in enumerate(words)]
-            markers.append(marker)
+            lane = self.lanes[chain]
+            chain_lines = []
+            for k, word in enumerate(words):
+                if k in idle[chain]:
+                    lane.append(m.lane_line(0, 0, self.garbage(words[k - 1], word)))
+                chain_lines.append(len(lane))
+                lane.append(m.lane_line(1, start if k == 0 else 0, word))
+            lines.append(chain_lines)
         self.fields.append(markers)
-        self.base += FIELD_WORDS
+        self.lengths.append(FIELD_WORDS + count)
+        self.word_lines.append(lines)
+        self.base += FIELD_WORDS + count
         return len(self.fields) - 1
 
-    def stop(self, field_index, chain, offset, length):
-        line = self.fields[field_index][chain] + offset
+    def pause(self, chain, ready):
+        # Idle the lane for the last lines before the marker. The length
+        # steps down by one line each field, so the valid words in front of
+        # the pause, and with them the elastic buffer pointers, differ.
+        lane = self.lanes[chain]
+        length = self.idle_pause - len(self.fields) % 4 if self.idle_pause else 0
+        begin = max(len(lane) - length, ready)
+        for line in range(begin, len(lane)):
+            before = lane[line - 1] & m.DATA_MASK if line else 0
+            lane[line] = m.lane_line(0, 0, self.garbage(before, lane[line] & m.DATA_MASK))
+
+    def idle_words(self, markers, missing):
+        # Draw the words that an idle clock goes before on each lane. The
+        # burst is common to every lane, so it adds no skew, and brings an
+        # elastic buffer's read side up to its write side. One lane in turn
+        # idles right after its marker word.
+        visible = (self.registers[4] + self.registers[5]) // 4
+        first = len(self.fields) % m.CHAINS
+        delays = np.array(self.delays) + m.LINE_PS * np.array(markers)
+        chains = [c for c in range(m.CHAINS) if c not in missing]
+        burst = set()
+        if self.idle_burst:
+            slot = int(self.idle_rng.integers(0, m.SLOTS))
+            begin = slot * SLOT_LENGTH // 4 + int(self.idle_rng.integers(2, visible - self.idle_burst))
+            burst = set(range(begin, begin + self.idle_burst))
+        count = self.idle_singles + len(burst)
+        for _ in range(IDLE_TRIES):
+            idle = []
+            for chain in range(m.CHAINS):
+                chosen = {1} if self.idle_singles and chain == first else set()
+                chosen |= burst
+                while len(chosen) < count:
+                    slot = int(self.idle_rng.integers(0, m.SLOTS))
+                    word = slot * SLOT_LENGTH // 4 + int(self.idle_rng.integers(0, visible))
+                    if word > 0:
+                        chosen.add(word)
+                idle.append(chosen)
+            if self.idle_skew(idle, delays, chains) <= max(np.ptp(delays[chains]), m.DESKEW_DEPTH * m.ENTRY_PS):
+                return idle
+        raise ValueError("%s: no idle placement keeps the skew within the depth" % self.name)
+
+    def idle_skew(self, idle, delays, chains):
+        # Return the largest spread between the arrivals of one word.
+        times = []
+        for chain in chains:
+            shifted = np.zeros(FIELD_WORDS, dtype=np.int64)
+            for word in idle[chain]:
+                shifted[word:] += 1
+            times.append(delays[chain] + m.LINE_PS * (np.arange(FIELD_WORDS) + shifted))
+        times = np.array(times)
+        return float((times.max(axis=0) - times.min(axis=0)).max())
+
+    def garbage(self, before, after):
+        # Draw lane data for an idle clock that matches neither neighbour.
+        while True:
+            word = int(self.idle_rng.integers(0, 1 << 63)) << 1 | int(self.idle_rng.integers(0, 2))
+            if word not in (before, after):
+                return word
+
+    def stop(self, field_index, chain, word, length):
+        line = self.word_lines[field_index][chain][word]
         for k in range(line, line + length):
             self.lanes[chain][k] = m.lane_line(0, 0, 0)
 
@@ -176,7 +266,7 @@ class Builder:
         return self.fields[field_index][chain]
 
     def field_end(self, field_index):
-        return max(self.fields[field_index]) + FIELD_WORDS
+        return max(self.fields[field_index]) + self.lengths[field_index]
 
     def finish(self):
         # pad every lane to a common length
@@ -308,6 +398,8 @@ def passes():
     registers = [0xFF, 4, 1, SLOT_LENGTH, 280, 48]
     delays = [0, 4544, 2272, 9088, 13632, 1136, 6816, 11360]
     build = Builder("passes", registers, delays, seed=12)
+    build.idle_singles = 1
+    build.idle_burst = 3
     scene = Scene(12, 4, 280, 48)
     for chain, sector, slot, amplitude in [
         (0, 0, 3, 50), (1, 1, 4, 47), (2, 2, 5, 45), (3, 3, 6, 43),
@@ -321,7 +413,7 @@ def passes():
         "one with no lane word between them. The dump after the second sweep",
         "holds two-pass sums for sectors 0 and 1 and the first sweep's records",
         "for sectors 2 and 3.",
-    ]
+    ] + IDLE_NOTE
 
     build.event(m.EVENT_START, LEAD_LINES)
     build.advance(LEAD_LINES + ARM_LEAD)
@@ -350,19 +442,20 @@ def skew():
         scene.set(chain, sector, slot, amplitude)
     build.description = [
         "Chain 6's lane is delayed by exactly 16 entries (18,176 ps) for the",
-        "whole run. In field 1 its marker is also 6 lane words late in the",
-        "stream, 28 entries after chain 0's, so it is skipped there and aligned",
-        "again in field 2. In field 3, chain 2's marker is placed 150 lane words",
-        "ahead of the other chains' markers, and the second sweep is started",
-        "20 words after it. Chain 2 has missed that marker, so it is skipped for",
-        "field 3 and aligned from field 4 on. Chains 6 and 2 carry the strongest",
-        "beams, so both losses and both returns show in the reports.",
+        "whole run. In field 1 the markers of chains 6 and 0 are also 6 and 14",
+        "lane words late in the stream, both 27 entries after chain 3's, so both",
+        "are skipped there and aligned again in field 2. In field 3, chain 2's",
+        "marker is placed 150 lane words ahead of the other chains' markers, and",
+        "the second sweep is started 20 words after it. Chain 2 has missed that",
+        "marker, so it is skipped for field 3 and aligned from field 4 on. Chains",
+        "6 and 2 carry the strongest beams, so both losses and both returns show",
+        "in the reports.",
     ]
 
     build.event(m.EVENT_START, LEAD_LINES)
     build.advance(LEAD_LINES + ARM_LEAD - 16)
     build.field(scene, 0, gap=16)
-    build.field(scene, 1, gap=16, shift={6: 6})
+    build.field(scene, 1, gap=16, shift={0: 14, 6: 6})
     build.field(scene, 2, gap=16)
 
     start = build.field_end(2) + REPORT_GAP
@@ -413,6 +506,9 @@ def faults():
     registers = [0xFF, 4, 1, SLOT_LENGTH, 256, 64]
     delays = [0, 1136, 568, 2272, 0, 0, 0, 1136]
     build = Builder("faults", registers, delays, seed=15)
+    build.idle_singles = 1
+    build.idle_burst = 3
+    build.idle_pause = 8
     scene = Scene(15, 4, 256, 64)
     for chain, sector, slot, amplitude in [
         (2, 0, 5, 58), (5, 1, 6, 56), (5, 1, 0, 30), (6, 2, 7, 54),
@@ -422,12 +518,13 @@ def faults():
     ]:
         scene.set(chain, sector, slot, amplitude)
     build.description = [
-        "Chain 2's marker of field 0 is missing. Chain 5's lane stops for 40",
-        "lane clocks from word 190 of field 1 (sample 376 of slot 1), and chain 6's",
-        "lane is reset for 60 ns when it reaches word 286 of field 2 (sample 376",
-        "of slot 2). Chain 5 keeps slots 0 and 1 of field 1 and chain 6 keeps",
-        "slots 0 to 2 of field 2. Every chain is aligned again in the next field.",
-    ]
+        "Chain 2's marker of field 0 is missing. A lane stops for 40 lane clocks",
+        "at sample 376 of a slot in three fields: chain 0 in slot 2 of field 0,",
+        "chain 5 in slot 1 of field 1 and chain 3 in slot 0 of field 2. Chain 6's",
+        "lane is reset for 60 ns once it has sent word 286 of field 2 (sample 376",
+        "of slot 2). Each of these chains keeps the slots up to the one in which",
+        "it stopped or was reset and is aligned again in the next field.",
+    ] + IDLE_NOTE + PAUSE_NOTE
 
     build.event(m.EVENT_START, LEAD_LINES)
     build.advance(LEAD_LINES + ARM_LEAD - GAP)
@@ -435,8 +532,10 @@ def faults():
     build.field(scene, 1)
     build.field(scene, 2)
     build.field(scene, 3)
+    build.stop(0, 0, 2 * 96 + 94, 40)
     build.stop(1, 5, 96 + 94, 40)
-    build.event(m.EVENT_LANE_RESET, build.marker(2) + 2 * 96 + 94, 6, 60)
+    build.stop(2, 3, 94, 40)
+    build.event(m.EVENT_LANE_RESET, build.word_lines[2][6][2 * 96 + 95], 6, 60)
     build.event(m.EVENT_DUMP, build.field_end(3) + 40)
     return build
 
@@ -445,6 +544,9 @@ def rearm():
     registers = [0xF7, 2, 1, SLOT_LENGTH, 262, 30]
     delays = [1136, 0, 4544, 9088, 2272, 6816, 0, 3408]
     build = Builder("rearm", registers, delays, seed=16)
+    build.idle_singles = 1
+    build.idle_burst = 3
+    build.idle_pause = 8
     scene = Scene(16, 2, 262, 30)
     for chain, sector, slot, amplitude in [
         (3, 0, 2, 60), (3, 1, 5, 58), (0, 1, 1, 50), (1, 0, 3, 48),
@@ -457,7 +559,7 @@ def rearm():
         "and the second sweep is started while the second of them is on the air.",
         "Chain 3 carries the strongest beams, which appear only in the second",
         "report.",
-    ]
+    ] + IDLE_NOTE + PAUSE_NOTE
 
     build.event(m.EVENT_START, LEAD_LINES)
     build.advance(LEAD_LINES + ARM_LEAD - GAP)
@@ -564,11 +666,11 @@ def conflicts():
     delays = [0, 3408, 1136, 6816, 2272, 9088, 4544, 568]
     build = Builder("conflicts", registers, delays, seed=19)
     scene = Scene(19, 2, 256, 64)
-    for chain, sector, slot, amplitude in [
-        (0, 1, 5, 55), (1, 0, 2, 52), (2, 1, 7, 50), (3, 0, 0, 48),
-        (4, 1, 3, 46), (5, 0, 6, 44), (6, 1, 1, 42), (7, 0, 4, 40),
-    ]:
-        scene.set(chain, sector, slot, amplitude)
+
+    # fill the ranker's list with sector 0 alone
+    for chain in range(m.CHAINS):
+        scene.set(chain, 0, chain, 60 - 2 * chain)
+        scene.set(chain, 0, (chain + 3) % m.SLOTS, 44 - chain)
     build.description = [
         "Before the sweep, a start with WINDOW_START + WINDOW_LENGTH beyond the",
         "slot and a start with no chain enabled are refused. During the sweep a",
@@ -578,6 +680,9 @@ def conflicts():
         "is taken and a start during the dump is refused. Then an unknown",
         "command and out-of-range register values are refused. Every refusal is",
         "read back from STATUS.",
+        "Two slots of every chain on sector 0 carry the 16 strongest beams, so",
+        "the ranker's list holds sector 0 alone when sector 1 arrives. The",
+        "selection walks the whole list and the report holds one beam.",
     ]
 
     # refusals before the sweep
@@ -630,6 +735,9 @@ def fullscale():
     registers = [0xFF, 1, 16, SLOT_LENGTH, 256, 64]
     delays = [0, 2272, 4544, 6816, 9088, 1136, 3408, 5680]
     build = Builder("fullscale", registers, delays, seed=20)
+    build.idle_singles = 1
+    build.idle_burst = 3
+    build.idle_pause = 8
     scene = Scene(20, 1, 256, 64, fullscale=True)
     scene.amplitude = np.random.default_rng([20, 4]).uniform(60.0, 118.0, scene.amplitude.shape)
 
@@ -652,7 +760,7 @@ def fullscale():
         "carries unclipped training. Ties between sectors are in `workload`.",
         "Note that the window energy of clean training is the power of its",
         "single peak, so the bank energies stay far below 2^31.",
-    ]
+    ] + IDLE_NOTE + PAUSE_NOTE
 
     build.event(m.EVENT_START, LEAD_LINES)
     build.advance(LEAD_LINES + ARM_LEAD - GAP)
@@ -702,13 +810,15 @@ def expect(name, result):
     if name == "skew":
         check(all(chain_aligned(0, c) for c in range(8)), "skew: depth aligned")
         check(not chain_aligned(1, 6) and chain_aligned(2, 6), "skew: chain 6 skipped once")
+        check(not chain_aligned(1, 0) and chain_aligned(2, 0), "skew: chain 0 skipped once")
         check(not chain_aligned(3, 2) and chain_aligned(4, 2), "skew: chain 2 joins at field 4")
     if name == "tolerance":
         check(chain_aligned(1, 3) and not chain_aligned(5, 3), "tolerance: bounds")
     if name == "faults":
         check(not chain_aligned(0, 2) and chain_aligned(1, 2), "faults: missing marker")
         lost = {d.index: d.lost_from for d in fields}
-        check(lost[1][5] == 2 and lost[2][6] == 3, "faults: lost slots")
+        check(lost[0][0] == 3 and lost[1][5] == 2 and lost[2][3] == 1 and lost[2][6] == 3, "faults: lost slots")
+        check(all(chain_aligned(3, c) for c in range(8)), "faults: every chain back in field 3")
     if name == "resets":
         check(len(result.reports) == 2 and sum(s.aborted for s in result.sweeps) == 2, "resets: two aborted sweeps")
 
@@ -770,13 +880,17 @@ def write_index(rows, total_lines):
         "again. Its seeds are fixed, and the output is the same on every run.",
         "",
         "The file formats, events and runs are described in the RXSS verification",
-        "document. Two conventions are added here.",
+        "document. Three conventions are added here.",
         "",
         "- A dump entry that no sweep of the run has defined (power-up contents,",
         "  or the sectors of a sweep that a core reset ended) is written as two",
         "  words of `ffffffff`. The low word of a real entry is never all ones,",
         "  because its count cannot exceed 16. You must skip both words of such",
         "  an entry when you compare.",
+        "- A single line with `lane_valid` low inside a field is an idle clock,",
+        "  and its `lane_data` is random. The field's samples are the words of",
+        "  the lines with `lane_valid` high. Eight or more such lines in a row are",
+        "  a stopped lane, which stands for words that the lane never sent.",
         "- In `overflow`, chain 7 is disabled and lane 7 is the lane to run fast.",
         "",
         "Some frames leave after the last line of the streams (a dump takes 4,096",

@@ -8,6 +8,7 @@ import numpy as np
 DESKEW_DEPTH = 16
 WINDOW_MARGIN = 4
 SKIP_ENTRIES = DESKEW_DEPTH + WINDOW_MARGIN + 4
+STOP_LINES = 8
 CHAINS = 8
 SLOTS = 8
 BANK_WORDS = 256
@@ -357,6 +358,9 @@ def unpack_words(words):
     return samples_i.reshape(-1), samples_q.reshape(-1)
 
 
+DATA_MASK = (1 << 64) - 1
+
+
 def lane_line(valid, start, data):
     return int(valid) << 65 | int(start) << 64 | int(data)
 
@@ -492,7 +496,9 @@ class Alignment:
         return unpack_words(np.array(words, dtype=np.uint64))
 
     def stop_position(self, chain, marker_line, slot_length):
-        # Return the field sample at which a stopped lane is dropped.
+        # Return the field sample at which a stopped lane is dropped. A single
+        # line with lane_valid low is an idle clock and loses no sample, while
+        # STOP_LINES or more in a row stand for words that the lane never sent.
         lane = self.case.lanes[chain]
         words = 0
         line = marker_line
@@ -504,12 +510,37 @@ class Alignment:
             run = 0
             while line + run < len(lane) and not lane[line + run] >> 65:
                 run += 1
-            if run >= 8:
+            if run >= STOP_LINES:
                 return 4 * words, line + run
-            if run > 2:
-                raise ModelError("lane %d stops for %d lines, neither a stall nor a drop" % (chain, run))
+            if run > 1:
+                raise ModelError("lane %d idles for %d lines in a row inside a field" % (chain, run))
             line += run
         return None, None
+
+    def words_before(self, chain, marker_line, time):
+        # Count the field's words that reach the lane port before a time.
+        lane = self.case.lanes[chain]
+        end = self.case.chain_line_at(chain, time)
+        whole = int(np.floor(end))
+        valid = sum(lane[line] >> 65 for line in range(marker_line, min(whole, len(lane))))
+        if whole < len(lane) and lane[whole] >> 65:
+            valid += end - whole
+        return valid
+
+    def word_skew(self, markers, kept, slot_length):
+        # Return the largest spread in ps between the arrivals of one field
+        # word on the aligned chains, over the words that they keep.
+        count = 2 * slot_length
+        times = np.full((CHAINS, count), np.nan)
+        for chain, words in kept.items():
+            lines = self.field_lines(chain, markers[chain], slot_length)[:words]
+            times[chain, :len(lines)] = [self.case.line_time(chain, line) for line in lines]
+        present = ~np.isnan(times)
+        several = present.sum(axis=0) >= 2
+        if not several.any():
+            return 0.0, 0.0
+        spread = np.nanmax(times[:, several], axis=0) - np.nanmin(times[:, several], axis=0)
+        return float(spread[0]) if several[0] else 0.0, float(spread.max())
 
     def decide(self, sweep, field_index, position, config):
         case = self.case
@@ -572,27 +603,47 @@ class Alignment:
                 skip_line = case.chain_line_at(chain, close_time)
                 self.blocked_until[chain] = self.discard_end(chain, skip_line, slot_length)
 
-        # find drops inside the field
+        # find stopped lanes
+        kept = {}
+        stop_times = {}
         for chain in range(CHAINS):
             if not result.aligned[chain]:
                 continue
             line = markers[chain]
+            kept[chain] = 2 * slot_length
             stop, resume_line = self.stop_position(chain, line, slot_length)
             if stop is not None:
                 result.lost_from[chain] = self.lost_slot(chain, stop, stop, config, "stop")
                 result.notes.append((chain, "lane stopped at field sample %d" % stop))
                 self.blocked_until[chain] = self.discard_end(chain, resume_line, slot_length)
+                kept[chain] = stop // 4
+                stop_times[chain] = case.line_time(chain, self.field_lines(chain, line, slot_length)[stop // 4 - 1] + 1)
+
+        # find lane resets inside the field
+        for chain in list(kept):
+            line = markers[chain]
             end_time = self.field_end_time(chain, line, slot_length)
             arrival = case.line_time(chain, line)
             for reset_chain, begin, end in self.lane_resets:
                 if reset_chain != chain or not arrival <= begin < end_time:
                     continue
-                latest = max(case.line_time(c, markers[c]) for c in range(CHAINS) if result.aligned[c])
-                high = 4 * (case.chain_line_at(chain, begin) - line)
-                low = high - 2 * (latest - arrival) / ENTRY_PS - 32
+
+                # bound the lockstep position by the slowest chain still running
+                running = [c for c in kept if c not in stop_times or stop_times[c] > begin]
+                slowest = min(self.words_before(c, markers[c], begin) for c in running)
+                own = self.words_before(chain, line, begin)
+                high = 4 * own
+                low = 4 * slowest - 32
                 lost = self.lost_slot(chain, low, high, config, "reset")
                 result.lost_from[chain] = min(result.lost_from[chain], lost)
                 result.notes.append((chain, "lane reset near field sample %d" % high))
+                kept[chain] = min(kept[chain], int(np.floor(own)))
+
+        # Idle clocks inside the field delay a chain against the others, and
+        # the skew they add counts against the deskew depth like marker skew.
+        marker_skew, largest = self.word_skew(markers, kept, slot_length)
+        if largest > max(marker_skew, DESKEW_DEPTH * ENTRY_PS):
+            raise ModelError("field %d: idle clocks take the chain skew to %.1f entries" % (field_index, largest / ENTRY_PS))
         return result
 
     def discard_end(self, chain, from_line, slot_length):

@@ -81,6 +81,25 @@ def lane_case(delays, marker_shift, missing=()):
     return m.Case(setup=setup, lanes=lanes, fields=fields, events=events), field_words
 
 
+def insert_idle(case, chain, field_index, words, run=1):
+    # Insert idle lines before field words and take as many pad lines after the field.
+    lane = case.lanes[chain]
+    marker = case.fields[field_index][chain]
+    for word in sorted(words, reverse=True):
+        for _ in range(run):
+            lane.insert(marker + word, m.lane_line(0, 0, 0x0123456789ABCDEF))
+    end = marker + 2 * CONFIG["slot_length"] + len(words) * run
+    del lane[end:end + len(words) * run]
+
+
+def refused(case):
+    try:
+        m.run_case(case)
+    except m.ModelError:
+        return True
+    return False
+
+
 def main():
     began = time.time()
 
@@ -270,6 +289,30 @@ def main():
     case, _ = lane_case([0] * 8, {}, missing={(1, 6)})
     result = m.run_case(case)
     check("missing marker skips the chain", not result.sweeps[0].fields[1].aligned[6])
+
+    # idle clocks and stopped lanes
+    print("idle clocks", flush=True)
+    plain = m.run_case(lane_case([0] * 8, {})[0])
+    case, _ = lane_case([0] * 8, {})
+    insert_idle(case, 2, 0, [1, 60, 62, 700])
+    result = m.run_case(case)
+    field = result.sweeps[0].fields[0]
+    check("single idle clocks lose no sample", result.reports == plain.reports and all(field.aligned) and min(field.lost_from) == m.SLOTS)
+    case, _ = lane_case([0] * 8, {})
+    insert_idle(case, 2, 0, [60], run=2)
+    check("two idle clocks in a row are refused", refused(case))
+    case, _ = lane_case([0] * 8, {})
+    insert_idle(case, 5, 0, [94], run=m.STOP_LINES)
+    result = m.run_case(case)
+    check("a stopped lane loses the slots after the stop", result.sweeps[0].fields[0].lost_from[5] == 1)
+    case, _ = lane_case([0, depth, 0, 0, 0, 0, 0, 0], {})
+    insert_idle(case, 1, 0, [10])
+    check("idle clocks past the depth are refused", refused(case))
+    case, _ = lane_case([0, depth, 0, 0, 0, 0, 0, 0], {})
+    insert_idle(case, 1, 0, [10])
+    for chain in (0, 2, 3, 4, 5, 6, 7):
+        insert_idle(case, chain, 0, [9])
+    check("idle clocks on every chain keep the skew", not refused(case))
 
     passed = sum(results)
     failed = len(results) - passed

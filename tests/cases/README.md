@@ -5,13 +5,17 @@ reference model. To change a case, you change the generator and run it
 again. Its seeds are fixed, and the output is the same on every run.
 
 The file formats, events and runs are described in the RXSS verification
-document. Two conventions are added here.
+document. Three conventions are added here.
 
 - A dump entry that no sweep of the run has defined (power-up contents,
   or the sectors of a sweep that a core reset ended) is written as two
   words of `ffffffff`. The low word of a real entry is never all ones,
   because its count cannot exceed 16. You must skip both words of such
   an entry when you compare.
+- A single line with `lane_valid` low inside a field is an idle clock,
+  and its `lane_data` is random. The field's samples are the words of
+  the lines with `lane_valid` high. Eight or more such lines in a row are
+  a stopped lane, which stands for words that the lane never sent.
 - In `overflow`, chain 7 is disabled and lane 7 is the lane to run fast.
 
 Some frames leave after the last line of the streams (a dump takes 4,096
@@ -21,14 +25,14 @@ streams end until every expected frame has arrived.
 | run | lines | fields | reports | dumps |
 |---|---|---|---|---|
 | workload | 25185 | 32 | 1 | 1 |
-| passes | 7665 | 8 | 2 | 1 |
+| passes | 7697 | 8 | 2 | 1 |
 | skew | 5338 | 5 | 2 | 0 |
 | tolerance | 5014 | 6 | 1 | 1 |
-| faults | 3457 | 4 | 1 | 1 |
-| rearm | 4968 | 6 | 2 | 0 |
+| faults | 3473 | 4 | 1 | 1 |
+| rearm | 4992 | 6 | 2 | 0 |
 | resets | 6161 | 6 | 2 | 0 |
 | reset_all | 2681 | 3 | 1 | 1 |
 | conflicts | 3789 | 2 | 1 | 1 |
-| fullscale | 12769 | 16 | 1 | 1 |
+| fullscale | 12833 | 16 | 1 | 1 |
 | overflow | 1864 | 2 | 1 | 0 |
-| total | 78891 | | | |
+| total | 79027 | | | |

@@ -10,6 +10,9 @@ field, and a start during that hold is refused. After the report a dump
 is taken and a start during the dump is refused. Then an unknown
 command and out-of-range register values are refused. Every refusal is
 read back from STATUS.
+Two slots of every chain on sector 0 carry the 16 strongest beams, so
+the ranker's list holds sector 0 alone when sector 1 arrives. The
+selection walks the whole list and the report holds one beam.
 
 | sweep | fields | chains not aligned | report |
 |---|---|---|---|

@@ -11,6 +11,13 @@ the report holds chain 1, slot 5. Three more beams clip on I only
 carries unclipped training. Ties between sectors are in `workload`.
 Note that the window energy of clean training is the power of its
 single peak, so the bank energies stay far below 2^31.
+Every lane idles for four single lane clocks inside each field. Three
+of them sit before the same three words on every lane, at a point that
+moves from field to field, and the fourth before a random word of its
+own, which is the word after the marker on one lane in turn. Each lies
+in the part of a slot that its record reads, and each carries random
+data that differs from the words around it.
+The last five to eight lines before every marker are idle as well.
 
 | sweep | fields | chains not aligned | report |
 |---|---|---|---|
@@ -18,4 +25,4 @@ single peak, so the bank energies stay far below 2^31.
 
 | lines | fields | reports | dumps |
 |---|---|---|---|
-| 12769 | 16 | 1 | 1 |
+| 12833 | 16 | 1 | 1 |

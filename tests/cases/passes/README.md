@@ -7,6 +7,12 @@ sweep of 2 sectors on the same banks. Every field follows the previous
 one with no lane word between them. The dump after the second sweep
 holds two-pass sums for sectors 0 and 1 and the first sweep's records
 for sectors 2 and 3.
+Every lane idles for four single lane clocks inside each field. Three
+of them sit before the same three words on every lane, at a point that
+moves from field to field, and the fourth before a random word of its
+own, which is the word after the marker on one lane in turn. Each lies
+in the part of a slot that its record reads, and each carries random
+data that differs from the words around it.
 
 | sweep | fields | chains not aligned | report |
 |---|---|---|---|
@@ -15,4 +21,4 @@ for sectors 2 and 3.
 
 | lines | fields | reports | dumps |
 |---|---|---|---|
-| 7665 | 8 | 2 | 1 |
+| 7697 | 8 | 2 | 1 |

@@ -7,6 +7,13 @@ in the second. Two fields pass between the sweeps while no sweep runs,
 and the second sweep is started while the second of them is on the air.
 Chain 3 carries the strongest beams, which appear only in the second
 report.
+Every lane idles for four single lane clocks inside each field. Three
+of them sit before the same three words on every lane, at a point that
+moves from field to field, and the fourth before a random word of its
+own, which is the word after the marker on one lane in turn. Each lies
+in the part of a slot that its record reads, and each carries random
+data that differs from the words around it.
+The last five to eight lines before every marker are idle as well.
 
 | sweep | fields | chains not aligned | report |
 |---|---|---|---|
@@ -15,4 +22,4 @@ report.
 
 | lines | fields | reports | dumps |
 |---|---|---|---|
-| 4968 | 6 | 2 | 0 |
+| 4992 | 6 | 2 | 0 |
