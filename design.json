@@ -77,16 +77,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=passes +stall=25 +seed=2",
-      "+test=skew +seed=3",
+      "+test=passes +stall=25 +pause=97 +seed=2",
+      "+test=skew +pause=89 +seed=3",
       "+test=tolerance +seed=4",
-      "+test=faults +stall=25 +seed=5",
-      "+test=rearm +seed=6",
+      "+test=faults +stall=25 +pause=53 +seed=5",
+      "+test=rearm +pause=71 +seed=6",
       "+test=resets +stall=10 +seed=7",
-      "+test=reset_all +seed=8 +verilator+rand+reset+2",
+      "+test=reset_all +verilator+rand+reset+2 +seed=8",
       "+test=conflicts +stall=50 +seed=9",
-      "+test=fullscale +seed=10",
-      "+test=overflow +fast_lane=7 +seed=11"
+      "+test=fullscale +pause=61 +seed=10",
+      "+test=overflow +fast_lane=7 +seed=11",
+      "+test=workload +stall=30 +pause=113 +verilator+rand+reset+2 +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

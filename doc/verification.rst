@@ -85,7 +85,9 @@ the events in the order of the file.
      - unused
      - unused
    * - 2
-     - write the dump command once every report before it has left
+     - write the dump command; if the sweep's last field has ended, first
+       wait until every report before it has left, otherwise write it at once
+       and expect it to be refused
      - unused
      - unused
    * - 3
@@ -109,10 +111,10 @@ the events in the order of the file.
      - unused
      - length in ns
    * - 8
-     - read ``STATUS``, expect bits 11:8 equal to the argument, then clear
-       them
+     - read ``STATUS``, expect bits 11:8 equal to bits 3:0 of the argument,
+       then clear them
      - unused
-     - expected bits 11:8
+     - expected bits 11:8, in bits 3:0
 
 Events that the model needs for its expected output are in the streams
 themselves. A missing marker is a field whose marker word has ``lane_start``
@@ -154,9 +156,13 @@ Runs
      - A full sweep of 32 sectors, 8 weight vectors and 8 chains at the full
        lane rate, with drifting phases and skews up to the depth. Every dump
        word and report word matches. Prints ``FIGURE report_cycles`` (core
-       cycles from the last sample of the last field at the lane ports to the
-       last report word) and ``FIGURE sustained_gsps`` (all lane samples of
-       the sweep divided by its duration, 0 unless every word matched).
+       cycles from the lane clock edge that launches the last word of the
+       last field on the latest lane to the last report word) and
+       ``FIGURE sustained_gsps`` (the sum over the lanes of each lane's
+       samples from its first field's marker word to its last field's last
+       word, divided by that lane's own time span, 0 unless every word
+       matched). A second workload run stalls ``res_ready`` and idles the
+       lanes, with random power-up state.
    * - ``passes``
      - A one-pass sweep, then a two-pass sweep over fewer sectors on the same
        banks, with the shortest field gap: entries accumulate over passes,
@@ -170,7 +176,8 @@ Runs
        beyond the upper bound (skipped, flagged, and back at the next field),
        and a sweep armed between two chains' markers (DR-1, DR-3, second
        review cases 1 and 2). Chain 0 is also 27 entries late in one field,
-       which overflows its deskew buffer and sets the flag.
+       so it is skipped and discards. A chain that kept writing its late
+       entries would overflow its deskew buffer and set the flag.
    * - ``tolerance``
      - One chain's skew grows by one word per field. Entries are either
        correct or flagged, and the run prints ``FIGURE deskew_tolerance``,
@@ -201,8 +208,9 @@ Runs
        beams: no overflow, and ties broken by chain, sector and weight
        vector (DR-7).
    * - ``overflow``
-     - A lane clocked faster than 440 MHz until its elastic buffer overflows:
-       the flag is set and the other chains are unaffected (DR-11).
+     - Chain 7 is disabled and lane 7 runs at 625 MHz until ``CHAIN_FLAGS``
+       shows its elastic buffer overflow, then at 440 MHz again. The flag is
+       set and the other chains are unaffected (DR-11).
 
 The bench also checks, in every run, that no deskew buffer is read empty and
 that no elastic or deskew buffer overflows except in ``overflow``, through the

@@ -395,12 +395,12 @@ def workload():
 
 
 def passes():
-    registers = [0xFF, 4, 1, SLOT_LENGTH, 280, 48]
+    registers = [0xFF, 4, 1, SLOT_LENGTH, 336, 48]
     delays = [0, 4544, 2272, 9088, 13632, 1136, 6816, 11360]
     build = Builder("passes", registers, delays, seed=12)
     build.idle_singles = 1
     build.idle_burst = 3
-    scene = Scene(12, 4, 280, 48)
+    scene = Scene(12, 4, 336, 48)
     for chain, sector, slot, amplitude in [
         (0, 0, 3, 50), (1, 1, 4, 47), (2, 2, 5, 45), (3, 3, 6, 43),
         (4, 0, 7, 41), (5, 1, 0, 40), (6, 3, 1, 39), (7, 2, 2, 37),
@@ -408,7 +408,9 @@ def passes():
     ]:
         scene.set(chain, sector, slot, amplitude)
     build.description = [
-        "A one-pass sweep of 4 sectors (window 280, 48 taps), then a two-pass",
+        "A one-pass sweep of 4 sectors (window 336, 48 taps, ending with the",
+        "slot, so the next field starts before the slot-7 records are written",
+        "and the descriptor queue holds two fields), then a two-pass",
         "sweep of 2 sectors on the same banks. Every field follows the previous",
         "one with no lane word between them. The dump after the second sweep",
         "holds two-pass sums for sectors 0 and 1 and the first sweep's records",
