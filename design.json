@@ -32,7 +32,42 @@
       "target_ns": 1.0
     },
     {
-      "port": "lane_rclk",
+      "port": "lane_rclk[0]",
+      "period_ns": 2.272,
+      "target_ns": 2.272
+    },
+    {
+      "port": "lane_rclk[1]",
+      "period_ns": 2.272,
+      "target_ns": 2.272
+    },
+    {
+      "port": "lane_rclk[2]",
+      "period_ns": 2.272,
+      "target_ns": 2.272
+    },
+    {
+      "port": "lane_rclk[3]",
+      "period_ns": 2.272,
+      "target_ns": 2.272
+    },
+    {
+      "port": "lane_rclk[4]",
+      "period_ns": 2.272,
+      "target_ns": 2.272
+    },
+    {
+      "port": "lane_rclk[5]",
+      "period_ns": 2.272,
+      "target_ns": 2.272
+    },
+    {
+      "port": "lane_rclk[6]",
+      "period_ns": 2.272,
+      "target_ns": 2.272
+    },
+    {
+      "port": "lane_rclk[7]",
       "period_ns": 2.272,
       "target_ns": 2.272
     },

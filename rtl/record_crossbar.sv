@@ -1,6 +1,8 @@
 // Record crossbar and field descriptor queue
 
-module record_crossbar (
+module record_crossbar
+  import rxss_pkg::*;
+(
   input  logic             clk,
   input  logic             rst,
 
@@ -51,8 +53,13 @@ module record_crossbar (
     end
   end
 
+  // Register only the record bits that can be non-zero. The partitions drive
+  // the reserved bits as constants, which would leave these registers
+  // without a timing arc.
   always_ff @(posedge clk) begin
-    stage_a_data <= rec_data;
+    for (int chain = 0; chain < 8; chain++) begin
+      stage_a_data[chain] <= rec_data[chain] & RECORD_LIVE_BITS;
+    end
   end
 
   // stage B at the crossbar input

@@ -56,4 +56,8 @@ package rxss_pkg;
   localparam logic [7:0] REPORT_HEADER = 8'h52;
   /* verilator lint_on UNUSEDPARAM */
 
+  // record bits that can be non-zero: energy below 2^28, peak delay below 64,
+  // flags 7:5 and slot 2:0
+  localparam logic [63:0] RECORD_LIVE_BITS = 64'h0FFF_FFFF_FFFF_3FE7;
+
 endpackage

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/rxss_top/results/1_synth.v"
-odb = "build/rxss_top/results/6_final.odb"
-gds = "build/rxss_top/results/6_final.gds"
+synth = "build/rxss_top/results/asap7/rxss_top/base/1_2_yosys.v"
+odb = "build/rxss_top/results/asap7/rxss_top/base/6_final.odb"
+gds = "build/rxss_top/results/asap7/rxss_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,3 +29,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Scan ports in functional mode, where scan_en holds every flop on its data input
+[[timing.port]]
+name = ["scan_en", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]

@@ -1,0 +1,47 @@
+# rxss_top scan shift mode
+
+# Clocks
+# Both clock muxes select scan_clk, so it is the only clock.
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Test controls
+# Select scan_clk on every clock mux and force every clock gate on.
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift, so that every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# The functional clocks reach only the clock muxes, which select scan_clk in this mode.
+set_case_analysis 0 [get_ports {core_clk cfg_clk lane_rclk[*]}]
+
+# The tester holds every reset released while shifting.
+set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n rst_lane_n[*]}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The metric banks have a typical view only, so they get 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+source /opt/signoff/sdc.tcl
+
+# Ports
+set scan_edge [at_mean_arrival scan_clk]
+set timed_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(test_mode|scan_en|core_clk|cfg_clk|lane_rclk|rst_)} [get_name $port]]} {
+    lappend timed_inputs $port
+  }
+}
+set_input_delay {*}$scan_edge -max 2500 $timed_inputs
+set_input_delay {*}$scan_edge -min 0 $timed_inputs
+set_output_delay {*}$scan_edge -max 2500 [all_outputs]
+set_output_delay {*}$scan_edge -min 0 [all_outputs]

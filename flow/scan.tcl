@@ -1,0 +1,254 @@
+# Scan insertion
+
+# Swap every plain rising-edge flop for the scan flop of the same drive and Vt
+proc scan_swap {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+
+  set enable_bterm [$block findBTerm scan_en]
+  if {$enable_bterm eq "NULL"} {
+    error "scan: the design has no scan_en port"
+  }
+  set enable_net [$enable_bterm getNet]
+  if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block scan_en]
+    $enable_bterm connect $enable_net
+  }
+
+  set swapped 0
+  set left_out {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+      if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+        lappend left_out "[$inst getName] ($master_name)"
+      }
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set data_net [[$inst findITerm D] getNet]
+    set output_net [[$inst findITerm QN] getNet]
+
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    [$scan_inst findITerm CLK] connect $clock_net
+    [$scan_inst findITerm D] connect $data_net
+    [$scan_inst findITerm SE] connect $enable_net
+    if {$output_net ne "NULL"} {
+      [$scan_inst findITerm QN] connect $output_net
+    }
+    incr swapped
+  }
+
+  puts "scan: $swapped flops swapped for SDFH"
+  puts "scan: [llength $left_out] sequential cells left out of the chains"
+  foreach entry [lsort $left_out] {
+    puts "scan:   $entry"
+  }
+}
+
+# Follow a clock net back through buffers, gates and muxes to one of the named ports
+proc scan_clock_source {net ports {depth 0}} {
+  if {$net eq "NULL" || $depth > 16} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $ports} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {![$input isInputSignal]} {
+        continue
+      }
+      set source [scan_clock_source [$input getNet] $ports [expr {$depth + 1}]]
+      if {$source ne ""} {
+        return $source
+      }
+    }
+  }
+  return ""
+}
+
+# The port buffer on a port's net, found by the buffer pin that the net reaches
+proc scan_port_buffer {net pin} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq $pin && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Order cells in bands of rows, alternating direction, upward or downward
+proc scan_serpentine {cells upward} {
+  set band 2.16
+  set keyed {}
+  foreach cell $cells {
+    lassign [$cell getLocation] x y
+    set row [expr {int($y / 1000.0 / $band)}]
+    lappend keyed [list $row $x $cell]
+  }
+  set ordered {}
+  set rows [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
+  if {!$upward} {
+    set rows [lreverse $rows]
+  }
+  set flip 0
+  foreach row $rows {
+    set in_row [lsort -integer -index 1 [lsearch -all -inline -index 0 -integer $keyed $row]]
+    if {$flip} {
+      set in_row [lreverse $in_row]
+    }
+    foreach entry $in_row {
+      lappend ordered [lindex $entry 2]
+    }
+    set flip [expr {!$flip}]
+  }
+  return $ordered
+}
+
+# Stitch the scan flops into chains by location.
+# The main clock's flops start and end every chain; all other flops sit in the middle of chain 0,
+# with a DLLx1 lockup latch wherever the chain changes clock.
+proc scan_stitch {chain_count main_clock clock_ports {first_port 0}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+  # Sort the flops by clock
+  set main {}
+  set others {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set source [scan_clock_source [[$inst findITerm CLK] getNet] $clock_ports]
+    if {$source eq ""} {
+      error "scan: no clock port found for [$inst getName]"
+    }
+    if {$source eq $main_clock} {
+      lappend main $inst
+    } else {
+      dict lappend others $source $inst
+    }
+  }
+  set other_count 0
+  dict for {source cells} $others {
+    incr other_count [llength $cells]
+    puts "scan: [llength $cells] flops on $source"
+  }
+  puts "scan: [llength $main] flops on $main_clock"
+
+  # Share the main flops out so that the chains come out even, chain 0 keeping two at least
+  set total [expr {[llength $main] + $other_count}]
+  set target [expr {($total + $chain_count - 1) / $chain_count}]
+  set first_share [expr {max(2, $target - $other_count)}]
+  set rest_share [expr {([llength $main] - $first_share + $chain_count - 2) / ($chain_count - 1)}]
+
+  # Give each chain a vertical slice of the main flops, in the order of its scan_in pins
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pin [[$block findBTerm "scan_in\[[expr {$first_port + $chain}]\]"] getBBox]
+    lappend chains [list [$pin xMin] $chain]
+  }
+  set by_x [lsort -integer -index 0 [lmap inst $main {list [lindex [$inst getLocation] 0] $inst}]]
+  set slices {}
+  set start 0
+  foreach entry [lsort -integer -index 0 $chains] {
+    set chain [lindex $entry 1]
+    set share [expr {$chain == 0 ? $first_share : $rest_share}]
+    dict set slices $chain [lmap pair [lrange $by_x $start [expr {$start + $share - 1}]] {lindex $pair 1}]
+    incr start $share
+  }
+
+  set latch_count 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    # Go up the left half of the slice and come down the right half
+    set slice [dict get $slices $chain]
+    set half [expr {[llength $slice] / 2}]
+    set order [scan_serpentine [lrange $slice 0 [expr {$half - 1}]] 1]
+    if {$chain == 0} {
+      dict for {source cells} $others {
+        lappend order {*}[scan_serpentine $cells 0]
+      }
+    }
+    lappend order {*}[scan_serpentine [lrange $slice $half end] 0]
+
+    # Keep a synchronizer's first stage off the end of the chain
+    set last [expr {[llength $order] - 1}]
+    while {[string match *stage1 [[lindex $order $last] getName]]} {
+      incr last -1
+    }
+    set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
+
+    # Connect scan_in, the flops and scan_out
+    set port [expr {$first_port + $chain}]
+    set in_bterm [$block findBTerm "scan_in\[$port\]"]
+    set previous_net [$in_bterm getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "scan_in_$port"]
+      $in_bterm connect $previous_net
+    }
+    set port_buffer [scan_port_buffer $previous_net A]
+    if {$port_buffer ne ""} {
+      set previous_net [[$port_buffer findITerm Y] getNet]
+    }
+    set previous_source $main_clock
+    set previous_clock NULL
+    set previous_place {0 0}
+    foreach inst $order {
+      set source [scan_clock_source [[$inst findITerm CLK] getNet] $clock_ports]
+      if {$source ne $previous_source} {
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latch_count"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${latch_count}_q"]
+        [$latch findITerm CLK] connect $previous_clock
+        [$latch findITerm D] connect $previous_net
+        [$latch findITerm Q] connect $latch_net
+        lassign [$inst getLocation] x y
+        $latch setLocation [expr {([lindex $previous_place 0] + $x) / 2}] [expr {([lindex $previous_place 1] + $y) / 2}]
+        $latch setPlacementStatus PLACED
+        set previous_net $latch_net
+        incr latch_count
+      }
+      [$inst findITerm SI] connect $previous_net
+      set previous_net [[$inst findITerm QN] getNet]
+      set previous_source $source
+      set previous_clock [[$inst findITerm CLK] getNet]
+      set previous_place [$inst getLocation]
+    }
+
+    # Replace the tie that the RTL put on scan_out, behind the port buffer where there is one
+    set out_bterm [$block findBTerm "scan_out\[$port\]"]
+    set port_buffer [scan_port_buffer [$out_bterm getNet] Y]
+    if {$port_buffer ne ""} {
+      set sink [$port_buffer findITerm A]
+    } else {
+      set sink $out_bterm
+    }
+    set old_net [$sink getNet]
+    $sink disconnect
+    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+      foreach iterm [$old_net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+    $sink connect $previous_net
+    puts "scan: chain $port has [llength $order] flops"
+  }
+  puts "scan: $latch_count lockup latches"
+}
