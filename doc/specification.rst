@@ -591,6 +591,30 @@ The largest window is 64 taps and the largest pass count 16, and the energy
 shift of 10 bits keeps 16 full-scale records within the 32-bit bank energy
 (see Window and energy). The repeat count needs 5 bits for 16.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane ports go straight from the top's pins to the partition's pins, which
+lie about 2 um apart on the same layer as the lane clock, so the partition
+keeps the top's budget of 60 ps to 900 ps against its ``lane_rclk`` pin.
+
+Every ``core_clk`` signal at the spine edge is registered at both ends. Of a
+cycle, 970 ps are left after the 30 ps setup uncertainty. The top's share is
+its register's clock-to-output (about 55 ps), up to 300 um of buffered wiring
+(about 150 ps), the 100 ps skew over both levels and the top's setup (about
+25 ps), which is 330 ps, rounded up to 400 ps. Inputs therefore arrive
+400 ps after the mean clock arrival and outputs must be ready 400 ps before
+the next one, which leaves 570 ps inside the partition. The minimum of 0 ps
+holds, because the top register's clock-to-output and wire cover the 10 ps
+hold uncertainty. In ``shift`` the scan ports get 2.0 ns in and out: the
+5.0 ns period less 100 ps of uncertainty and twice 2.0 ns leaves 900 ps for
+the wiring between partitions and the skew between the top's trunk and the
+partitions' ``scan_clk`` pins.
+
+Every crossing inside the partition is bounded to 800 ps, the
+specification's limit for the Gray pointer buses, which the partition applies
+to its reset and status synchronizers too.
+
 Floorplan and clocking
 ----------------------
 
@@ -607,6 +631,41 @@ unrotated, with their pins facing the crossbar, and the crossbar, bank
 pipelines and sweep control. The register file, configuration crossing,
 ranker, result link and reset logic sit in the southwest, next to the west
 ports.
+
+The sizes follow from the trial synthesis (32,541 cells in a partition,
+4,914 um2 before scan) at the planned 58% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - die
+     - 0 to 487.0
+     - 0 to 253.8
+     - the whole block
+   * - partition
+     - 94.2 wide
+     - 94.2 high
+     - one ``rxss_chain``, core 91.9 x 91.9 um
+   * - north row
+     - from 2.0, channels of 10 um
+     - top of the die
+     - P0 to P3, R0
+   * - PLL keep-out
+     - 414.7 to 487.0
+     - 155.7 to 253.8
+     - no cells, no routing on any layer
+   * - south row
+     - flush east, channels of 10 um
+     - bottom of the die
+     - P4 to P7, MX
+   * - spine
+     - 0 to 487.0
+     - between the rows
+     - eight banks in one row, crossbar, bank pipelines, sweep control
 
 ``core_clk`` enters on the east edge just south of the keep-out, passes its
 mux, and runs west along the spine as a balanced trunk to the centre of each

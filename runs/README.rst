@@ -1,0 +1,71 @@
+RXSS runs
+=========
+
+Each row is a flow run that reached the stage named. Slack figures are at SS
+(0.63 V, 100 C) with 5% derates and the specification's uncertainty, in ps.
+Before the clock tree the clocks are ideal. Hold is not repaired before the
+clock tree, so no hold figure is given there. Cells are standard cells
+without taps and fill. A record of each run that decided something is in the
+file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - 1
+     - partition
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 32,541
+     - 4,914
+     - 001-partition-synthesis.rst
+   * - 2
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 41,617
+     - 5,260 and 8 banks
+     - 002-top-synthesis.rst
+   * - 3
+     - partition
+     - placement
+     - +122.8
+     - 0
+     -
+     -
+     -
+     - 32,237 placed
+     - die 8,874
+     - 003-partition-placement.rst
+   * - 4
+     - top
+     - placement
+     - +68.9
+     - 0
+     -
+     -
+     -
+     - about 41,000 placed
+     - die 123,600
+     - 004-top-placement.rst
+
+Testbench runs that decided something are recorded in
+005-mutants.rst.
