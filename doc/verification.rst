@@ -167,7 +167,11 @@ Runs
      - A one-pass sweep, then a two-pass sweep over fewer sectors on the same
        banks, with the shortest field gap: entries accumulate over passes,
        the first pass overwrites the older sweep, and pass flags follow the
-       records, not the field counter (DR-2, second review case 4). Every
+       records, not the field counter (DR-2). In the second sweep one chain
+       is disabled and two chains miss a marker, one in the first pass and
+       one in the last, so the dump shows zero entries for the disabled chain
+       and flagged one-pass sums, never the older sweep's data (second review
+       case 4). Every
        lane idles four times in each field, three of them in the pattern
        idle, word, idle, word, idle, which lets the elastic buffer's reader
        catch up with its writer.

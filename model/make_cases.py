@@ -412,9 +412,13 @@ def passes():
         "slot, so the next field starts before the slot-7 records are written",
         "and the descriptor queue holds two fields), then a two-pass",
         "sweep of 2 sectors on the same banks. Every field follows the previous",
-        "one with no lane word between them. The dump after the second sweep",
-        "holds two-pass sums for sectors 0 and 1 and the first sweep's records",
-        "for sectors 2 and 3.",
+        "one with no lane word between them. In the second sweep chain 7 is",
+        "disabled, chain 3 misses its marker in the first pass of sector 1,",
+        "and chain 5 misses its marker in the last pass of sector 0. The dump",
+        "after the second sweep holds two-pass sums for sectors 0 and 1, with",
+        "zero entries for chain 7 and one-pass sums with the chain error flag",
+        "where a record was lost, and the first sweep's records for sectors 2",
+        "and 3.",
     ] + IDLE_NOTE
 
     build.event(m.EVENT_START, LEAD_LINES)
@@ -424,10 +428,13 @@ def passes():
     start = build.field_end(3) + REPORT_GAP
     build.write(start - 40, 0x04, 2)
     build.write(start - 40, 0x05, 2)
+    build.write(start - 40, 0x03, 0x7F)
     build.event(m.EVENT_START, start)
     build.base = start + ARM_LEAD
-    for position in range(4):
-        build.field(scene, position % 2, gap=0, instance=1 + position // 2)
+    build.field(scene, 0, gap=0, instance=1)
+    build.field(scene, 1, gap=0, instance=1, missing={3})
+    build.field(scene, 0, gap=0, instance=2, missing={5})
+    build.field(scene, 1, gap=0, instance=2)
     build.event(m.EVENT_DUMP, build.field_end(7) + 40)
     return build
 

@@ -6,9 +6,13 @@ A one-pass sweep of 4 sectors (window 336, 48 taps, ending with the
 slot, so the next field starts before the slot-7 records are written
 and the descriptor queue holds two fields), then a two-pass
 sweep of 2 sectors on the same banks. Every field follows the previous
-one with no lane word between them. The dump after the second sweep
-holds two-pass sums for sectors 0 and 1 and the first sweep's records
-for sectors 2 and 3.
+one with no lane word between them. In the second sweep chain 7 is
+disabled, chain 3 misses its marker in the first pass of sector 1,
+and chain 5 misses its marker in the last pass of sector 0. The dump
+after the second sweep holds two-pass sums for sectors 0 and 1, with
+zero entries for chain 7 and one-pass sums with the chain error flag
+where a record was lost, and the first sweep's records for sectors 2
+and 3.
 Every lane idles for four single lane clocks inside each field. Three
 of them sit before the same three words on every lane, at a point that
 moves from field to field, and the fourth before a random word of its
@@ -19,7 +23,7 @@ data that differs from the words around it.
 | sweep | fields | chains not aligned | report |
 |---|---|---|---|
 | 0 | 0 to 3 | none | report_0.hex |
-| 1 | 4 to 7 | none | report_1.hex |
+| 1 | 4 to 7 | field 5, chain 3, missing marker<br>field 6, chain 5, missing marker | report_1.hex |
 
 | lines | fields | reports | dumps |
 |---|---|---|---|
