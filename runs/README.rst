@@ -69,3 +69,6 @@ file named in the last column.
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.
+
+The Gray pointer buses of the placed partition are recorded in
+006-gray-buses.rst.

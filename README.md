@@ -31,7 +31,7 @@ estimates, and the banks have a typical-only view.
 | beam report latency | 2,200 cycles | 46 cycles | bench `workload` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples | bench `tolerance` |
-| Gray bus delay, spread | 800 ps, 200 ps | 112.3 ps, 17.5 ps (placed partition) | `make check-gray` |
+| Gray bus delay, spread | 800 ps, 200 ps | 111.4 ps, 15.7 ps (placed partition, estimate) | `runs/006-gray-buses.rst` |
 | core_clk insertion, skew | 600 ps, 100 ps | open: no tree yet | |
 | lane_rclk insertion, skew | 350 ps, 80 ps | open: no tree yet | |
 | starting utilization, partition | 58% | 58% of the synthesized area (67.5% after the scan swap) | run 3 |
