@@ -38,9 +38,17 @@ SYNTH_INPUTS_rxss_chain := $(CHAIN_RTL_FILES) flow/asap7_wrappers.v flow/rxss_ch
 FLOORPLAN_INPUTS_rxss_chain := flow/scan.tcl flow/rxss_chain/floorplan.tcl flow/rxss_chain/pins.tcl flow/rxss_chain/pdn.tcl
 PLACE_INPUTS_rxss_chain := flow/rxss_chain/place.tcl flow/supply_connect.tcl
 
-SYNTH_INPUTS_rxss_top := $(RTL_FILES) flow/asap7_wrappers.v flow/rxss_top/config.mk flow/rxss_top/synth.tcl constraints/rxss_top_func.sdc
+# The top is built on the routed partition's views once they exist, else on the placed partition's abstract.
+TOP_CHAIN_VIEWS := $(if $(wildcard build/rxss_chain/views/rxss_chain.lef),build/rxss_chain/views,build/rxss_chain/abstract)
+export RXSS_CHAIN_VIEWS := $(CURDIR)/$(TOP_CHAIN_VIEWS)
+export RXSS_CHAIN_GDS := $(CURDIR)/build/rxss_chain/results/asap7/rxss_chain/base/6_final.gds
+
+# The partition's LEF counts among the synthesis inputs, because 1_synth.odb keeps the partition's master
+# and the flow gets these files as old ones, so a new LEF alone would not rebuild it.
+SYNTH_INPUTS_rxss_top := $(RTL_FILES) flow/asap7_wrappers.v flow/rxss_top/config.mk flow/rxss_top/synth.tcl constraints/rxss_top_func.sdc \
+  $(TOP_CHAIN_VIEWS)/rxss_chain.lef
 FLOORPLAN_INPUTS_rxss_top := flow/scan.tcl flow/rxss_top/floorplan.tcl flow/rxss_top/layout.tcl flow/rxss_top/pdn.tcl \
-  build/rxss_chain/abstract/rxss_chain.lef build/rxss_chain/abstract/rxss_chain_slow.lib build/rxss_chain/abstract/rxss_chain_fast.lib
+  $(TOP_CHAIN_VIEWS)/rxss_chain.lef $(TOP_CHAIN_VIEWS)/rxss_chain_slow.lib $(TOP_CHAIN_VIEWS)/rxss_chain_fast.lib
 PLACE_INPUTS_rxss_top := flow/rxss_top/place.tcl flow/supply_connect.tcl
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -109,12 +117,52 @@ synth-top: build/rxss_top/stamps/synth
 	@grep -A1 "Chip area for top module" build/rxss_top/reports/asap7/rxss_top/base/synth_stat.txt
 	@echo "synth-top: done, $(call results,rxss_top)/1_2_yosys.v"
 
-place-top: abstract-chain synth-top build/rxss_top/stamps/floorplan build/rxss_top/stamps/place
+# Once the routed partition's views exist, the top no longer needs the placed partition's abstract.
+place-top: $(if $(filter build/rxss_chain/abstract,$(TOP_CHAIN_VIEWS)),abstract-chain) synth-top build/rxss_top/stamps/floorplan build/rxss_top/stamps/place
 	@echo "place-top: start"
 	@$(call flow_step,rxss_top,place) > /dev/null
 	@echo "place-top: done, $(call results,rxss_top)/3_place.odb"
 	@RXSS_LEVEL=rxss_top RXSS_ODB=$(call results,rxss_top)/3_place.odb \
 	  openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl 2>&1 | tee build/rxss_top/check_floorplan.log | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
+
+# ---------------------------------------------------------------------------
+# Top back end
+# ---------------------------------------------------------------------------
+
+CTS_INPUTS_rxss_top := flow/rxss_top/clock_trunk.tcl flow/rxss_top/clock_edit.tcl flow/rxss_top/cts_repair.tcl
+ROUTE_INPUTS_rxss_top := flow/rxss_top/final_rc.tcl
+$(eval $(call stage_stamp,rxss_top,cts,CTS))
+$(eval $(call stage_stamp,rxss_top,route,ROUTE))
+
+top_backend = $(call flow_step,rxss_top,NUM_CORES=8 $(foreach file,$(CTS_INPUTS_rxss_top) $(ROUTE_INPUTS_rxss_top),--old-file=$(CURDIR)/$(file)) $(1))
+
+.PHONY: cts-top grt-top route-top gds-top signoff-top
+
+cts-top: place-top build/rxss_top/stamps/cts
+	@echo "cts-top: start"
+	@$(call top_backend,cts) > /dev/null
+	@echo "cts-top: done, $(call results,rxss_top)/4_cts.odb"
+
+grt-top: cts-top build/rxss_top/stamps/route
+	@echo "grt-top: start"
+	@$(call top_backend,grt) > /dev/null
+	@echo "grt-top: done, $(call results,rxss_top)/5_1_grt.odb"
+
+route-top: grt-top
+	@echo "route-top: start"
+	@$(call top_backend,route) > /dev/null
+	@echo "route-top: done, $(call results,rxss_top)/5_route.odb"
+
+# The GDS merge needs the routed partition's own GDS
+gds-top: route-top
+	@test -f $(RXSS_CHAIN_GDS) || { echo "gds-top: no partition GDS at $(RXSS_CHAIN_GDS)"; exit 1; }
+	@echo "gds-top: start"
+	@$(call top_backend,finish) > /dev/null
+	@echo "gds-top: done, $(call results,rxss_top)/6_final.odb and 6_final.gds"
+
+signoff-top: gds-top
+	@echo "signoff-top: start"
+	signoff run signoff/rxss_top.toml -j 8 --out build/signoff/rxss_top_full
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -123,7 +171,7 @@ place-top: abstract-chain synth-top build/rxss_top/stamps/floorplan build/rxss_t
 .PHONY: help clean-flow
 
 help:
-	@echo "Flow targets: synth-chain place-chain abstract-chain ci-place synth-top place-top clean-flow"
+	@echo "Flow targets: synth-chain place-chain abstract-chain ci-place synth-top place-top cts-top grt-top route-top gds-top signoff-top clean-flow"
 
 clean-flow:
 	rm -rf build/rxss_chain build/rxss_top
@@ -176,3 +224,72 @@ check-channels:
 
 ci:
 	scripts/ci
+
+# ---------------------------------------------------------------------------
+# Partition back end
+# ---------------------------------------------------------------------------
+
+CHAIN_RESULTS := $(call results,rxss_chain)
+CHAIN_LOGS := build/rxss_chain/logs/asap7/rxss_chain/base
+CHAIN_VIEWS := build/rxss_chain/views
+
+CTS_INPUTS_rxss_chain := flow/rxss_chain/backend.mk flow/rxss_chain/clock_branches.tcl \
+  flow/rxss_chain/cts_tree.tcl flow/rxss_chain/cts_repair.tcl flow/rxss_chain/report_timing.tcl
+ROUTE_INPUTS_rxss_chain := flow/rxss_chain/route_report.tcl
+FINISH_INPUTS_rxss_chain := flow/rxss_chain/final_report.tcl
+
+$(eval $(call stage_stamp,rxss_chain,cts,CTS))
+$(eval $(call stage_stamp,rxss_chain,route,ROUTE))
+$(eval $(call stage_stamp,rxss_chain,finish,FINISH))
+
+# Run one back-end target of the partition's flow on eight cores
+backend_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/rxss_chain/backend.mk WORK_HOME=$(CURDIR)/build/rxss_chain \
+  NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" \
+  $(foreach file,$(SYNTH_INPUTS_rxss_chain) $(FLOORPLAN_INPUTS_rxss_chain) $(PLACE_INPUTS_rxss_chain),--old-file=$(CURDIR)/$(file)) \
+  $(1) >> build/rxss_chain/backend.log 2>&1 || { tail -30 build/rxss_chain/backend.log; exit 1; }
+
+.PHONY: route-chain views-chain signoff-chain
+
+route-chain: place-chain build/rxss_chain/stamps/cts build/rxss_chain/stamps/route build/rxss_chain/stamps/finish
+	@echo "route-chain: clock tree"
+	@$(call backend_step,cts)
+	@grep -h "^summary: cts" $(CHAIN_LOGS)/4_1_cts.log
+	@echo "route-chain: global route"
+	@$(call backend_step,grt)
+	@grep -h "^summary: global_route\|overflow" $(CHAIN_LOGS)/5_1_grt.log | tail -4
+	@echo "route-chain: detailed route and fill"
+	@$(call backend_step,route)
+	@grep -h "Number of violations\|Total wire length =" $(CHAIN_LOGS)/5_2_route.log | tail -2
+	@echo "route-chain: final report and GDS"
+	@$(call backend_step,finish)
+	@grep -h "^summary: final" $(CHAIN_LOGS)/6_report.log
+	@echo "route-chain: done, $(CHAIN_RESULTS)/6_final.gds"
+
+# Partition views for the top, one corner a session
+views-chain: route-chain
+	@mkdir -p $(CHAIN_VIEWS)
+	@for corner in slow fast typical; do \
+	  echo "views-chain: $$corner"; \
+	  env -u RXSS_FLOW_SDC RXSS_CORNER=$$corner RXSS_RESULTS=$(CHAIN_RESULTS) RXSS_OUT=$(CHAIN_VIEWS) \
+	    openroad -no_init -exit -threads 8 flow/rxss_chain/views.tcl > $(CHAIN_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(CHAIN_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	@echo "views-chain: done, $(CHAIN_VIEWS)"
+
+signoff-chain: route-chain
+	signoff validate signoff/rxss_chain.toml
+	signoff run signoff/rxss_chain.toml -j 8 --out build/signoff/rxss_chain_full
+
+# ---------------------------------------------------------------------------
+# Sign-off of both levels
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Each level in a make of its own, so that the top is read with the views that the partition has just written
+signoff:
+	$(MAKE) views-chain
+	$(MAKE) signoff-chain
+	$(MAKE) signoff-top
+	$(MAKE) own-checks

@@ -3,7 +3,8 @@ RXSS runs
 
 Each row is a flow run that reached the stage named. Slack figures are at SS
 (0.63 V, 100 C) with 5% derates and the specification's uncertainty, in ps.
-Before the clock tree the clocks are ideal. Hold is not repaired before the
+Before the clock tree the clocks are ideal. From the clock tree on, setup
+and hold are the worst over SS and FF in the flow's functional constraints. Hold is not repaired before the
 clock tree, so no hold figure is given there. Cells are standard cells
 without taps and fill. A record of each run that decided something is in the
 file named in the last column.
@@ -66,6 +67,50 @@ file named in the last column.
      - about 41,000 placed
      - die 123,600
      - 004-top-placement.rst
+   * - 10
+     - partition
+     - clock tree and repair
+     - +27.9
+     - 0
+     - +10.0
+     -
+     -
+     - 41,457
+     - 77% of the core
+     - 010-partition-clock-tree.rst
+   * - 11
+     - partition
+     - global route
+     - +25.0
+     - 0
+     - +9.5
+     - 0
+     -
+     - 41,961
+     - 78% of the core
+     - 011-partition-route.rst
+   * - 30
+     - top, on the altered abstract
+     - clock tree
+     - -93.7
+     - -121.7
+     - +10.7
+     -
+     -
+     - 50,546 own
+     - die 123,600
+     - 030-top-clock-trunk.rst
+   * - 30
+     - top, on the altered abstract
+     - detailed route, first iteration, stopped
+     -
+     -
+     -
+     - 0
+     - 18,183
+     - 50,546 own
+     - die 123,600
+     - 030-top-clock-trunk.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

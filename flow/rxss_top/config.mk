@@ -13,11 +13,18 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SYNTH_BLACKBOXES = rxss_chain
 
 # Keep the partition's views away from Yosys, which refuses the parameters on its instances against a Liberty cell.
+# The Makefile names the views: the routed partition's, or the placed partition's abstract until those exist.
 ifneq ($(RXSS_NETLIST_ONLY),1)
-CHAIN_VIEWS = $(RXSS_ROOT)/build/rxss_chain/abstract
+CHAIN_VIEWS = $(RXSS_CHAIN_VIEWS)
 export ADDITIONAL_LEFS += $(CHAIN_VIEWS)/rxss_chain.lef
 export ADDITIONAL_LIBS += $(CHAIN_VIEWS)/rxss_chain_slow.lib
+export RXSS_CHAIN_SLOW_LIB = $(CHAIN_VIEWS)/rxss_chain_slow.lib
 endif
+
+# Timing corners for every stage after synthesis, with the banks' typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CHAIN_VIEWS)/rxss_chain_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CHAIN_VIEWS)/rxss_chain_fast.lib
 export SYNTH_CANONICALIZE_TCL = $(RXSS_FLOW)/rxss_top/synth.tcl
 
 # Synthesis
@@ -47,3 +54,21 @@ export MACRO_ROWS_HALO_Y = 1
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(RXSS_FLOW)/rxss_top/place.tcl
 export POST_DETAIL_PLACE_TCL = $(RXSS_FLOW)/supply_connect.tcl
+
+# Clock tree: own trunk along the spine, trees below its register heads, repair once the tree is built
+export PRE_CTS_TCL = $(RXSS_FLOW)/rxss_top/clock_trunk.tcl
+export POST_CTS_TCL = $(RXSS_FLOW)/rxss_top/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+export SKIP_REPORT_METRICS = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(RXSS_FLOW)/rxss_top/final_rc.tcl
+export ADDITIONAL_GDS = $(RXSS_CHAIN_GDS)
+# The platform ships no layout for the banks, so they stay empty cells in the GDS and black boxes at sign-off.
+export GDS_ALLOW_EMPTY = fakeram_256x64
