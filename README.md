@@ -15,8 +15,11 @@ The picture shows the placed top: the eight partitions in two rows, the
 eight banks in the spine, and the PLL keep-out at the northeast corner.
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
-and the flow through placement are complete at both levels. The clock trees,
-routing, GDS and the full sign-off runs are open (see Open items).
+and the flow through placement are complete at both levels. The partition's
+clock tree is built and it routes globally without overflow. The top's clock
+trunk was tried through global route on an altered abstract of the
+partition. The routed GDS of both levels and the full sign-off runs are open
+(see Open items).
 
 ## Targets and results
 
@@ -27,13 +30,13 @@ estimates, and the banks have a typical-only view.
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz | +122.8 ps partition, +68.9 ps top (placed, ideal clocks) | runs 3 and 4 |
-| hold at SS and FF, both modes | met | open: repaired after the clock tree | |
+| hold at SS and FF, both modes | met | partition after the tree: func +11.0 ps SS, +7.4 ps FF; shift +3.1 ps SS, -12.2 ps FF (placement parasitics) | run 10 |
 | beam report latency | 2,200 cycles | 46 cycles | bench `workload` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples | bench `tolerance` |
 | Gray bus delay, spread | 800 ps, 200 ps | 111.4 ps, 15.7 ps (placed partition, estimate) | `runs/006-gray-buses.rst` |
-| core_clk insertion, skew | 600 ps, 100 ps | open: no tree yet | |
-| lane_rclk insertion, skew | 350 ps, 80 ps | open: no tree yet | |
+| core_clk insertion, skew | 600 ps, 100 ps (250 ps in a partition) | partition 213 to 257 ps, 44 ps skew (estimate at CTS); top to partition pin 312 ps (altered abstract) | runs 10 and 30 |
+| lane_rclk insertion, skew | 350 ps, 80 ps | 136 to 152 ps, 16 ps (estimate at CTS) | run 10 |
 | starting utilization, partition | 58% | 58% of the synthesized area (67.5% after the scan swap) | run 3 |
 | top channels | 12 um | 9.9 to 10.3 um | `make check-channels` |
 | SLVT share | 32% | 12.4% over the whole design (placed) | `make check-slvt` |
@@ -79,9 +82,14 @@ results kept. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Clock trees, routing, GDS, the partition's final views and a full sign-off
-  run at both levels.
-- Hold repair at SS and FF in both modes; IR drop; DRC and LVS.
+- Detailed routing and GDS of the partition (its router was converging, at 2
+  violations, when these figures were taken), its final views, and the top
+  rebuilt on them through GDS; a full sign-off run at both levels.
+- Partition core insertion reads 257 ps at CTS against its 250 ps share, and
+  the top's port-to-partition-pin delay 312 ps against its 300 ps share.
+- Shift-mode hold at FF misses by 12.2 ps on the first stages of the
+  synchronizers, which the flow's functional constraints do not check.
+- IR drop, DRC and LVS.
 - Scan shift simulation through the stitched top (the partition's four chains
   pass `make check-scan` on the placed netlist).
 - Two mutants survive and are taken as unreachable: the bank's saturation
