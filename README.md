@@ -82,9 +82,11 @@ results kept. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Detailed routing and GDS of the partition (its router was converging, at 2
-  violations, when these figures were taken), its final views, and the top
-  rebuilt on them through GDS; a full sign-off run at both levels.
+- Detailed routing and GDS of the partition (its router reached 2
+  violations after 70 minutes and was stopped before it finished; `make
+  route-chain` runs it again from the global-route database), its final
+  views, and the top rebuilt on them through GDS; a full sign-off run at both
+  levels.
 - Partition core insertion reads 257 ps at CTS against its 250 ps share, and
   the top's port-to-partition-pin delay 312 ps against its 300 ps share.
 - Shift-mode hold at FF misses by 12.2 ps on the first stages of the
