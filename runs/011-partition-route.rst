@@ -54,9 +54,10 @@ resources:
 
 Detailed routing took 13 minutes for its first pass on eight cores, which
 left 11,942 violations, then 1,187, 754, 73, 23, 5 and 5 after the following
-iterations. The next one, on stubborn tiles, was still running after more
-than seven minutes when this record was written, so the routed timing,
-the final cell count and the GDS are not in it. The long first pass matches
+iterations. The next one, on stubborn tiles, was at 2 violations after 14
+minutes when the run was stopped, so there is no routed timing, final cell
+count or GDS from this run. ``make route-chain`` starts again from the
+global-route database. The long first pass matches
 the 78% utilization that the hold buffers left.
 
 Both modes, one corner a session
