@@ -60,7 +60,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define stage_stamp
 build/$(1)/stamps/$(2): FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $$($(3)_INPUTS_$(1)); echo "$(DONT_USE) $(FLOW_HOME)"; } > $$@.new
+	@{ sha256sum $$($(3)_INPUTS_$(1)); echo "$(DONT_USE) $(FLOW_HOME)$$(if $$($(3)_SETTINGS_$(1)), $$($(3)_SETTINGS_$(1)))"; } > $$@.new
 	@if ! cmp -s $$@.new $$@; then \
 	  echo "$(1): $(2) inputs changed"; \
 	  $$(call orfs,$(1),clean_$(2)) > /dev/null; \
@@ -131,6 +131,12 @@ place-top: $(if $(filter build/rxss_chain/abstract,$(TOP_CHAIN_VIEWS)),abstract-
 
 CTS_INPUTS_rxss_top := flow/rxss_top/clock_trunk.tcl flow/rxss_top/clock_edit.tcl flow/rxss_top/cts_repair.tcl
 ROUTE_INPUTS_rxss_top := flow/rxss_top/final_rc.tcl
+
+# The partitions' pins lie under their own M5 blockage, and where a top M7 strap crosses a pin the global
+# router sees no vertical track at all, so a few dozen pin cells stay over capacity by one however long it
+# iterates (77 after 30 iterations and 33 minutes). The detailed router reaches those pins from outside the
+# partition, so the global route stops after five iterations and keeps that overflow.
+ROUTE_SETTINGS_rxss_top := GLOBAL_ROUTE_ARGS='-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose'
 $(eval $(call stage_stamp,rxss_top,cts,CTS))
 $(eval $(call stage_stamp,rxss_top,route,ROUTE))
 
@@ -145,12 +151,12 @@ cts-top: place-top build/rxss_top/stamps/cts
 
 grt-top: cts-top build/rxss_top/stamps/route
 	@echo "grt-top: start"
-	@$(call top_backend,grt) > /dev/null
+	@$(call top_backend,$(ROUTE_SETTINGS_rxss_top) grt) > /dev/null
 	@echo "grt-top: done, $(call results,rxss_top)/5_1_grt.odb"
 
 route-top: grt-top
 	@echo "route-top: start"
-	@$(call top_backend,route) > /dev/null
+	@$(call top_backend,$(ROUTE_SETTINGS_rxss_top) route) > /dev/null
 	@echo "route-top: done, $(call results,rxss_top)/5_route.odb"
 
 # The GDS merge needs the routed partition's own GDS
@@ -188,9 +194,9 @@ CHAIN_NETLIST ?= $(call results,rxss_chain)/1_2_yosys.v
 TOP_NETLIST ?= $(call results,rxss_top)/1_2_yosys.v
 openroad_check = openroad -no_init -exit -threads 4 $(1) 2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
 
-.PHONY: own-checks check-reset check-reset-netlist check-gray check-clock-tree check-slvt check-scan check-channels
+.PHONY: own-checks check-reset check-reset-netlist check-gray check-clock-tree check-slvt check-scan check-channels check-flat check-flat-clocks
 
-own-checks: check-reset check-reset-netlist check-gray check-clock-tree check-slvt check-scan check-channels
+own-checks: check-reset check-reset-netlist check-gray check-clock-tree check-slvt check-scan check-channels check-flat
 
 check-reset:
 	scripts/reset_check --level rxss_chain
@@ -212,9 +218,25 @@ check-slvt:
 
 check-scan:
 	scripts/scan_shift --level rxss_chain --design $(CHAIN_ODB)
+	scripts/scan_shift --level rxss_top --design $(TOP_ODB) --partition $(CHAIN_ODB)
 
 check-channels:
 	RXSS_ODB=$(TOP_ODB) $(call openroad_check,scripts/channels.tcl)
+
+# Flat timing of both levels from their sign-off runs, one mode and corner a session (check-flat-func_typical also works).
+# OpenSTA reads it, because it joins the parasitics of the two levels at the partition pins.
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+sta_check = sta -no_init -no_splash -threads 4 -exit $(1) 2>&1
+
+check-flat: $(FLAT_SESSIONS:%=check-flat-%) check-flat-clocks
+
+check-flat-%:
+	@mkdir -p build/flat
+	RXSS_MODE=$(word 1,$(subst _, ,$*)) RXSS_CORNER=$(word 2,$(subst _, ,$*)) $(call sta_check,scripts/flat_timing.tcl) | tee build/flat/timing_$*.log
+
+check-flat-clocks:
+	@mkdir -p build/flat
+	RXSS_LEVEL=rxss_top $(call sta_check,scripts/clock_tree.tcl) | tee build/flat/clock_tree.log
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -242,6 +264,22 @@ $(eval $(call stage_stamp,rxss_chain,cts,CTS))
 $(eval $(call stage_stamp,rxss_chain,route,ROUTE))
 $(eval $(call stage_stamp,rxss_chain,finish,FINISH))
 
+# The detailed router stops after this many iterations and writes what it has, so that a few residual
+# violations are left to the repair stage instead of costing a quarter of an hour an iteration.
+DROUTE_SETTINGS_rxss_chain := DETAILED_ROUTE_END_ITERATION=10
+
+# A change of the router's settings clears the detailed route and what follows, not the global route.
+build/rxss_chain/stamps/droute: FORCE
+	@mkdir -p $(@D)
+	@echo "$(DROUTE_SETTINGS_rxss_chain)" > $@.new
+	@if ! cmp -s $@.new $@; then \
+	  echo "rxss_chain: detailed route settings changed"; \
+	  rm -f $(CHAIN_RESULTS)/5_2_route.odb $(CHAIN_RESULTS)/5_3_fillcell.odb $(CHAIN_RESULTS)/5_route.odb $(CHAIN_RESULTS)/5_route.sdc; \
+	  mv $@.new $@; \
+	else \
+	  rm $@.new; \
+	fi
+
 # Run one back-end target of the partition's flow on eight cores
 backend_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rxss_chain/backend.mk WORK_HOME=$(CURDIR)/build/rxss_chain \
@@ -249,9 +287,28 @@ backend_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(foreach file,$(SYNTH_INPUTS_rxss_chain) $(FLOORPLAN_INPUTS_rxss_chain) $(PLACE_INPUTS_rxss_chain),--old-file=$(CURDIR)/$(file)) \
   $(1) >> build/rxss_chain/backend.log 2>&1 || { tail -30 build/rxss_chain/backend.log; exit 1; }
 
-.PHONY: route-chain views-chain signoff-chain
+.PHONY: route-chain eco-chain views-chain signoff-chain
 
-route-chain: place-chain build/rxss_chain/stamps/cts build/rxss_chain/stamps/route build/rxss_chain/stamps/finish
+# Cell swaps on the routed partition, for shift-mode hold. Its result replaces the
+# database that the final stage reads, and it runs again whenever the routed database or the script changes.
+ECO_INPUTS_rxss_chain := flow/rxss_chain/eco.tcl $(CHAIN_RESULTS)/5_3_fillcell.odb
+
+eco-chain:
+	@mkdir -p build/rxss_chain/stamps
+	@sha256sum $(ECO_INPUTS_rxss_chain) > build/rxss_chain/stamps/eco.new
+	@if cmp -s build/rxss_chain/stamps/eco.new build/rxss_chain/stamps/eco && [ -f $(CHAIN_RESULTS)/5_4_eco.odb ]; then \
+	  rm build/rxss_chain/stamps/eco.new; \
+	  echo "eco-chain: up to date"; \
+	else \
+	  RXSS_RESULTS=$(CHAIN_RESULTS) RXSS_REPORTS=$(CURDIR)/build/rxss_chain/reports/asap7/rxss_chain/base \
+	    openroad -no_init -exit -threads 8 flow/rxss_chain/eco.tcl > $(CHAIN_LOGS)/5_4_eco.log 2>&1 \
+	    || { tail -30 $(CHAIN_LOGS)/5_4_eco.log; exit 1; }; \
+	  cp $(CHAIN_RESULTS)/5_4_eco.odb $(CHAIN_RESULTS)/5_route.odb; \
+	  mv build/rxss_chain/stamps/eco.new build/rxss_chain/stamps/eco; \
+	  grep -h "^eco:" $(CHAIN_LOGS)/5_4_eco.log | grep -v " slack " ; \
+	fi
+
+route-chain: place-chain build/rxss_chain/stamps/cts build/rxss_chain/stamps/route build/rxss_chain/stamps/droute build/rxss_chain/stamps/finish
 	@echo "route-chain: clock tree"
 	@$(call backend_step,cts)
 	@grep -h "^summary: cts" $(CHAIN_LOGS)/4_1_cts.log
@@ -259,8 +316,10 @@ route-chain: place-chain build/rxss_chain/stamps/cts build/rxss_chain/stamps/rou
 	@$(call backend_step,grt)
 	@grep -h "^summary: global_route\|overflow" $(CHAIN_LOGS)/5_1_grt.log | tail -4
 	@echo "route-chain: detailed route and fill"
-	@$(call backend_step,route)
+	@$(call backend_step,$(DROUTE_SETTINGS_rxss_chain) route)
 	@grep -h "Number of violations\|Total wire length =" $(CHAIN_LOGS)/5_2_route.log | tail -2
+	@echo "route-chain: ECO"
+	@$(MAKE) --no-print-directory eco-chain
 	@echo "route-chain: final report and GDS"
 	@$(call backend_step,finish)
 	@grep -h "^summary: final" $(CHAIN_LOGS)/6_report.log

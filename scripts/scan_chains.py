@@ -54,7 +54,9 @@ def read_netlist(path):
 
 # Find the next scan cell from a net, through buffers and inverters that a repair step may have added.
 # A flop's QN also drives functional logic, so a scan input on the net itself comes first.
-def next_hop(loads, partition_chains, net, depth):
+def next_hop(loads, partition_chains, net, depth, end):
+    if depth > 0 and net == end:
+        return "port", end, 0, 0
     for cell, name, pin, pins in loads.get(net, []):
         if cell.startswith("SDFH") and pin == "SI":
             return "flop", pins.get("QN"), 1, 1
@@ -64,12 +66,12 @@ def next_hop(loads, partition_chains, net, depth):
         if cell == PARTITION and match:
             length, invert = partition_chains[int(match.group(1))]
             return "partition", pins.get(f"scan_out[{match.group(1)}]"), length, invert
-    if depth >= 4:
+    if depth >= 64:
         return None
     for cell, name, pin, pins in loads.get(net, []):
         if pin != "A" or not re.match(r"(BUF|HB|INV)", cell):
             continue
-        hop = next_hop(loads, partition_chains, pins.get("Y"), depth + 1)
+        hop = next_hop(loads, partition_chains, pins.get("Y"), depth + 1, end)
         if hop is not None:
             kind, following, flops, inverted = hop
             return kind, following, flops, inverted + cell.startswith("INV")
@@ -91,11 +93,14 @@ def trace(path, first, count, partition_chains, label):
             steps += 1
             if steps > 1_000_000:
                 sys.exit(f"scan_chains: {label} chain {chain} loops")
-            hop = next_hop(loads, partition_chains, net, 0)
+            hop = next_hop(loads, partition_chains, net, 0, end)
             if hop is None or hop[1] is None:
                 sys.exit(f"scan_chains: {label} chain {chain} breaks at net {net} after {flops} flops")
             kind, net, hop_flops, inverted = hop
             flops += hop_flops
+            if kind == "port":
+                inversions += inverted
+                break
             latches += kind == "latch"
             partitions += kind == "partition"
             inversions += inverted

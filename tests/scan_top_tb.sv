@@ -45,7 +45,6 @@ module scan_top_tb;
   int longest = 0;
 
   initial begin
-    // Icarus reads a plusarg into a plain variable only, not an array word.
     for (int chain = 0; chain < CHAINS; chain++) begin
       int value;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), value)) begin
@@ -70,7 +69,6 @@ module scan_top_tb;
   logic [CHAINS-1:0] pattern [MAX_BITS];
   int errors [CHAINS];
   int compared [CHAINS];
-  int unknowns [CHAINS];
   int cycle = 0;
   int passed = 0;
 
@@ -85,9 +83,6 @@ module scan_top_tb;
           compared[chain]++;
           if (scan_out[chain] !== (pattern[cycle - length[chain]][chain] ^ invert[chain])) begin
             errors[chain]++;
-            if (scan_out[chain] === 1'bx || scan_out[chain] === 1'bz) begin
-              unknowns[chain]++;
-            end
             if (errors[chain] <= REPORT_LIMIT) begin
               $display("scan_shift: chain %0d cycle %0d: out %b, expected %b", chain, cycle,
                        scan_out[chain], pattern[cycle - length[chain]][chain] ^ invert[chain]);
@@ -116,8 +111,8 @@ module scan_top_tb;
         $display("PASS  chain %0d  %0d flops, %s, %0d bits compared", chain, length[chain], kind,
                  compared[chain]);
       end else begin
-        $display("FAIL  chain %0d  %0d flops, %0d of %0d bits wrong, %0d unknown", chain, length[chain],
-                 errors[chain], compared[chain], unknowns[chain]);
+        $display("FAIL  chain %0d  %0d flops, %0d of %0d bits wrong", chain, length[chain],
+                 errors[chain], compared[chain]);
       end
     end
     $display("scan_shift: %0d passed, %0d failed", passed, CHAINS - passed);

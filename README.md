@@ -58,7 +58,7 @@ top of those tools.
 |---|---|
 | `make ci` | the test command: model self-test, lock, design, bench, coverage and mutants at both levels, the four-state reset check, the partition flow through placement with its floorplan check, the top's synthesis, and `signoff run --early` on both levels |
 | `make place-chain`, `make place-top` | the flow of a level through global and detailed placement |
-| `make own-checks` | the project's own checks: reset, Gray buses, clock trees, SLVT share, scan shift, channels |
+| `make own-checks` | the project's own checks: reset, Gray buses, clock trees, SLVT share, scan shift, channels, and flat timing with both levels' clock trees from the sign-off runs (`make check-flat`, in OpenSTA) |
 | `python3 model/make_cases.py` | regenerates every case in `tests/cases/` |
 | `python3 model/test_model.py` | the reference model's self-test |
 
