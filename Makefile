@@ -27,6 +27,10 @@ export RXSS_CHAIN_RTL_FILES := $(abspath $(CHAIN_RTL_FILES))
 export RXSS_TOP_RTL_FILES := $(abspath $(RTL_FILES))
 export RXSS_FLOW_SDC := 1
 
+# Sign-off and the own checks read the constraints as they stand, without the flow's free scan_en
+NO_FLOW_SDC := env -u RXSS_FLOW_SDC
+SIGNOFF := $(NO_FLOW_SDC) signoff
+
 # DFFHQx4 has no scan twin, and the platform sets this list itself, so it goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -130,13 +134,18 @@ place-top: $(if $(filter build/rxss_chain/abstract,$(TOP_CHAIN_VIEWS)),abstract-
 # ---------------------------------------------------------------------------
 
 CTS_INPUTS_rxss_top := flow/rxss_top/clock_trunk.tcl flow/rxss_top/clock_edit.tcl flow/rxss_top/cts_repair.tcl
-ROUTE_INPUTS_rxss_top := flow/rxss_top/final_rc.tcl
+ROUTE_INPUTS_rxss_top := flow/rxss_top/final_rc.tcl flow/rxss_top/global_route.tcl
 
 # The partitions' pins lie under their own M5 blockage, and where a top M7 strap crosses a pin the global
 # router sees no vertical track at all, so a few dozen pin cells stay over capacity by one however long it
 # iterates (77 after 30 iterations and 33 minutes). The detailed router reaches those pins from outside the
-# partition, so the global route stops after five iterations and keeps that overflow.
-ROUTE_SETTINGS_rxss_top := GLOBAL_ROUTE_ARGS='-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose'
+# partition, so the global route stops after five iterations and keeps that overflow. The flow's repair at
+# global route is left out, with the incremental routes that would bracket it (flow/rxss_top/global_route.tcl),
+# because they stop on the same overflow; the top's timing is repaired after the clock tree. Antenna repair
+# is left out too: the kit has no antenna rules and no diode cell, and the repair step drops the global routes.
+ROUTE_SETTINGS_rxss_top := GLOBAL_ROUTE_ARGS='-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose' \
+  SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(RXSS_FLOW)/rxss_top/global_route.tcl DETAILED_ROUTE_END_ITERATION=20 \
+  SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 $(eval $(call stage_stamp,rxss_top,cts,CTS))
 $(eval $(call stage_stamp,rxss_top,route,ROUTE))
 
@@ -168,7 +177,7 @@ gds-top: route-top
 
 signoff-top: gds-top
 	@echo "signoff-top: start"
-	signoff run signoff/rxss_top.toml -j 8 --out build/signoff/rxss_top_full
+	$(SIGNOFF) run signoff/rxss_top.toml -j 8 --out build/signoff/rxss_top_full
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -192,7 +201,7 @@ CHAIN_ODB ?= $(call newest_odb,rxss_chain)
 TOP_ODB ?= $(call newest_odb,rxss_top)
 CHAIN_NETLIST ?= $(call results,rxss_chain)/1_2_yosys.v
 TOP_NETLIST ?= $(call results,rxss_top)/1_2_yosys.v
-openroad_check = openroad -no_init -exit -threads 4 $(1) 2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
+openroad_check = $(NO_FLOW_SDC) openroad -no_init -exit -threads 4 $(1) 2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
 
 .PHONY: own-checks check-reset check-reset-netlist check-gray check-clock-tree check-slvt check-scan check-channels check-flat check-flat-clocks
 
@@ -226,7 +235,7 @@ check-channels:
 # Flat timing of both levels from their sign-off runs, one mode and corner a session (check-flat-func_typical also works).
 # OpenSTA reads it, because it joins the parasitics of the two levels at the partition pins.
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
-sta_check = sta -no_init -no_splash -threads 4 -exit $(1) 2>&1
+sta_check = $(NO_FLOW_SDC) sta -no_init -no_splash -threads 4 -exit $(1) 2>&1
 
 check-flat: $(FLAT_SESSIONS:%=check-flat-%) check-flat-clocks
 
@@ -337,8 +346,8 @@ views-chain: route-chain
 	@echo "views-chain: done, $(CHAIN_VIEWS)"
 
 signoff-chain: route-chain
-	signoff validate signoff/rxss_chain.toml
-	signoff run signoff/rxss_chain.toml -j 8 --out build/signoff/rxss_chain_full
+	$(SIGNOFF) validate signoff/rxss_chain.toml
+	$(SIGNOFF) run signoff/rxss_chain.toml -j 8 --out build/signoff/rxss_chain_full
 
 # ---------------------------------------------------------------------------
 # Sign-off of both levels

@@ -100,6 +100,40 @@ foreach pass {1 2 3 4 5} {
 }
 puts "cts_repair: $pad_count pad buffers in all"
 
+# Buffer test_mode: a port buffer, then one buffer for each group of loads.
+# The flow neither buffers a port under case analysis nor repairs its net, so test_mode would
+# reach the clock muxes and the sixteen partition pins across the die over one wire.
+set test_mode_port [$block findBTerm test_mode]
+lassign [$test_mode_port getFirstPinLocation] found port_x port_y
+set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets test_mode] \
+  -location [list [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0}]] -buffer_name test_mode_buffer -net_name test_mode_net]
+set test_mode_net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+set groups {}
+foreach pin [get_pins -of_objects $test_mode_net -filter "direction == input"] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+  set column [expr {int($pin_x / 125000)}]
+  set row [expr {$pin_y > [[$block getDieArea] yCenter] ? "north" : "south"}]
+  dict lappend groups ${row}_$column $pin
+}
+dict for {group pins} $groups {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / 1000.0}]
+    set y [expr {$y + $pin_y / 1000.0}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $test_mode_net -load_pins $pins \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name test_mode_buffer_$group -net_name test_mode_net_$group
+  puts "cts_repair: test_mode buffer for $count pins in $group"
+}
+if {[dict size $groups] < 4} {
+  error "cts_repair: test_mode loads fell into [dict size $groups] groups"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
