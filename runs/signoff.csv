@@ -1,0 +1,17 @@
+name,figure,value
+rxss_chain,bench_deskew_tolerance,39
+rxss_chain,bench_report_cycles,46
+rxss_chain,bench_sustained_gsps,14.08
+rxss_chain,cell_area_um2,6516.76
+rxss_chain,core_area_um2,8447.07
+rxss_chain,die_area_um2,8874.21
+rxss_chain,excepted_endpoints,202
+rxss_chain,exceptions,19
+rxss_chain,hold_slack_ns,0.00068
+rxss_chain,max_delays_ns,0.8
+rxss_chain,period_ns,1
+rxss_chain,power_mw,28.2707
+rxss_chain,setup_slack_ns,0.049487
+rxss_chain,synth_cells,32541
+rxss_chain,timed_endpoints,42465
+rxss_chain,wire_length_um,114247
