@@ -357,7 +357,9 @@ signoff-chain: route-chain
 
 # Each level in a make of its own, so that the top is read with the views that the partition has just written
 signoff:
-	$(MAKE) views-chain
-	$(MAKE) signoff-chain
-	$(MAKE) signoff-top
-	$(MAKE) own-checks
+	@status=0; \
+	$(MAKE) views-chain || exit 1; \
+	$(MAKE) signoff-chain || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

@@ -111,9 +111,60 @@ file named in the last column.
      - 50,546 own
      - die 123,600
      - 030-top-clock-trunk.rst
+   * - 12
+     - partition
+     - detailed route, RVT swap ECO, GDS
+     - +58.0
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 41,961
+     - 78% of the core
+     - 012-partition-route.rst
+   * - 31
+     - top, on trial views of the routed partition
+     - global route, stopped on overflow
+     -
+     -
+     -
+     - 77
+     -
+     -
+     - die 123,600
+     - 031-top-global-route.rst
+   * - 32
+     - partition
+     - sign-off
+     - +49.5
+     - 0
+     - +0.68
+     -
+     - 0
+     - 41,961
+     - 6,517 in cells
+     - 032-first-full-signoff.rst
+   * - 32
+     - top, on the routed partition's views
+     - detailed route, GDS and sign-off
+     - -99.3
+     - -3,847
+     - -836.6
+     - 296 kept
+     - 0
+     - 46,361 own
+     - die 123,600
+     - 032-first-full-signoff.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.
 
 The Gray pointer buses of the placed partition are recorded in
 006-gray-buses.rst.
+
+From run 12 on, slack is taken from the sign-off runs where one exists
+(run 32), at the worst mode and corner; the flow's own extraction reads
+hold very differently (run 12).
+
+The RTL is frozen at commit ``aa377a4``. Every run from run 12 on is on
+that RTL.

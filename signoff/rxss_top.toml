@@ -124,14 +124,13 @@ from = ["chain_reset_n[1]"]
 to = ["u_chain_*.rst_core_n"]
 reason = "The core reset pipeline's last stage reaches the partitions on core_clk, where the partition's Liberty times it. Inside the partition it also asserts the lane-side reset_sync, which releases on lane_rclk"
 
-[[crossing]]
-scheme = "other"
-from = ["u_chain_*.rec_data"]
-to = ["u_crossbar.stage_a_data"]
-reason = "Records leave the partition's own core_clk record register, and the partition's Liberty times rec_data against core_clk. The partition also takes lane_rclk, so its outputs are not traced to one clock here"
-
 # Scan lockup latches
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "The scan stitch puts a DLLx1 lockup latch wherever a top chain passes between core_clk and cfg_clk registers, to hold the shifted bit across the skew between the two trees"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[24]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "zero by the register map: bits 31:24 are zero in every register but the block identifier, whose bits 24, 26, 27, 29 and 31 are zero"

@@ -9,42 +9,52 @@ vector in eight 256 x 64 metric banks, and reports up to eight disjoint
 beams on a 32-bit valid/ready link. The chain partition `rxss_chain` is
 hardened once and placed eight times in the top `rxss_top`.
 
-![rxss_top floorplan](doc/images/rxss_top.png)
+![rxss_top routed](doc/images/rxss_top.png)
 
-The picture shows the placed top: the eight partitions in two rows, the
-eight banks in the spine, and the PLL keep-out at the northeast corner.
+The picture shows the routed top without its supply grid: the eight
+partitions in two rows, the spine between them with the banks and the top's
+logic, and the PLL keep-out at the northeast corner. The routed partition
+is in `doc/images/rxss_chain_routed.png`.
 
-**Status: not signed off.** The RTL, testbench, reference model, constraints
-and the flow through placement are complete at both levels. The partition's
-clock tree is built and it routes globally without overflow. The top's clock
-trunk was tried through global route on an altered abstract of the
-partition. The routed GDS of both levels and the full sign-off runs are open
-(see Open items).
+**Status: not signed off.** Both levels are routed to GDS and have had a
+full `signoff run` in both modes (`runs/032-first-full-signoff.rst`). The
+partition ends SIGNOFF OPEN: 24 checks pass, and IR drop and the electrical
+check stand in `signoff/pending`. The top ends SIGNOFF FAIL on slack,
+electrical, clocks, IR drop and rtl, and the own checks fail on core_clk
+insertion and skew over both levels and on flat timing (see Open items).
+The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs of commit `aa377a4` and later, recorded in
-`runs/`. Placement figures have ideal clocks and estimated wires, so they are
-estimates, and the banks have a typical-only view.
+Layout figures come from the runs of commit `0b9af07` (the partition's
+layout was routed at `3491ce0` and is unchanged since), recorded in
+`runs/`. The banks have a typical-only view, so every figure through them is
+an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | +122.8 ps partition, +68.9 ps top (placed, ideal clocks) | runs 3 and 4 |
-| hold at SS and FF, both modes | met | partition after the tree: func +11.0 ps SS, +7.4 ps FF; shift +3.1 ps SS, -12.2 ps FF (placement parasitics) | run 10 |
+| core clock, setup at SS | 1.0 GHz | partition +49.5 ps; top -99.3 ps (bank read path, estimate) | `signoff run`, run 32 |
+| hold at SS and FF, both modes | met | partition +0.68 ps; top -22.4 ps at FF in func, -0.84 ns in shift | `signoff run`, run 32 |
 | beam report latency | 2,200 cycles | 46 cycles | bench `workload` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples | bench `tolerance` |
-| Gray bus delay, spread | 800 ps, 200 ps | 111.4 ps, 15.7 ps (placed partition, estimate) | `runs/006-gray-buses.rst` |
-| core_clk insertion, skew | 600 ps, 100 ps (250 ps in a partition) | partition 213 to 257 ps, 44 ps skew (estimate at CTS); top to partition pin 312 ps (altered abstract) | runs 10 and 30 |
-| lane_rclk insertion, skew | 350 ps, 80 ps | 136 to 152 ps, 16 ps (estimate at CTS) | run 10 |
+| Gray bus delay, spread | 800 ps, 200 ps | write 132.1 ps, 10.7 ps; read 113.9 ps, 18.2 ps (routed partition) | `make check-gray`, run 32 |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 483.0 to 648.3 ps, 165.3 ps (missed) | `make check-flat-clocks`, run 32 |
+| lane_rclk insertion, skew | 350 ps, 80 ps | 127.5 to 147.5 ps, 20.0 ps | `make check-flat-clocks`, run 32 |
 | starting utilization, partition | 58% | 58% of the synthesized area (67.5% after the scan swap) | run 3 |
-| top channels | 12 um | 9.9 to 10.3 um | `make check-channels` |
-| SLVT share | 32% | 12.4% over the whole design (placed) | `make check-slvt` |
-| static IR drop | 3% per rail | open: no routed grid yet | |
-| partition cells | about 26,000 | 32,541 | run 1 |
-| top cells of its own | about 16,000 | 41,617 | run 2 |
+| top channels | 12 um | 9.91 to 10.34 um | `make check-channels`, run 32 |
+| SLVT share | 32% | 11.0% over the whole design, 9.5% partition, 21.5% top | `make check-slvt`, run 32 |
+| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.52% VDD, 0.55% VSS; top 2.92% VDD, 6.74% VSS (missed) | `signoff run`, run 32 |
+| partition cells | about 26,000 | 32,541 synthesized, 41,961 routed | runs 1 and 12 |
+| top cells of its own | about 16,000 | 41,617 synthesized | run 2 |
 | bench coverage | 90% lines and branches | 98.8% and 98.6% | `signoff run --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
+| mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20; partition passes with 8 survivors | `signoff run`, run 32 |
+
+## RTL freeze
+
+The RTL is frozen at commit `aa377a4`, the last one that changed `rtl/`.
+Coverage is checked in CI (`make ci`). From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Using the repository
 
@@ -58,6 +68,10 @@ top of those tools.
 |---|---|
 | `make ci` | the test command: model self-test, lock, design, bench, coverage and mutants at both levels, the four-state reset check, the partition flow through placement with its floorplan check, the top's synthesis, and `signoff run --early` on both levels |
 | `make place-chain`, `make place-top` | the flow of a level through global and detailed placement |
+| `make route-chain` | the partition's clock tree, routing, ECO and GDS |
+| `make views-chain` | the partition's LEF and Liberty views, one corner a session |
+| `make gds-top` | the top, built on the partition's views, through routing and the merged GDS |
+| `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
 | `make own-checks` | the project's own checks: reset, Gray buses, clock trees, SLVT share, scan shift, channels, and flat timing with both levels' clock trees from the sign-off runs (`make check-flat`, in OpenSTA) |
 | `python3 model/make_cases.py` | regenerates every case in `tests/cases/` |
 | `python3 model/test_model.py` | the reference model's self-test |
@@ -82,20 +96,22 @@ results kept. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Detailed routing and GDS of the partition (its router reached 2
-  violations after 70 minutes and was stopped before it finished; `make
-  route-chain` runs it again from the global-route database), its final
-  views, and the top rebuilt on them through GDS; a full sign-off run at both
-  levels.
-- Partition core insertion reads 257 ps at CTS against its 250 ps share, and
-  the top's port-to-partition-pin delay 312 ps against its 300 ps share.
-- Shift-mode hold at FF misses by 12.2 ps on the first stages of the
-  synchronizers, which the flow's functional constraints do not check.
-- IR drop, DRC and LVS.
-- Scan shift simulation through the stitched top (the partition's four chains
-  pass `make check-scan` on the placed netlist).
-- Two mutants survive and are taken as unreachable: the bank's saturation
-  constant (16 full-scale records sum to 2^31, below the limit) and the bank
-  address select during a write (the write address equals the read address).
+Every miss of the sign-off runs stands in `signoff/pending` with its figure
+and cause. In short:
+
+- Partition: IR drop 0.52% and 0.55% against its 0.5% share; test_mode
+  drives 49 select pins over one net (538 ps slew) and the scan outputs have
+  no buffers. The ECO that buffers both stopped twice in detailed routing
+  (`runs/012-partition-route.rst`).
+- Top: the repair at global route is left out (`runs/031-top-global-route.rst`),
+  which leaves 247 slew misses and hold misses at FF; 536 ports have no
+  buffer; shift hold between the cfg and core trees misses by up to
+  0.84 ns; IR drop 6.74% on VSS; the rtl check reads the top's two reset
+  synchronizers as different from the RTL (equiv and gatesim pass).
+- core_clk over both levels: 483 to 648 ps and 165 ps of skew, with the
+  south partitions 80 ps late.
+- Mutants: the partition run passes its bars with eight survivors, and the
+  top run with survivors 7 and 30 (taken as unreachable in
+  `runs/005-mutants.rst`); the eight have no better test yet.
 - The top's own cell count is 2.6 times the plan, mainly in the ranker, the
   bank pipelines and the crossbar (`runs/002-top-synthesis.rst`).
