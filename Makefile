@@ -203,9 +203,14 @@ CHAIN_NETLIST ?= $(call results,rxss_chain)/1_2_yosys.v
 TOP_NETLIST ?= $(call results,rxss_top)/1_2_yosys.v
 openroad_check = $(NO_FLOW_SDC) openroad -no_init -exit -threads 4 $(1) 2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
 
-.PHONY: own-checks check-reset check-reset-netlist check-gray check-clock-tree check-slvt check-scan check-channels check-flat check-flat-clocks
+.PHONY: own-checks check-reset check-reset-netlist check-floorplan check-gray check-clock-tree check-slvt check-scan check-channels check-flat check-flat-clocks
 
-own-checks: check-reset check-reset-netlist check-gray check-clock-tree check-slvt check-scan check-channels check-flat
+own-checks: check-reset check-reset-netlist check-floorplan check-gray check-clock-tree check-slvt check-scan check-channels check-flat
+
+# Floorplan, utilization, scan coverage and legality of the newest database of each level
+check-floorplan:
+	RXSS_LEVEL=rxss_chain RXSS_ODB=$(CHAIN_ODB) $(call openroad_check,scripts/check_floorplan.tcl)
+	RXSS_LEVEL=rxss_top RXSS_ODB=$(TOP_ODB) $(call openroad_check,scripts/check_floorplan.tcl)
 
 check-reset:
 	scripts/reset_check --level rxss_chain

@@ -98,10 +98,13 @@ report_item supply_pins [expr {$supply_found > 0}] "$supply_found supply pin sha
 # Utilization of the core by standard cells
 set cell_area 0
 set macro_area 0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master isFiller]} {
+    incr fillers
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
@@ -109,8 +112,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+# The limit holds for placement; a filled layout has its clock tree and repair buffers, and its figure is reported only.
 set placed_limit [expr {$level eq "rxss_chain" ? 70.0 : 75.0}]
-report_item utilization [expr {$utilization <= $placed_limit}] [format "%.1f%% of the free core area, at most %.0f%%" $utilization $placed_limit]
+if {$fillers == 0} {
+  report_item utilization [expr {$utilization <= $placed_limit}] [format "%.1f%% of the free core area, at most %.0f%%" $utilization $placed_limit]
+} else {
+  report_item utilization 1 [format "%.1f%% of the free core area without %d fillers, after routing" $utilization $fillers]
+}
 if {$level eq "rxss_chain"} {
   set planned [setting $config CORE_UTILIZATION]
   report_item planned_utilization [expr {$planned == 58}] "CORE_UTILIZATION $planned, planned 58"

@@ -41,7 +41,7 @@ an estimate.
 | Gray bus delay, spread | 800 ps, 200 ps | write 132.1 ps, 10.7 ps; read 113.9 ps, 18.2 ps (routed partition) | `make check-gray`, run 32 |
 | core_clk insertion, skew over both levels | 600 ps, 100 ps | 483.0 to 648.3 ps, 165.3 ps (missed) | `make check-flat-clocks`, run 32 |
 | lane_rclk insertion, skew | 350 ps, 80 ps | 127.5 to 147.5 ps, 20.0 ps | `make check-flat-clocks`, run 32 |
-| starting utilization, partition | 58% | 58% of the synthesized area (67.5% after the scan swap) | run 3 |
+| starting utilization, partition | 58% | 58% of the synthesized area (67.5% after the scan swap; 77.6% routed, without fill) | run 3, `make check-floorplan` |
 | top channels | 12 um | 9.91 to 10.34 um | `make check-channels`, run 32 |
 | SLVT share | 32% | 11.0% over the whole design, 9.5% partition, 21.5% top | `make check-slvt`, run 32 |
 | static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.52% VDD, 0.55% VSS; top 2.92% VDD, 6.74% VSS (missed) | `signoff run`, run 32 |
@@ -72,7 +72,7 @@ top of those tools.
 | `make views-chain` | the partition's LEF and Liberty views, one corner a session |
 | `make gds-top` | the top, built on the partition's views, through routing and the merged GDS |
 | `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
-| `make own-checks` | the project's own checks: reset, Gray buses, clock trees, SLVT share, scan shift, channels, and flat timing with both levels' clock trees from the sign-off runs (`make check-flat`, in OpenSTA) |
+| `make own-checks` | the project's own checks: the four-state reset simulation on the RTL and the netlists, floorplan and utilization, Gray buses, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with both levels' clock trees from the sign-off runs (`make check-flat`, in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
 | `python3 model/make_cases.py` | regenerates every case in `tests/cases/` |
 | `python3 model/test_model.py` | the reference model's self-test |
 
