@@ -46,7 +46,7 @@ Sign-off results
      - top
    * - verdict
      - SIGNOFF OPEN (24 passed, ir and electrical pending)
-     - SIGNOFF FAIL
+     - SIGNOFF FAIL (21 passed; levels open on the partition's OPEN)
    * - slack
      - pass: setup +49.5 ps, hold +0.68 ps
      - fail, see below
@@ -61,7 +61,7 @@ Sign-off results
      - 2.92% VDD, 6.74% VSS (limit 2.5%)
    * - drc, lvs, routing, grid
      - pass
-     - lvs, routing and grid pass
+     - pass (drc on 255 of 1,274 windows, 33 minutes)
    * - rtl, equiv
      - pass
      - equiv passes, rtl fails on the reset synchronizers
@@ -70,7 +70,10 @@ Sign-off results
      - pass (mutant survivors 7 and 30 as before)
    * - power
      - 28.27 mW
-     - pass, each partition at 28.27 mW
+     - 295.37 mW, each partition at 28.27 mW (banks estimated)
+   * - record
+     - row written (``--record``)
+     - no row yet
 
 The first partition run read the constraints with the flow's switch still
 set in the environment, so ``scan_en`` was free and 1,136 endpoints missed
