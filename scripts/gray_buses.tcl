@@ -91,15 +91,8 @@ if {$level eq "rxss_top"} {
 }
 
 # Read the slow corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-}
+source $root/scripts/asap7_corner.tcl
+read_asap7_corner SS
 
 # Read the layout and its sign-off constraints.
 # The Makefile exports the flow's switch for the constraints, so it is cleared to get the sign-off variant.
