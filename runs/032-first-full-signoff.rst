@@ -73,7 +73,7 @@ Sign-off results
      - 295.37 mW, each partition at 28.27 mW (banks estimated)
    * - record
      - row written (``--record``)
-     - no row yet
+     - row written by the second run
 
 The first partition run read the constraints with the flow's switch still
 set in the environment, so ``scan_en`` was free and 1,136 endpoints missed
@@ -86,6 +86,13 @@ zero but for the block identifier's ones) were not listed, and a crossing
 entry for the partitions' record outputs matched nothing once the
 partition's real views were read. Both were corrected and the two checks
 passed in a run of their own (``--only structure,crossings``).
+
+A second whole run of the top with ``--record`` (14 cores, 21 minutes) wrote
+its row to ``runs/signoff.csv`` and gave the same figures: 23 checks pass,
+structure and crossings among them, and rtl, ir, slack, clocks, electrical
+and levels stand open on their pending rows. It ended SIGNOFF FAIL only on
+the pending row for the missing record row, which its own record had made
+stale, and which is now removed.
 
 Top timing
 ----------

@@ -15,3 +15,19 @@ rxss_chain,setup_slack_ns,0.049487
 rxss_chain,synth_cells,32541
 rxss_chain,timed_endpoints,42465
 rxss_chain,wire_length_um,114247
+rxss_top,bench_deskew_tolerance,39
+rxss_top,bench_report_cycles,46
+rxss_top,bench_sustained_gsps,14.08
+rxss_top,cell_area_um2,6117.67
+rxss_top,core_area_um2,121998
+rxss_top,die_area_um2,123601
+rxss_top,excepted_endpoints,338
+rxss_top,exceptions,17
+rxss_top,hold_slack_ns,-0.836598
+rxss_top,max_delays_ns,1
+rxss_top,period_ns,1
+rxss_top,power_mw,295.365
+rxss_top,setup_slack_ns,-0.099323
+rxss_top,synth_cells,40735
+rxss_top,timed_endpoints,27758
+rxss_top,wire_length_um,497032

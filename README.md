@@ -19,11 +19,11 @@ is in `doc/images/rxss_chain_routed.png`.
 **Status: not signed off.** Both levels are routed to GDS and have had a
 full `signoff run` in both modes (`runs/032-first-full-signoff.rst`). The
 partition ends SIGNOFF OPEN: 24 checks pass, and IR drop and the electrical
-check stand in `signoff/pending`. The top ends SIGNOFF FAIL: 21 checks
-pass (drc, lvs, equiv, gatesim, bench, coverage and mutants among them),
-and slack, electrical, clocks, IR drop and rtl fail. The own checks fail on
-core_clk insertion and skew over both levels and on flat timing (see Open
-items).
+check stand in `signoff/pending`. At the top 23 checks pass (drc, lvs,
+equiv, gatesim, bench, coverage and mutants among them), and slack,
+electrical, clocks, IR drop and rtl fail; they stand in `signoff/pending`,
+and levels is open on the partition. The own checks fail on core_clk
+insertion and skew over both levels and on flat timing (see Open items).
 The RTL is frozen (see RTL freeze).
 
 ## Targets and results
