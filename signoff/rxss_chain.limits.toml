@@ -39,3 +39,9 @@ uncertainty_ns = [0.010, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at the RTL freeze: 58% starting utilization of the netlist that placement starts from,
+# scan flops included (about 5,700 um2 of cells), in a square die of about 101.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 10400

@@ -92,3 +92,14 @@ max = 2200
 [[goal]]
 figure = "bench_sustained_gsps"
 min = 14.08
+
+# Records stay aligned for 32 samples of chain skew at a deskew depth of 16
+[[goal]]
+figure = "bench_deskew_tolerance"
+min = 32
+
+# Outline at the RTL freeze: two rows of four partitions of about 101.5 um with 10 um channels,
+# the 61 um spine and the 72 um PLL keep-out, about 516 x 268 um
+[[goal]]
+figure = "die_area_um2"
+max = 139500
