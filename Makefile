@@ -39,7 +39,7 @@ results = build/$(1)/results/asap7/$(1)/base
 # Inputs of each stage, hashed by content with the settings on the flow's command line.
 # The flow gets them as old files so that only the hashes decide a rerun.
 SYNTH_INPUTS_rxss_chain := $(CHAIN_RTL_FILES) flow/asap7_wrappers.v flow/rxss_chain/config.mk constraints/rxss_chain_func.sdc
-FLOORPLAN_INPUTS_rxss_chain := flow/scan.tcl flow/rxss_chain/floorplan.tcl flow/rxss_chain/pins.tcl flow/rxss_chain/pdn.tcl
+FLOORPLAN_INPUTS_rxss_chain := flow/scan.tcl flow/port_buffers.tcl flow/rxss_chain/floorplan.tcl flow/rxss_chain/pins.tcl flow/rxss_chain/pdn.tcl
 PLACE_INPUTS_rxss_chain := flow/rxss_chain/place.tcl flow/supply_connect.tcl
 
 # The top is built on the routed partition's views once they exist, else on the placed partition's abstract.
@@ -51,7 +51,7 @@ export RXSS_CHAIN_GDS := $(CURDIR)/build/rxss_chain/results/asap7/rxss_chain/bas
 # and the flow gets these files as old ones, so a new LEF alone would not rebuild it.
 SYNTH_INPUTS_rxss_top := $(RTL_FILES) flow/asap7_wrappers.v flow/rxss_top/config.mk flow/rxss_top/synth.tcl constraints/rxss_top_func.sdc \
   $(TOP_CHAIN_VIEWS)/rxss_chain.lef
-FLOORPLAN_INPUTS_rxss_top := flow/scan.tcl flow/rxss_top/floorplan.tcl flow/rxss_top/layout.tcl flow/rxss_top/pdn.tcl \
+FLOORPLAN_INPUTS_rxss_top := flow/scan.tcl flow/port_buffers.tcl flow/rxss_top/floorplan.tcl flow/rxss_top/layout.tcl flow/rxss_top/pdn.tcl \
   $(TOP_CHAIN_VIEWS)/rxss_chain.lef $(TOP_CHAIN_VIEWS)/rxss_chain_slow.lib $(TOP_CHAIN_VIEWS)/rxss_chain_fast.lib
 PLACE_INPUTS_rxss_top := flow/rxss_top/place.tcl flow/supply_connect.tcl
 
@@ -209,6 +209,7 @@ own-checks: check-reset check-reset-netlist check-floorplan check-gray check-clo
 
 # Floorplan, utilization, scan coverage and legality of the newest database of each level
 check-floorplan:
+	RXSS_LEVEL=rxss_chain RXSS_ODB=$(call results,rxss_chain)/3_place.odb $(call openroad_check,scripts/check_floorplan.tcl)
 	RXSS_LEVEL=rxss_chain RXSS_ODB=$(CHAIN_ODB) $(call openroad_check,scripts/check_floorplan.tcl)
 	RXSS_LEVEL=rxss_top RXSS_ODB=$(TOP_ODB) $(call openroad_check,scripts/check_floorplan.tcl)
 

@@ -252,3 +252,185 @@ proc scan_stitch {chain_count main_clock clock_ports {first_port 0}} {
   }
   puts "scan: $latch_count lockup latches"
 }
+
+# The next scan element on a net: an SI pin, a lockup latch's D, or the scan_out port or its buffer.
+# Buffers that repair put on the way are followed.
+proc scan_next {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 4} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      return [list flop $iterm]
+    }
+    if {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
+      return [list latch $iterm]
+    }
+    if {$pin eq "A" && [string match scan_out*_port_buffer [$inst getName]]} {
+      return [list port $iterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_next [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Visit a list of instances from a start point, nearest first
+proc scan_nearest_order {insts start} {
+  lassign $start x y
+  set left [lmap inst $insts {list {*}[$inst getLocation] $inst}]
+  set ordered {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y inst
+    lappend ordered $inst
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
+# Reorder every chain once the clock tree is built, so that consecutive flops share a clock leaf net.
+# A shift step between two leaves fails hold at FF by the leaf skew alone, and each such step
+# costs a hold buffer; inside one leaf the step sees no skew. Lockup latches, chain ends and
+# chain membership stay as stitched.
+proc scan_restitch {chain_count {first_port 0}} {
+  set block [ord::get_db_block]
+  set steps_before 0
+  set steps_after 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [expr {$first_port + $chain}]
+    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set driver_net $net
+
+    # Walk the chain into runs of flops between latches
+    set runs {}
+    set run {}
+    set run_source $net
+    set run_start [port_buffers::pin_location [$block findBTerm "scan_in\[$port\]"]]
+    set flops 0
+    while 1 {
+      set next [scan_next $net]
+      if {$next eq ""} {
+        error "scan: chain $port breaks after net [$net getName]"
+      }
+      lassign $next kind object
+      if {$kind eq "flop"} {
+        lappend run [$object getInst]
+        set net [[[$object getInst] findITerm QN] getNet]
+        incr flops
+        continue
+      }
+      lappend runs [list $run_source $run_start $run $kind $object]
+      if {$kind eq "port"} {
+        break
+      }
+      set latch [$object getInst]
+      set run_source [[$latch findITerm Q] getNet]
+      set run_start [$latch getLocation]
+      set run {}
+      set net $run_source
+    }
+
+    # Order each run by leaf net, the nearest leaf first, nearest flop first inside a leaf
+    foreach entry $runs {
+      lassign $entry source start run kind sink
+      if {[llength $run] == 0} {
+        continue
+      }
+      set leaves {}
+      set previous_leaf ""
+      foreach flop $run {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$leaf ne $previous_leaf} {
+          incr steps_before
+        }
+        set previous_leaf $leaf
+        dict lappend leaves $leaf $flop
+      }
+      set order {}
+      set position $start
+      set left [dict keys $leaves]
+      while {[llength $left] > 0} {
+        set best ""
+        set best_distance -1
+        foreach leaf $left {
+          foreach flop [dict get $leaves $leaf] {
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+              set best $leaf
+              set best_distance $distance
+            }
+          }
+        }
+        set leaf_order [scan_nearest_order [dict get $leaves $best] $position]
+        lappend order {*}$leaf_order
+        set position [[lindex $leaf_order end] getLocation]
+        set left [lsearch -all -inline -not -exact $left $best]
+        incr steps_after
+      }
+
+      # Keep a synchronizer's first stage off the end of the chain
+      if {$kind eq "port"} {
+        set last [expr {[llength $order] - 1}]
+        while {[string match *stage1 [[lindex $order $last] getName]]} {
+          incr last -1
+        }
+        set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
+      }
+
+      # Connect the run again in its new order
+      set previous_net $source
+      foreach flop $order {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $previous_net
+        set previous_net [[$flop findITerm QN] getNet]
+      }
+      $sink disconnect
+      $sink connect $previous_net
+    }
+    puts "scan: chain $port restitched, $flops flops in [llength $runs] runs"
+  }
+
+  # Remove the repair buffers that drove only a scan input before
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net eq "NULL" || [llength [$out_net getBTerms]] > 0 || [llength [$out_net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  puts "scan: $removed buffers left without loads removed"
+  puts "scan: $steps_before leaf changes along the chains before, $steps_after after"
+}

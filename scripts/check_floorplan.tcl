@@ -112,16 +112,18 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-# The limit holds for placement; a filled layout has its clock tree and repair buffers, and its figure is reported only.
-set placed_limit [expr {$level eq "rxss_chain" ? 70.0 : 75.0}]
-if {$fillers == 0} {
-  report_item utilization [expr {$utilization <= $placed_limit}] [format "%.1f%% of the free core area, at most %.0f%%" $utilization $placed_limit]
+# The partition's starting utilization is read on the placed netlist before the clock tree, and must
+# stay within the specification's 58%. A database with its clock tree has its figure reported only.
+set placed [string match *3_place* [file tail $::env(RXSS_ODB)]]
+set placed_limit [expr {$level eq "rxss_chain" ? 58.0 : 75.0}]
+if {$placed} {
+  report_item utilization [expr {$utilization <= $placed_limit}] [format "%.1f%% of the free core area at placement, at most %.0f%%" $utilization $placed_limit]
+} elseif {$fillers == 0} {
+  report_item utilization 1 [format "%.1f%% of the free core area after the clock tree" $utilization]
 } else {
   report_item utilization 1 [format "%.1f%% of the free core area without %d fillers, after routing" $utilization $fillers]
 }
 if {$level eq "rxss_chain"} {
-  set planned [setting $config CORE_UTILIZATION]
-  report_item planned_utilization [expr {$planned == 58}] "CORE_UTILIZATION $planned, planned 58"
   set ratio [expr {[$die dx] / double([$die dy])}]
   report_item aspect [expr {$ratio > 0.8 && $ratio < 1.25}] [format "width over height %.2f" $ratio]
 }

@@ -22,6 +22,7 @@ estimate_parasitics -placement
 # Write the views
 write_timing_model -library_name rxss_chain_$corner $::env(RXSS_OUT)/rxss_chain_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef $::env(RXSS_OUT)/rxss_chain.lef
+  source $::env(RXSS_ROOT)/flow/rxss_chain/top_lef.tcl
+  write_top_lef $::env(RXSS_OUT)/rxss_chain.lef
 }
 puts "abstract: rxss_chain_$corner.lib written"

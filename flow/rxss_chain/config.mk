@@ -20,9 +20,11 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Floorplan
-export CORE_UTILIZATION = 58
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 1.08
+# 58% of the placed netlist's cells (scan flops, clock gates and port buffers included, about
+# 5,720 um2) gives a core of about 99.5 um square; rows of 0.27 um and sites of 0.054 um round it
+# to 99.90 x 99.36 um inside a 1.08 um margin.
+export DIE_AREA = 0 0 102.06 101.52
+export CORE_AREA = 1.08 1.08 100.98 100.44
 export MAX_ROUTING_LAYER = M6
 export MIN_ROUTING_LAYER = M2
 export POST_FLOORPLAN_TCL = $(RXSS_FLOW)/rxss_chain/floorplan.tcl

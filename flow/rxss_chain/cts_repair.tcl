@@ -58,6 +58,11 @@ foreach pass {1 2 3 4} {
 }
 detailed_placement
 
+# Reorder the scan chains by clock leaf, now that the leaves exist
+source $::env(RXSS_FLOW)/port_buffers.tcl
+source $::env(RXSS_FLOW)/scan.tcl
+scan_restitch 4
+
 # Read the constraints again now that port budgets can follow the built tree
 set ::clock_tree_built 1
 set ::rxss_scan_swapped 1
@@ -71,9 +76,11 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners.
-# Every scan step from QN to SI fails hold at FF by the leaf skew alone, so the
-# repair needs more buffers than the stock cap of 20% of the instances.
+# A scan step between two clock leaves can fail hold at FF by the leaf skew alone,
+# so the repair may need more buffers than the stock cap of 20% of the instances.
+set count_before [llength [[ord::get_db_block] getInsts]]
 repair_timing_helper -max_buffer_percent 40
+puts "cts_repair: timing repair added [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}] cells"
 detailed_placement
 check_placement -verbose
 

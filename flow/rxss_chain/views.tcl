@@ -32,31 +32,6 @@ if {$corner ne "slow"} {
   exit
 }
 
-# Write the abstract with M1 to M5 blocked whole and M6 as drawn.
-# M6 holds little more than the supply straps, and the top needs its free tracks
-# over the partitions for horizontal routes, which the spine alone cannot carry.
-set out $::env(RXSS_OUT)
-write_abstract_lef -bloat_occupied_layers $out/rxss_chain_blocked.lef
-write_abstract_lef $out/rxss_chain_drawn.lef
-
-proc layer_obstructions {path layer} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set obstructions [string range $text [string first "\n  OBS\n" $text] end]
-  if {![regexp "\n    LAYER $layer ;\n((?:     RECT \[^\n\]*\n)+)(?=    LAYER|  END)" $obstructions -> rectangles]} {
-    error "views: no $layer obstructions in $path"
-  }
-  return [list $text $rectangles]
-}
-
-lassign [layer_obstructions $out/rxss_chain_blocked.lef M6] blocked blocked_m6
-lassign [layer_obstructions $out/rxss_chain_drawn.lef M6] drawn drawn_m6
-set split [string first "\n  OBS\n" $blocked]
-set merged [string range $blocked 0 $split-1][string map [list "    LAYER M6 ;\n$blocked_m6" "    LAYER M6 ;\n$drawn_m6"] [string range $blocked $split end]]
-set handle [open $out/rxss_chain.lef w]
-puts -nonewline $handle $merged
-close $handle
-file delete $out/rxss_chain_blocked.lef $out/rxss_chain_drawn.lef
-puts "views: rxss_chain.lef written, [regexp -all {RECT} $drawn_m6] M6 obstructions"
-
+# Write the abstract
+source $::env(RXSS_ROOT)/flow/rxss_chain/top_lef.tcl
+write_top_lef $::env(RXSS_OUT)/rxss_chain.lef
