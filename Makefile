@@ -134,18 +134,12 @@ place-top: $(if $(filter build/rxss_chain/abstract,$(TOP_CHAIN_VIEWS)),abstract-
 # ---------------------------------------------------------------------------
 
 CTS_INPUTS_rxss_top := flow/rxss_top/clock_trunk.tcl flow/rxss_top/clock_edit.tcl flow/rxss_top/cts_repair.tcl
-ROUTE_INPUTS_rxss_top := flow/rxss_top/final_rc.tcl flow/rxss_top/global_route.tcl
+ROUTE_INPUTS_rxss_top := flow/rxss_top/final_rc.tcl
 
-# The partitions' pins lie under their own M5 blockage, and where a top M7 strap crosses a pin the global
-# router sees no vertical track at all, so a few dozen pin cells stay over capacity by one however long it
-# iterates (77 after 30 iterations and 33 minutes). The detailed router reaches those pins from outside the
-# partition, so the global route stops after five iterations and keeps that overflow. The flow's repair at
-# global route is left out, with the incremental routes that would bracket it (flow/rxss_top/global_route.tcl),
-# because they stop on the same overflow; the top's timing is repaired after the clock tree. Antenna repair
-# is left out too: the kit has no antenna rules and no diode cell, and the repair step drops the global routes.
-ROUTE_SETTINGS_rxss_top := GLOBAL_ROUTE_ARGS='-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose' \
-  SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(RXSS_FLOW)/rxss_top/global_route.tcl DETAILED_ROUTE_END_ITERATION=20 \
-  SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
+# The partitions' abstract leaves M5 as drawn in the band along their spine edge, so the global router
+# reaches their pins and the flow's repair at global route runs as stock (runs/033). Antenna repair is
+# left out: the kit has no antenna rules and no diode cell, and the repair step drops the global routes.
+ROUTE_SETTINGS_rxss_top := DETAILED_ROUTE_END_ITERATION=20 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 $(eval $(call stage_stamp,rxss_top,cts,CTS))
 $(eval $(call stage_stamp,rxss_top,route,ROUTE))
 
@@ -186,7 +180,7 @@ signoff-top: gds-top
 .PHONY: help clean-flow
 
 help:
-	@echo "Flow targets: synth-chain place-chain abstract-chain ci-place synth-top place-top cts-top grt-top route-top gds-top signoff-top clean-flow"
+	@echo "Flow targets: synth-chain place-chain abstract-chain ci-place synth-top place-top cts-top grt-top route-top gds-top signoff-top handoff clean-flow"
 
 clean-flow:
 	rm -rf build/rxss_chain build/rxss_top
@@ -222,8 +216,8 @@ check-reset-netlist:
 	scripts/reset_check --level rxss_top --netlist $(TOP_NETLIST) --netlist $(CHAIN_NETLIST)
 
 check-gray:
-	RXSS_LEVEL=rxss_chain RXSS_ODB=$(CHAIN_ODB) $(call openroad_check,scripts/gray_buses.tcl)
-	RXSS_LEVEL=rxss_top RXSS_ODB=$(TOP_ODB) $(call openroad_check,scripts/gray_buses.tcl)
+	@mkdir -p build/flat
+	$(call sta_check,scripts/gray_buses_flat.tcl) | tee build/flat/gray_buses.log
 
 check-clock-tree:
 	RXSS_LEVEL=rxss_chain RXSS_ODB=$(CHAIN_ODB) $(call openroad_check,scripts/clock_tree.tcl)
@@ -369,3 +363,8 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+include flow/handoff.mk

@@ -3,30 +3,12 @@
 # Load one corner's libraries only, because a view written with several corners loaded takes the slow clock-to-output
 set corner $::env(RXSS_CORNER)
 set corner_tag [dict get {slow SS fast FF typical TT} $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib
-}
+source $::env(RXSS_ROOT)/scripts/asap7_corner.tcl
+source $::env(RXSS_ROOT)/scripts/level_views.tcl
+read_asap7_corner $corner_tag
 
-# Read the routed partition and its extracted parasitics
-read_db $::env(RXSS_RESULTS)/6_final.odb
-read_spef $::env(RXSS_RESULTS)/6_final.spef
-
-# Read the functional constraints without their input driving cell.
-# write_timing_model would count that cell into every arc from a port (25 ps on the
-# clock pin), so that the top would read hold at the partition better than it is.
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-source $::env(RXSS_ROOT)/constraints/rxss_chain_func.sdc
-set_propagated_clock [all_clocks]
-
-# Write the views
-write_timing_model -library_name rxss_chain_$corner $::env(RXSS_OUT)/rxss_chain_$corner.lib
+# Write the Liberty from the routed partition and its extracted parasitics
+write_timing_view rxss_chain $corner $::env(RXSS_RESULTS)/6_final.odb $::env(RXSS_RESULTS)/6_final.spef $::env(RXSS_OUT)/rxss_chain_$corner.lib
 puts "views: rxss_chain_$corner.lib written"
 if {$corner ne "slow"} {
   exit
