@@ -279,6 +279,24 @@ aligned for any lane phases and any drift. A chain whose marker arrives
 always skipped. Between the two bounds the outcome depends on the lane
 phases, and either outcome leaves every record correct or flagged.
 
+The tolerance is measured by the testbench at the planned depth of 16, with
+drifting lane phases in every run below. In the ``tolerance`` run one chain
+starts 14 entries late and its marker moves one lane word later in each
+field. It stayed aligned up to a skew of 39.9 samples at its lane port and
+was skipped from 44.4 samples on, so the measured deskew tolerance is 39
+samples (22.2 ns) against the 32 samples that the depth must absorb. A chain
+held at exactly ``DESKEW_DEPTH`` entries (16 entries, 18.2 ns) was aligned
+in every field of the ``skew`` and ``workload`` runs. In the ``beyond`` run
+one chain is held at ``DESKEW_DEPTH`` + 1 entries (17 entries, 19.3 ns) for
+a sweep of four fields. It was aligned in every field, and every record and
+report word matched, with nine different lane phase seeds (1 to 8 and 21).
+
+These figures come from ``signoff run signoff/rxss_top.toml --only bench``
+at commit ``622dbcb``, which reported ``bench_deskew_tolerance`` = 39, and
+from the ``beyond`` case run on the same bench build. Note that ``beyond``
+is not one of the bench's twelve sign-off runs, so sign-off does not repeat
+it.
+
 Correlation
 -----------
 
@@ -355,7 +373,8 @@ The records of all eight chains for slot w leave their partitions in the
 same cycle. The top registers them at the spine edge of each partition
 (stage A) and at the crossbar input (stage B), rotates them so that chain c
 goes to bank (c + w) mod 8, and registers them next to their banks. The path
-from the partition's record register to the bank write takes six edges:
+from the partition's record register to the bank write takes seven cycles,
+the most that the latency budget allows:
 
 .. list-table::
    :header-rows: 1
@@ -373,13 +392,23 @@ from the partition's record register to the bank write takes six edges:
    * - 4
      - SRAM samples the read address
    * - 5
-     - accumulate and peak compare register
+     - read data register, next to the adder
    * - 6
+     - accumulate and peak compare register
+   * - 7
      - SRAM samples the write
 
 Records of one bank are at least one slot apart, which is at least 192 core
 cycles because a slot holds at least 384 samples, so the read-modify-write
 needs no forwarding.
+
+The read data register is there because the SRAM's clock-to-output and the
+read data wires leave too little of the 1 ns cycle for the energy add. With
+the add in the same cycle as the read, the sign-off in the run record "First
+full sign-off of both levels" estimated a setup miss of 99.3 ps at SS on this
+path, through the SRAM's typical-only view with a 10% derate. The bank's
+record fields are held from edge 4 until the next record of the bank, so only
+the read data is registered at edge 5.
 
 Field descriptors
 ~~~~~~~~~~~~~~~~~
@@ -450,7 +479,7 @@ last field at the lane ports, with ``res_ready`` high. The path is the
 elastic buffer and synchronizers (about 8 cycles), the deskew buffer (up to
 ``BUFFER_DEPTH`` entries), the correlator and window (the correlator latency
 plus up to ``SLOT_LENGTH`` - ``WINDOW_START`` - ``WINDOW_LENGTH`` samples
-after the window, at 2 samples a cycle), the record path (7), the ranker
+after the window, at 2 samples a cycle), the record path (8), the ranker
 queue (8), selection (16) and 17 report words. With a slot of 384 samples the
 sum is about 250 cycles.
 

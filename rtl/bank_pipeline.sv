@@ -46,6 +46,7 @@ module bank_pipeline
   logic [7:0] ram_address;
   logic [63:0] ram_read_data;
 
+  logic stored_valid;
   logic [63:0] stored;
   logic record_good;
   logic [16:0] energy_low;
@@ -95,11 +96,28 @@ module bank_pipeline
     end
   end
 
+  // register the read data
+  // The SRAM's clock-to-output and the long read data wires leave too little
+  // of the cycle for the add, so the entry is registered next to the adder.
+  // The read_* registers hold through this extra stage, because the next
+  // record of the bank comes at least a slot later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stored_valid <= 1'b0;
+    end else begin
+      stored_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      stored <= ram_read_data;
+    end
+  end
+
   // accumulate
   // The energy sum is split at bit 16 and the upper half is formed with and
-  // without the carry, so that the SRAM access, one 16-bit add and a select
-  // fit in the cycle.
-  assign stored = ram_read_data;
+  // without the carry, so that one 16-bit add and a select fit in the cycle.
   assign record_good = read_record[7];
 
   assign energy_low = {1'b0, stored[47:32]} + {1'b0, read_record[47:32]};
@@ -141,13 +159,13 @@ module bank_pipeline
       write_pending <= 1'b0;
       rank_valid <= 1'b0;
     end else begin
-      write_pending <= read_valid;
-      rank_valid <= read_valid & read_last & next_entry[7];
+      write_pending <= stored_valid;
+      rank_valid <= stored_valid & read_last & next_entry[7];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    if (stored_valid) begin
       write_address <= read_address;
       write_entry <= next_entry;
       rank_chain <= read_chain;

@@ -41,8 +41,8 @@ module record_crossbar
   logic [7:0] slot_mismatch;
   logic pop;
 
-  logic [3:0] written_delay;
-  logic [3:0] last_delay;
+  logic [4:0] written_delay;
+  logic [4:0] last_delay;
 
   // stage A at the spine edge of each partition
   always_ff @(posedge clk) begin
@@ -164,20 +164,20 @@ module record_crossbar
   end
 
   // Report the field once its slot-7 records have passed the SRAM write,
-  // three edges after the crossbar output register.
+  // four edges after the crossbar output register.
   always_ff @(posedge clk) begin
     if (rst) begin
       written_delay <= '0;
     end else begin
-      written_delay <= {written_delay[2:0], pop};
+      written_delay <= {written_delay[3:0], pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    last_delay <= {last_delay[2:0], queue_last[0]};
+    last_delay <= {last_delay[3:0], queue_last[0]};
   end
 
-  assign field_written = written_delay[3];
-  assign field_was_last = last_delay[3];
+  assign field_written = written_delay[4];
+  assign field_was_last = last_delay[4];
 
 endmodule
