@@ -198,7 +198,13 @@ Runs
    * - ``resets``
      - Core, cfg and lane resets each alone in mid-traffic, with the command
        toggles at 0 and at 1, and a register access in the first cycle after
-       each reset ends (DR-5, second review case 5).
+       each reset ends (DR-5, second review case 5). Chain 0's lane is the
+       latest, so its credits pace the advances. Its lane is reset late in a
+       field and it must take the next field's marker. One start is written
+       during a core reset, so the core takes it in its first cycle after
+       the reset while the partitions are still in reset. A credit that a
+       partition sent from reset would then let the top read its deskew
+       buffer empty, and its records would be flagged.
    * - ``reset_all``
      - Every reset together at its minimum length from a random state, then a
        full check of a short sweep.

@@ -15,7 +15,6 @@ CASES = os.path.join(ROOT, "tests", "cases")
 COMMAND = "python3 model/make_cases.py"
 
 SLOT_LENGTH = 384
-FIELD_WORDS = 2 * SLOT_LENGTH
 LEAD_LINES = 96
 ARM_LEAD = 160
 GAP = 8
@@ -43,8 +42,9 @@ def entries(count):
 
 # Signal content
 class Scene:
-    def __init__(self, seed, sectors, window_start, window_length, fullscale=False):
+    def __init__(self, seed, sectors, window_start, window_length, fullscale=False, slot_length=SLOT_LENGTH):
         self.seed = seed
+        self.slot_length = slot_length
         self.sectors = sectors
         self.window_start = window_start
         self.window_length = window_length
@@ -82,23 +82,24 @@ class Scene:
         return (255 - last_tap) % 256
 
     def field(self, chain, sector, instance=0):
-        taps = np.arange(SLOT_LENGTH)
+        slot_length = self.slot_length
+        taps = np.arange(slot_length)
         if self.fullscale:
-            samples_i = np.zeros(m.SLOTS * SLOT_LENGTH, dtype=np.int64)
-            samples_q = np.zeros(m.SLOTS * SLOT_LENGTH, dtype=np.int64)
+            samples_i = np.zeros(m.SLOTS * slot_length, dtype=np.int64)
+            samples_q = np.zeros(m.SLOTS * slot_length, dtype=np.int64)
             for slot in range(m.SLOTS):
                 chips = m.TRAINING[(taps + self.slot_phase(chain, sector, slot)) % 256]
                 amplitude = self.amplitude[chain, sector, slot]
                 rotation = 1 if self.phase[chain, sector, slot] < np.pi else -1
-                span = slice(slot * SLOT_LENGTH, (slot + 1) * SLOT_LENGTH)
+                span = slice(slot * slot_length, (slot + 1) * slot_length)
                 samples_i[span] = full_scale(chips, amplitude)
                 samples_q[span] = full_scale(rotation * chips, amplitude * self.q_scale[chain, sector, slot])
         else:
-            clean = np.zeros(m.SLOTS * SLOT_LENGTH, dtype=np.complex128)
+            clean = np.zeros(m.SLOTS * slot_length, dtype=np.complex128)
             for slot in range(m.SLOTS):
                 chips = m.TRAINING[(taps + self.slot_phase(chain, sector, slot)) % 256]
                 gain = self.amplitude[chain, sector, slot] * np.exp(1j * self.phase[chain, sector, slot])
-                clean[slot * SLOT_LENGTH:(slot + 1) * SLOT_LENGTH] = gain * chips
+                clean[slot * slot_length:(slot + 1) * slot_length] = gain * chips
             received = np.zeros_like(clean)
             for delay, gain in self.multipath[chain]:
                 received[delay:] += gain * clean[:len(clean) - delay]
@@ -112,8 +113,8 @@ class Scene:
             if (target_chain, target_sector) != (chain, sector):
                 continue
             source_i, source_q = self.field(source[0], source[1], instance)
-            source_span = slice(source[2] * SLOT_LENGTH, (source[2] + 1) * SLOT_LENGTH)
-            target_span = slice(target_slot * SLOT_LENGTH, (target_slot + 1) * SLOT_LENGTH)
+            source_span = slice(source[2] * slot_length, (source[2] + 1) * slot_length)
+            target_span = slice(target_slot * slot_length, (target_slot + 1) * slot_length)
             samples_i[target_span] = source_i[source_span]
             samples_q[target_span] = source_q[source_span]
         return samples_i, samples_q
@@ -164,7 +165,8 @@ class Builder:
         shift = shift or {}
         self.base += gap
         markers = [self.base + shift.get(chain, 0) for chain in range(m.CHAINS)]
-        idle = self.idle_words(markers, missing)
+        field_words = 2 * scene.slot_length
+        idle = self.idle_words(markers, missing, scene.slot_length)
         count = len(idle[0])
         lines = []
         for chain in range(m.CHAINS):
@@ -183,9 +185,9 @@ class Builder:
                 lane.append(m.lane_line(1, start if k == 0 else 0, word))
             lines.append(chain_lines)
         self.fields.append(markers)
-        self.lengths.append(FIELD_WORDS + count)
+        self.lengths.append(field_words + count)
         self.word_lines.append(lines)
-        self.base += FIELD_WORDS + count
+        self.base += field_words + count
         return len(self.fields) - 1
 
     def pause(self, chain, ready):
@@ -199,7 +201,7 @@ class Builder:
             before = lane[line - 1] & m.DATA_MASK if line else 0
             lane[line] = m.lane_line(0, 0, self.garbage(before, lane[line] & m.DATA_MASK))
 
-    def idle_words(self, markers, missing):
+    def idle_words(self, markers, missing, slot_length):
         # Draw the words that an idle clock goes before on each lane. The
         # burst is common to every lane, so it adds no skew, and brings an
         # elastic buffer's read side up to its write side. One lane in turn
@@ -211,7 +213,7 @@ class Builder:
         burst = set()
         if self.idle_burst:
             slot = int(self.idle_rng.integers(0, m.SLOTS))
-            begin = slot * SLOT_LENGTH // 4 + int(self.idle_rng.integers(2, visible - self.idle_burst))
+            begin = slot * slot_length // 4 + int(self.idle_rng.integers(2, visible - self.idle_burst))
             burst = set(range(begin, begin + self.idle_burst))
         count = self.idle_singles + len(burst)
         for _ in range(IDLE_TRIES):
@@ -221,22 +223,22 @@ class Builder:
                 chosen |= burst
                 while len(chosen) < count:
                     slot = int(self.idle_rng.integers(0, m.SLOTS))
-                    word = slot * SLOT_LENGTH // 4 + int(self.idle_rng.integers(0, visible))
+                    word = slot * slot_length // 4 + int(self.idle_rng.integers(0, visible))
                     if word > 0:
                         chosen.add(word)
                 idle.append(chosen)
-            if self.idle_skew(idle, delays, chains) <= max(np.ptp(delays[chains]), m.DESKEW_DEPTH * m.ENTRY_PS):
+            if self.idle_skew(idle, delays, chains, 2 * slot_length) <= max(np.ptp(delays[chains]), m.DESKEW_DEPTH * m.ENTRY_PS):
                 return idle
         raise ValueError("%s: no idle placement keeps the skew within the depth" % self.name)
 
-    def idle_skew(self, idle, delays, chains):
+    def idle_skew(self, idle, delays, chains, field_words):
         # Return the largest spread between the arrivals of one word.
         times = []
         for chain in chains:
-            shifted = np.zeros(FIELD_WORDS, dtype=np.int64)
+            shifted = np.zeros(field_words, dtype=np.int64)
             for word in idle[chain]:
                 shifted[word:] += 1
-            times.append(delays[chain] + m.LINE_PS * (np.arange(FIELD_WORDS) + shifted))
+            times.append(delays[chain] + m.LINE_PS * (np.arange(field_words) + shifted))
         times = np.array(times)
         return float((times.max(axis=0) - times.min(axis=0)).max())
 
@@ -587,7 +589,7 @@ def rearm():
 
 def resets():
     registers = [0xFF, 2, 1, SLOT_LENGTH, 256, 64]
-    delays = [0, 568, 1136, 0, 0, 1704, 568, 1136]
+    delays = [entries(8), 568, 1136, 0, 0, 1704, 568, 1136]
     build = Builder("resets", registers, delays, seed=17)
     scene = Scene(17, 2, 256, 64)
     for chain, sector, slot, amplitude in [
@@ -598,13 +600,18 @@ def resets():
         scene.set(chain, sector, slot, amplitude)
     build.description = [
         "Four sweeps of 2 sectors. The command toggle is 1 after the first and",
-        "third start and 0 after the second and fourth. Sweep A: chain 1's lane",
-        "is reset at sample 376 of slot 0 of field 0, and the cfg side is reset",
-        "during field 1, after which the registers are written again. Sweep B is",
-        "ended by a core reset in its first field, and so is sweep C. Sweep D:",
-        "the cfg side is reset in field 0 and chain 4's lane at sample 376 of",
-        "slot 1 of field 1. Every reset lasts 60 ns. Sweeps B and C send no",
-        "report.",
+        "third start and 0 after the second and fourth. Chain 0's lane is the",
+        "latest, 8 entries behind chain 3's, so its credits pace every advance.",
+        "Sweep A: chain 0's lane is reset at sample 376 of slot 5 of field 0,",
+        "and the cfg side is reset during field 1, after which the registers",
+        "are written again. Chain 0 carries a strong beam in field 1, which",
+        "shows that it searched again at once after the reset and took the next",
+        "marker. Sweep B is ended by a core reset in its first field, and so is",
+        "sweep C. The start of sweep D is written 2 lines into the core reset",
+        "that ends sweep C, so the core takes it in its first cycle after the",
+        "reset, while the partitions are still in reset. Sweep D: the cfg side",
+        "is reset in field 0 and chain 4's lane at sample 376 of slot 1 of",
+        "field 1. Every reset lasts 60 ns. Sweeps B and C send no report.",
     ]
 
     # sweep A
@@ -612,11 +619,11 @@ def resets():
     build.advance(LEAD_LINES + ARM_LEAD - GAP)
     build.field(scene, 0)
     build.field(scene, 1)
-    build.event(m.EVENT_LANE_RESET, build.marker(0) + 94, 1, 60)
+    build.event(m.EVENT_LANE_RESET, build.word_lines[0][0][5 * 96 + 95], 0, 60)
     build.event(m.EVENT_CFG_RESET, build.marker(1) + 300, 0, 60)
     build.restore(build.marker(1) + 340)
 
-    # sweeps B and C end in core resets
+    # sweeps B and C end in core resets, the second with the next start inside it
     start = build.field_end(1) + REPORT_GAP
     build.event(m.EVENT_START, start)
     build.base = start + ARM_LEAD - GAP
@@ -625,14 +632,15 @@ def resets():
     build.event(m.EVENT_START, build.marker(2) + 340)
     build.field(scene, 1, instance=1)
     build.event(m.EVENT_CORE_RESET, build.marker(3) + 300, 0, 60)
-    build.event(m.EVENT_START, build.marker(3) + 340)
+    build.event(m.EVENT_START, build.marker(3) + 302)
 
     # sweep D
     build.field(scene, 0, instance=2)
     build.field(scene, 1, instance=2)
     build.event(m.EVENT_CFG_RESET, build.marker(4) + 200, 0, 60)
     build.restore(build.marker(4) + 240)
-    build.event(m.EVENT_LANE_RESET, build.marker(5) + 96 + 94, 4, 60)
+    # lane 0 runs 4 lines behind lane 4, and events follow lane 0
+    build.event(m.EVENT_LANE_RESET, build.marker(5) + 96 + 90, 4, 60)
     build.event(m.EVENT_STATUS, build.field_end(5) + 40)
     return build
 
@@ -804,7 +812,37 @@ def overflow():
     return build
 
 
-RUNS = [workload, passes, skew, tolerance, faults, rearm, resets, reset_all, conflicts, fullscale, overflow]
+def beyond():
+    registers = [0xFF, 4, 1, SLOT_LENGTH, 256, 64]
+    delays = [0, 3408, 1136, 9088, entries(17), 5680, 2272, 12496]
+    build = Builder("beyond", registers, delays, seed=21)
+    build.allow_uncertain = True
+    scene = Scene(21, 4, 256, 64)
+    for chain, sector, slot, amplitude in [
+        (4, 0, 2, 62), (4, 1, 6, 60), (4, 2, 0, 58), (4, 3, 4, 56),
+        (1, 0, 5, 50), (6, 1, 3, 48), (0, 2, 7, 46), (7, 3, 1, 44),
+    ]:
+        scene.set(chain, sector, slot, amplitude)
+    build.description = [
+        "Chain 4's lane is delayed by 17 entries (19,312 ps), one entry beyond",
+        "the deskew depth, for a whole sweep of 4 sectors with drifting lane",
+        "phases. Chain 0 has no delay. The skew lies between the bounds, where",
+        "the model cannot decide the outcome, and the expected files assume",
+        "that chain 4 is aligned in every field. A field in which it is",
+        "skipped shows as flagged records of chain 4 in the dump and as lost",
+        "beams in the report, because chain 4 carries the strongest beam of",
+        "every sector.",
+    ]
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    for sector in range(4):
+        build.field(scene, sector)
+    build.event(m.EVENT_DUMP, build.field_end(3) + 40)
+    return build
+
+
+RUNS = [workload, passes, skew, tolerance, faults, rearm, resets, reset_all, conflicts, fullscale, overflow, beyond]
 
 
 # Checks of each run's intent
@@ -830,6 +868,8 @@ def expect(name, result):
         check(all(chain_aligned(3, c) for c in range(8)), "faults: every chain back in field 3")
     if name == "resets":
         check(len(result.reports) == 2 and sum(s.aborted for s in result.sweeps) == 2, "resets: two aborted sweeps")
+        lost = {d.index: d.lost_from for d in fields}
+        check(lost[0][0] == 6 and chain_aligned(1, 0), "resets: chain 0 loses slots 6 and 7 and is back in field 1")
 
 
 def check_invalid_slots(name, case, result):

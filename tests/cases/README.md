@@ -35,4 +35,5 @@ streams end until every expected frame has arrived.
 | conflicts | 3789 | 2 | 1 | 1 |
 | fullscale | 12833 | 16 | 1 | 1 |
 | overflow | 1864 | 2 | 1 | 0 |
-| total | 79027 | | | |
+| beyond | 3457 | 4 | 1 | 1 |
+| total | 82484 | | | |
