@@ -241,6 +241,23 @@ if {$mode eq "func"} {
         lappend pointers $cell
       }
     }
+
+    # Bit 3 of each pointer is left in the binary pointer register, which synthesis merges it with,
+    # so the sources also come from the fan-in of the Gray synchronizers.
+    set gray_stages {}
+    foreach cell $stages {
+      if {[string match $partition/u_elastic/gray_bit*_gray_sync/stage1 [get_full_name $cell]]} {
+        lappend gray_stages $cell
+      }
+    }
+    if {[llength $gray_stages]} {
+      set gray_inputs [get_pins -of_objects $gray_stages -filter "lib_pin_name == D"]
+      foreach cell [get_fanin -flat -to $gray_inputs -startpoints_only -only_cells] {
+        if {$cell ni $pointers} {
+          lappend pointers $cell
+        }
+      }
+    }
     if {[llength $stages] == 0 || [llength $pointers] == 0} {
       fail_run "$partition has [llength $pointers] Gray pointer registers and [llength $stages] synchronizer first stages"
     }
