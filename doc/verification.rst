@@ -221,6 +221,14 @@ Runs
      - Chain 7 is disabled and lane 7 runs at 625 MHz until ``CHAIN_FLAGS``
        shows its elastic buffer overflow, then at 440 MHz again. The flag is
        set and the other chains are unaffected (DR-11).
+   * - ``beyond``
+     - Chain 4 is held ``DESKEW_DEPTH`` + 1 entries (17 entries, 19.3 ns)
+       behind the others for a sweep of four fields, with drifting lane
+       phases. The model expects it aligned in every field. This run is not
+       one of the twelve that sign-off repeats, because the bench's run list
+       is full, and the testbench accepts a skipped chain only in
+       ``tolerance``, although the specification allows either outcome
+       between the bounds.
 
 The bench also checks, in every run, that no deskew buffer is read empty and
 that no elastic or deskew buffer overflows except in ``overflow``, through the
