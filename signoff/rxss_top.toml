@@ -25,7 +25,7 @@ gds = "build/rxss_chain/results/asap7/rxss_chain/base/6_final.gds"
 lib = { slow = "build/rxss_chain/views/rxss_chain_slow.lib", fast = "build/rxss_chain/views/rxss_chain_fast.lib", typical = "build/rxss_chain/views/rxss_chain_typical.lib" }
 
 # Supply bumps on the M9 straps, 40 um apart in both directions and stopped at the PLL keep-out,
-# with one more point at the end of each strap that the keep-out cuts
+# with one more point at the end of each strap that the keep-out cuts (written by scripts/bump_table.py)
 [power]
 sources.VDD = [
   ["M9", 9.28, 10], ["M9", 9.28, 50], ["M9", 9.28, 90], ["M9", 9.28, 130],
@@ -48,8 +48,8 @@ sources.VDD = [
   ["M9", 369.28, 210], ["M9", 369.28, 250], ["M9", 409.28, 10], ["M9", 409.28, 50],
   ["M9", 409.28, 90], ["M9", 409.28, 130], ["M9", 409.28, 170], ["M9", 409.28, 210],
   ["M9", 409.28, 250], ["M9", 449.28, 10], ["M9", 449.28, 50], ["M9", 449.28, 90],
-  ["M9", 449.28, 130], ["M9", 449.28, 150.68], ["M9", 469.28, 10], ["M9", 469.28, 50],
-  ["M9", 469.28, 90], ["M9", 469.28, 130], ["M9", 469.28, 150.68],
+  ["M9", 449.28, 130], ["M9", 449.28, 160], ["M9", 489.28, 10], ["M9", 489.28, 50],
+  ["M9", 489.28, 90], ["M9", 489.28, 130], ["M9", 489.28, 160],
 ]
 sources.VSS = [
   ["M9", 6.08, 10], ["M9", 6.08, 50], ["M9", 6.08, 90], ["M9", 6.08, 130],
@@ -72,8 +72,10 @@ sources.VSS = [
   ["M9", 346.08, 210], ["M9", 346.08, 250], ["M9", 386.08, 10], ["M9", 386.08, 50],
   ["M9", 386.08, 90], ["M9", 386.08, 130], ["M9", 386.08, 170], ["M9", 386.08, 210],
   ["M9", 386.08, 250], ["M9", 426.08, 10], ["M9", 426.08, 50], ["M9", 426.08, 90],
-  ["M9", 426.08, 130], ["M9", 426.08, 150.68], ["M9", 466.08, 10], ["M9", 466.08, 50],
-  ["M9", 466.08, 90], ["M9", 466.08, 130], ["M9", 466.08, 150.68],
+  ["M9", 426.08, 130], ["M9", 426.08, 170], ["M9", 426.08, 210], ["M9", 426.08, 250],
+  ["M9", 466.08, 10], ["M9", 466.08, 50], ["M9", 466.08, 90], ["M9", 466.08, 130],
+  ["M9", 466.08, 160], ["M9", 506.08, 10], ["M9", 506.08, 50], ["M9", 506.08, 90],
+  ["M9", 506.08, 130], ["M9", 506.08, 160],
 ]
 
 [[inserted]]

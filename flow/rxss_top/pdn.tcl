@@ -6,15 +6,57 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, M5/M6 straps for the top's own cells, M7 straps down to the partitions, mesh on M8 and M9
+# Read the core origin, which pdngen counts its offsets from
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+proc grid_offset {centre origin pitch} {
+  set offset [expr {fmod($centre - $origin, $pitch)}]
+  if {$offset < 0} { set offset [expr {$offset + $pitch}] }
+  return [format %.3f $offset]
+}
+
+# Bump lattice of the sign-off power sources, in die coordinates: rows at 10 um modulo 40 um for both rails,
+# VDD columns at 9.28 um and VSS columns at 6.08 um modulo 20 um.
+# Every bump must sit on an M8 and M9 crossing of its own rail. A bump between M8 straps sends its whole
+# current along M9, which has 0.25 ohm/um at 1.6 um width.
+set bump_row 10.0
+set bump_column_vdd 9.28
+set bump_column_vss 6.08
+set bump_half 0.8
+
+# Rails, and M5/M6 straps for the top's own cells. M5 is at the banks' 2.16 um pitch, because at 5.4 um
+# a cluster of clock buffers in the spine dropped 17.6 mV on its rails, against 10.0 mV at 2.16 um.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+
+# M7 straps down to the partitions' M6 pins. The drop analysis draws a partition's current from the middle
+# of each pin, so narrow straps at 5.4 um keep that point close to a via and leave M7 as much routing room
+# as 0.544 um straps at 10.8 um did.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.288 -pitch 5.4 -offset 2.0
+
+# M8 pairs astride every bump row, VDD below and VSS above; 1.8 um keeps under the layer's 2 um maximum width
+set m8_width 1.8
+set m8_gap 1.0
+set m8_pitch 8.0
+set vdd_m8 [expr {$bump_row - $m8_gap / 2 - $m8_width / 2}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch \
+  -offset [grid_offset $vdd_m8 $core_y $m8_pitch] -starts_with POWER
+
+# M9 straps with each bump column just inside the inner edge of its rail's strap
+set m9_width 6.6
+set m9_pitch 20.0
+set m9_gap [expr {$bump_column_vdd - $bump_column_vss - 2 * $bump_half - 0.2}]
+set vss_m9 [expr {$bump_column_vss + $bump_half + 0.1 - $m9_width / 2}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_gap -pitch $m9_pitch \
+  -offset [grid_offset $vss_m9 $core_x $m9_pitch] -starts_with GROUND
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -25,7 +67,7 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: their M6 supply pins joined by the M7 straps above them
-define_pdn_grid -name partitions -macro -cells rxss_chain -voltage_domains CORE -halo {1 1 1 1}
+define_pdn_grid -name partitions -macro -cells rxss_chain -voltage_domains CORE -halo {1 0 1 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Banks: M4 supply pins strapped on M5
