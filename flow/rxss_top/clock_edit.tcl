@@ -77,14 +77,12 @@ namespace eval clock_edit {
     return [expr {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"}]
   }
 
-  # Register clock pins and leaf nets below a clock net, through buffers and inverters
+  # Register clock pins below a clock net, through buffers and inverters, keyed by the leaf net that drives them
   proc tree_below {net} {
-    set registers {}
     set leaves {}
     set pending [list $net]
     while {[llength $pending]} {
       set pending [lassign $pending current]
-      set is_leaf 0
       foreach iterm [loads $current] {
         set name [[[$iterm getInst] getMaster] getName]
         if {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
@@ -93,22 +91,19 @@ namespace eval clock_edit {
             lappend pending [$output getNet]
           }
         } elseif {[is_register_clock $iterm] || [string match DLL* $name] || [string match SDF* $name]} {
-          lappend registers $iterm
-          set is_leaf 1
+          dict lappend leaves $current $iterm
         }
       }
-      if {$is_leaf} {
-        lappend leaves $current
-      }
     }
-    return [list $registers $leaves]
+    return $leaves
   }
 
-  # Late rising arrival at every register clock pin of a clock, keyed by the pin's database handle
-  proc register_arrivals {clock} {
+  # Rising arrival at every register clock pin of a clock, keyed by the pin's database handle.
+  # The late arrival is the slow corner's, the early one the fast corner's.
+  proc register_arrivals {clock {property arrival_max_rise}} {
     set found {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-      set arrival [get_property $pin arrival_max_rise]
+      set arrival [get_property $pin $property]
       if {[string is double -strict $arrival]} {
         dict set found [sta::sta_to_db_pin $pin] $arrival
       }
@@ -116,23 +111,8 @@ namespace eval clock_edit {
     return $found
   }
 
-  proc mean_arrival {iterms arrivals} {
-    set sum 0.0
-    set count 0
-    foreach iterm $iterms {
-      if {[dict exists $arrivals $iterm]} {
-        set sum [expr {$sum + [dict get $arrivals $iterm]}]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      error "clock_edit: no arrival on [llength $iterms] clock pins"
-    }
-    return [expr {$sum / $count}]
-  }
-
-  proc pin_arrival {name} {
-    return [get_property [get_pins $name] arrival_max_rise]
+  proc pin_arrival {name {property arrival_max_rise}} {
+    return [get_property [get_pins $name] $property]
   }
 
   # Mean of the rising min and max clock tree paths on a pin of a Liberty cell, in the file's unit
@@ -150,5 +130,60 @@ namespace eval clock_edit {
       error "clock_edit: no clock tree path on $pin in $path"
     }
     return [list $early $late]
+  }
+
+  proc arrival_range {iterms arrivals} {
+    set values {}
+    foreach iterm $iterms {
+      if {[dict exists $arrivals $iterm]} {
+        lappend values [dict get $arrivals $iterm]
+      }
+    }
+    if {[llength $values] == 0} {
+      error "clock_edit: no arrival on [llength $iterms] clock pins"
+    }
+    set sum [tcl::mathop::+ {*}$values]
+    return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  }
+
+  # Print the arrival at every partition pin and top group, with the registers of both levels against the limits.
+  # A partition's registers are placed at its pin plus the early and late tree paths of its Liberty view.
+  proc arrival_table {title partitions latency top_groups {limits {600 100}}} {
+    lassign $latency early late
+    lassign $limits insertion_limit skew_limit
+    set arrivals [register_arrivals core_clk]
+    puts "clock_table: $title"
+    puts [format "clock_table:   %-26s %5s %8s %8s %8s %8s" group pins pin first mean last]
+    set first_all {}
+    set last_all {}
+    foreach inst $partitions {
+      set pin [pin_arrival [$inst getName]/core_clk]
+      set first [expr {$pin + $early}]
+      set last [expr {$pin + $late}]
+      puts [format "clock_table:   %-26s %5d %8.1f %8.1f %8.1f %8.1f" \
+        [$inst getName] 1 $pin $first [expr {$pin + ($early + $late) / 2.0}] $last]
+      lappend first_all $first
+      lappend last_all $last
+    }
+    set bank_last {}
+    foreach {name iterms} $top_groups {
+      lassign [arrival_range $iterms $arrivals] first mean last
+      puts [format "clock_table:   %-26s %5d %8s %8.1f %8.1f %8.1f" $name [llength $iterms] - $first $mean $last]
+      if {[string match bank* $name]} {
+        lappend bank_last $last
+      } else {
+        lappend first_all $first
+        lappend last_all $last
+      }
+    }
+    set first [tcl::mathfunc::min {*}$first_all]
+    set last [tcl::mathfunc::max {*}$last_all]
+    set verdict [expr {$last <= $insertion_limit && $last - $first <= $skew_limit ? "within" : "over"}]
+    puts [format "clock_table:   both levels %.1f to %.1f ps, skew %.1f ps, %s %d and %d ps" \
+      $first $last [expr {$last - $first}] $verdict $insertion_limit $skew_limit]
+    if {[llength $bank_last]} {
+      puts [format "clock_table:   banks last %.1f ps" [tcl::mathfunc::max {*}$bank_last]]
+    }
+    return [list $first $last]
   }
 }

@@ -57,7 +57,7 @@ if {[llength $partition_pins] != 8} {
 }
 puts "clock_trunk: core_clk drives [llength $partition_pins] partition pins and [llength $registers] registers"
 
-# Pair each north partition with the south one beside it, west to east
+# Group the partition pins west to east in fours and twos for the H-tree taps
 set keyed {}
 foreach iterm $partition_pins {
   lassign [$iterm getAvgXY] found x y
@@ -67,11 +67,8 @@ set keyed [lsort -integer -index 0 $keyed]
 set spine_y [expr {([tcl::mathfunc::min {*}[lmap entry $keyed {lindex $entry 1}]] + \
                     [tcl::mathfunc::max {*}[lmap entry $keyed {lindex $entry 1}]]) / 2}]
 set pairs {}
-set ::rxss_partition_pairs {}
 for {set index 0} {$index < 8} {incr index 2} {
-  set pair [list [lindex $keyed $index 2] [lindex $keyed [expr {$index + 1}] 2]]
-  lappend pairs $pair
-  lappend ::rxss_partition_pairs [lmap iterm $pair {[$iterm getInst] getName}]
+  lappend pairs [list [lindex $keyed $index 2] [lindex $keyed [expr {$index + 1}] 2]]
 }
 
 # Tap positions of the H-tree, each the middle of the two below it
@@ -113,14 +110,24 @@ foreach half {0 1} {
   }
 }
 
-# Each quarter tap drives its two partition pins
+# Give every partition pin a tap of its own, just outside the pin toward the spine,
+# so that the pads that balance one partition leave the others alone
+set ::rxss_partition_taps {}
 foreach quarter {0 1 2 3} {
   set tap_net [[[lindex $quarter_taps $quarter] findITerm Y] getNet]
   foreach iterm [lindex $pairs $quarter] {
+    set partition [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y < $spine_y ? $y + 3 * $dbu : $y - 3 * $dbu}]
+    set tap [clock_edit::add_buffer $trunk_cell core_clk_tap_[$partition getName] core_clk_tap_net_[$partition getName] \
+      [clock_edit::clear_of_banks [list $x $y] $::rxss_bank_clocks]]
+    [$tap findITerm A] connect $tap_net
     $iterm disconnect
-    $iterm connect $tap_net
+    $iterm connect [[$tap findITerm Y] getNet]
+    lappend ::rxss_partition_taps $tap
   }
 }
+puts "clock_trunk: [llength $::rxss_partition_taps] partition taps"
 
 # Hang every top register on one head at the root, so that register to register paths
 # share the trunk down to the tree that is built below it
