@@ -54,9 +54,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 puts "layout: PLL keep-out [expr {$pll_x / double($dbu)}] to [expr {$die_width / double($dbu)}] x [expr {$pll_y / double($dbu)}] to [expr {$die_height / double($dbu)}] um"
 
-# Block a row band around its partitions, leaving the partitions themselves unblocked.
+# Block a row band around its partitions, leaving the partitions themselves unblocked, and leave
+# the strip between each partition and the die edge open for the lane port buffers (lane_side north or south).
 # The macro placer subtracts blockages and macros separately, so an overlap would count twice.
-proc band_blockages {x_low x_high y_low y_high partitions} {
+proc band_blockages {x_low x_high y_low y_high partitions lane_side} {
   set block [ord::get_db_block]
   set edges {}
   foreach inst $partitions {
@@ -66,26 +67,30 @@ proc band_blockages {x_low x_high y_low y_high partitions} {
   set edges [lsort -integer -index 0 $edges]
   set part_low [lindex $edges 0 2]
   set part_high [lindex $edges 0 3]
-  odb::dbBlockage_create $block $x_low $y_low $x_high $part_low
-  odb::dbBlockage_create $block $x_low $part_high $x_high $y_high
   set x $x_low
   foreach edge $edges {
     lassign $edge left right
     if {$left > $x} {
-      odb::dbBlockage_create $block $x $part_low $left $part_high
+      odb::dbBlockage_create $block $x $y_low $left $y_high
+    }
+    if {$lane_side eq "north"} {
+      odb::dbBlockage_create $block $left $y_low $right $part_low
+    } else {
+      odb::dbBlockage_create $block $left $part_high $right $y_high
     }
     set x $right
   }
   if {$x < $x_high} {
-    odb::dbBlockage_create $block $x $part_low $x_high $part_high
+    odb::dbBlockage_create $block $x $y_low $x_high $y_high
   }
 }
 
-# Keep standard cells out of the partition rows and channels, so that the top's logic stays in the spine and the southwest block
+# Keep standard cells out of the partition rows and channels, so that the top's logic stays in the
+# spine and the southwest block, and the lane buffers between their pins and partitions
 set north_parts [lmap index {0 1 2 3} {$block findInst u_chain_$index}]
 set south_parts [lmap index {4 5 6 7} {$block findInst u_chain_$index}]
-band_blockages 0 $pll_x [expr {$north_y - $margin}] $die_height $north_parts
-band_blockages [expr {$south_x - $margin}] $die_width 0 [expr {2 * $margin + $part_height}] $south_parts
+band_blockages 0 $pll_x [expr {$north_y - $margin}] $die_height $north_parts north
+band_blockages [expr {$south_x - $margin}] $die_width 0 [expr {2 * $margin + $part_height}] $south_parts south
 
 # Cut the rows under every placement blockage. tapcell cuts rows only around macros, and taps left under a blockage fail the placement check.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
