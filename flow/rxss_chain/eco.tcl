@@ -44,6 +44,12 @@ foreach inst [$block getInsts] {
   # Find the launching flop behind the inverter at the D pin
   set source [driver_of [[$inst findITerm D] getNet]]
   if {[string match INV* [[$source getMaster] getName]]} {
+    # Give the inverter its RVT twin too, which adds a few ps where the flops alone leave the step short
+    set inverter_master [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|SL)$} [[$source getMaster] getName] _ASAP7_75t_R]]
+    if {[[$source getMaster] getName] ne [$inverter_master getName]} {
+      puts "eco: [$source getName] is now [$inverter_master getName]"
+      $source swapMaster $inverter_master
+    }
     set source [driver_of [[$source findITerm A] getNet]]
   }
   swap_flop $source $slow_master
