@@ -256,7 +256,7 @@ proc scan_stitch {chain_count main_clock clock_ports {first_port 0}} {
 # The next scan element on a net: an SI pin, a lockup latch's D, or the scan_out port or its buffer.
 # Buffers that repair put on the way are followed.
 proc scan_next {net {depth 0}} {
-  if {$net eq "NULL" || $depth > 4} {
+  if {$net eq "NULL" || $depth > 32} {
     return ""
   }
   foreach bterm [$net getBTerms] {
@@ -417,19 +417,24 @@ proc scan_restitch {chain_count {first_port 0}} {
     puts "scan: chain $port restitched, $flops flops in [llength $runs] runs"
   }
 
-  # Remove the repair buffers that drove only a scan input before
+  # Remove the repair buffers that drove only a scan input before, a chain of them from its end
   set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out_net [[$inst findITerm Y] getNet]
+      if {$out_net eq "NULL" || [llength [$out_net getBTerms]] > 0 || [llength [$out_net getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+      set found 1
     }
-    set out_net [[$inst findITerm Y] getNet]
-    if {$out_net eq "NULL" || [llength [$out_net getBTerms]] > 0 || [llength [$out_net getITerms]] > 1} {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    incr removed
   }
   puts "scan: $removed buffers left without loads removed"
   puts "scan: $steps_before leaf changes along the chains before, $steps_after after"
