@@ -273,6 +273,9 @@ source $::env(RXSS_FLOW)/port_buffers.tcl
 source $::env(RXSS_FLOW)/scan.tcl
 scan_restitch 4 8
 
+# Estimate again, since the removed repeaters leave the parasitics stale
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 read_flow_constraints
 repair_timing_helper
