@@ -153,3 +153,60 @@ verification plan.
      - Credits only for entries written; the count is cleared on a flush
        (``aln_flush``), a skip, a drop and at disarm.
      - ``faults``
+
+Findings of the first full pass
+-------------------------------
+
+These faults were shown by the routed layouts of both levels and their
+sign-off runs, not by the review. The architecture is unchanged but for the
+outline and the bank's read data register, which went through the same
+review of concrete cases before its RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-12
+     - In shift the cfg registers see ``scan_clk`` at 0.14 ns and the core
+       registers at 0.98 ns, so cfg-to-core paths miss hold by up to
+       0.84 ns, ``cfg_rdata`` misses output hold by 0.67 ns and the scan port
+       skew fails.
+     - high
+     - A delay chain behind the cfg clock mux balances the cfg tree to the
+       core tree in shift, and a hold repair in shift follows the normal
+       repair (``flow/rxss_top/cts_repair.tcl``). Lockup latches already
+       sit at every chain step that changes clock.
+     - top sign-off, shift hold at SS and FF; scan shift simulation
+   * - DR-13
+     - Starting utilization was measured before the scan flops were swapped
+       in: the placed partition started at 67.5%, not 58%, and routed at
+       77.6% with about 6,000 hold buffers.
+     - high
+     - Partition outline from the placed netlist (102.06 x 101.52 um, 57.4%
+       at placement), top outline rederived (518.4 x 268.38 um), chains
+       reordered by clock leaf after the tree (1,991 hold buffers).
+     - floorplan check on the placed partition; runs/013
+   * - DR-14
+     - The top's core tree was balanced in pairs of one north and one south
+       partition, so the south row saw ``core_clk`` about 80 ps late (483 to
+       648 ps, skew 165 ps) and func hold failed flat at FF into
+       ``u_chain_6``.
+     - high
+     - A tap buffer at every partition pin, each padded on its own, and
+       each group of the top's sinks balanced separately.
+     - two-level insertion and skew check; flat timing at SS and FF
+   * - DR-15
+     - The SRAM's clock-to-output and the long read data wires leave too
+       little of the cycle for the energy add: setup estimated at -99.3 ps
+       at SS into ``rank_entry``.
+     - high
+     - Read data registered next to the adder. The record path takes seven
+       cycles, the budget's limit, and the crossbar reports a field written
+       one edge later, after the last bank write.
+     - top sign-off slack; ``workload`` (report latency 47 cycles),
+       ``passes``
