@@ -63,7 +63,9 @@ values are hexadecimal and separated by white space.
      - number of metric dumps expected
    * - 18
      - 1 if the lane phases drift, 0 if they stay fixed
-   * - 19 to 31
+   * - 19
+     - chains whose deskew buffer must overflow in the run, one bit each
+   * - 20 to 31
      - zero
 
 Events (``events.hex``), each five words: kind, target, field, offset,
@@ -194,13 +196,15 @@ Runs
        inside fields and for five to eight clocks before each marker.
    * - ``rearm``
      - Fields arrive between two sweeps, and a chain disabled in one sweep is
-       enabled in the next (DR-4).
+       enabled in the next (DR-4). A third sweep runs with ``SLOT_LENGTH``
+       1026, so each partition's entry counter passes 4,096 within a field.
    * - ``resets``
      - Core, cfg and lane resets each alone in mid-traffic, with the command
        toggles at 0 and at 1, and a register access in the first cycle after
        each reset ends (DR-5, second review case 5). Chain 0's lane is the
        latest, so its credits pace the advances. Its lane is reset late in a
-       field and it must take the next field's marker. One start is written
+       field and it must take the next field's marker, whose field carries
+       the strongest beam of the report. One start is written
        during a core reset, so the core takes it in its first cycle after
        the reset while the partitions are still in reset. A credit that a
        partition sent from reset would then let the top read its deskew
@@ -220,16 +224,86 @@ Runs
    * - ``overflow``
      - Chain 7 is disabled and lane 7 runs at 625 MHz until ``CHAIN_FLAGS``
        shows its elastic buffer overflow, then at 440 MHz again. The flag is
-       set and the other chains are unaffected (DR-11).
-   * - ``beyond``
-     - Chain 4 is held ``DESKEW_DEPTH`` + 1 entries (17 entries, 19.3 ns)
-       behind the others for a sweep of four fields, with drifting lane
-       phases. The model expects it aligned in every field. This run is not
-       one of the twelve that sign-off repeats, because the bench's run list
-       is full, and the testbench accepts a skipped chain only in
-       ``tolerance``, although the specification allows either outcome
-       between the bounds.
+       set and the other chains are unaffected (DR-11). Chain 0's markers
+       come 1,100 entries after the others', so chain 0 is skipped, writes
+       its own field while the others' field runs, and overflows its deskew
+       buffer, which ``CHAIN_FLAGS`` must show at the end.
 
 The bench also checks, in every run, that no deskew buffer is read empty and
-that no elastic or deskew buffer overflows except in ``overflow``, through the
-``CHAIN_FLAGS`` register read after every sweep.
+that no elastic or deskew buffer overflows except where ``setup.hex`` or the
+fast lane allows it, through the ``CHAIN_FLAGS`` register read after every
+sweep.
+
+Mutation runs and formal proofs
+-------------------------------
+
+Sign-off draws mutants of the partition and of the top and runs the twelve
+bench runs on each. A mutant that no legal input can reach is answered by a
+proof in ``tests/formal/`` instead of a test. You run every proof with
+``make formal``, which fails on any failed, undecided or broken task. Its
+README lists each proof with its mutated line and the input rule it assumes.
+
+The figures below come from ``signoff run signoff/rxss_chain.toml --only
+mutants`` and ``signoff run signoff/rxss_top.toml --only mutants`` on the
+working tree at commit ``d6dfe92``, before and after the case changes above
+(``overflow``, ``rearm`` and ``resets``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all mutants caught
+     - control mutants caught
+   * - partition, before
+     - 27 of 30
+     - 16 of 20
+   * - partition, after
+     - 28 of 30
+     - 18 of 20
+   * - top, before
+     - 28 of 30
+     - 20 of 20
+   * - top, after
+     - 28 of 30
+     - 20 of 20
+
+These mutants still survive the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason
+   * - partition 6
+     - ``aln_flush`` rises one cycle after a lane reset is seen and stays
+       high while the reset lasts
+     - The top drops the chain and clears its count one cycle later. At
+       most one advance is delayed by one cycle, so the frames are the same
+       and can leave one cycle later. The bench compares frame contents, not
+       their arrival cycle.
+   * - partition 27
+     - a write into a full deskew buffer counts as an overflow in the cycle
+       of a skip
+     - A skip reaches a chain at the window close, when its marker has not
+       shown, or when its credit count is zero, and within the deskew bounds
+       its buffer is then never full. A chain far beyond the bounds (chain 0
+       in ``overflow``) does fill its buffer, but the skip would have to fall
+       into the cycle of a write, which no case can place. No proof over the
+       top and the partition was run.
+   * - partition 101
+     - ``sts_elastic_overflow`` follows the flag during a core reset
+     - Proved unobservable with the 60 ns minimum core reset
+       (``chain_status_reset.sby``).
+   * - partition 104
+     - ``held_upper`` is set when the held word runs out
+     - Proved equivalent at every output outside mode ``shift``
+       (``deskew_held_upper.sby``, at a depth of 4 entries).
+   * - top 7
+     - bit 1 of the saturated bank energy inverted
+     - Proved unreachable with ``PASS_COUNT`` at most 16
+       (``bank_pipeline.sby``).
+   * - top 30
+     - the SRAM address ignores a pending write
+     - Proved to give the same address, because the record address holds
+       for a slot (``bank_pipeline.sby``).

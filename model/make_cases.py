@@ -15,6 +15,8 @@ CASES = os.path.join(ROOT, "tests", "cases")
 COMMAND = "python3 model/make_cases.py"
 
 SLOT_LENGTH = 384
+LONG_SLOT_LENGTH = 1026
+OVERFLOW_SHIFT = 550
 LEAD_LINES = 96
 ARM_LEAD = 160
 GAP = 8
@@ -146,6 +148,7 @@ class Builder:
         self.events = []
         self.description = []
         self.allow_uncertain = False
+        self.deskew_overflow = 0
 
     def noise_lines(self, count):
         values = np.round(self.rng.normal(0, NOISE_SIGMA, (2, 4 * count))).astype(np.int64)
@@ -286,7 +289,7 @@ class Builder:
                 if start <= line:
                     index = k
             events.append(m.Event(kind, target, index, line - starts[index], argument))
-        setup = self.registers + self.delays + [length, len(self.fields), 0, 0, self.drift] + [0] * 13
+        setup = self.registers + self.delays + [length, len(self.fields), 0, 0, self.drift, self.deskew_overflow] + [0] * 12
         return m.Case(setup=setup, lanes=self.lanes, fields=self.fields, events=events)
 
 
@@ -569,7 +572,9 @@ def rearm():
         "in the second. Two fields pass between the sweeps while no sweep runs,",
         "and the second sweep is started while the second of them is on the air.",
         "Chain 3 carries the strongest beams, which appear only in the second",
-        "report.",
+        "report. A third sweep of the same 2 sectors runs with SLOT_LENGTH",
+        "1026, so each field holds 4,104 entries and the partitions' entry",
+        "counters pass 4,096 before the field ends.",
     ] + IDLE_NOTE + PAUSE_NOTE
 
     build.event(m.EVENT_START, LEAD_LINES)
@@ -584,6 +589,17 @@ def rearm():
     build.field(scene, 0, instance=2)
     build.field(scene, 1, instance=2)
     check(build.marker(4) - start >= 128 + 100, "rearm: second sweep too close to its start")
+
+    # run a sweep with slots longer than 1024 samples
+    long_scene = Scene(16, 2, 262, 30, slot_length=LONG_SLOT_LENGTH)
+    for chain, sector, slot, amplitude in [(3, 1, 7, 60), (0, 0, 6, 55), (5, 1, 2, 50)]:
+        long_scene.set(chain, sector, slot, amplitude)
+    start = build.field_end(5) + REPORT_GAP
+    build.write(start - 40, 0x06, LONG_SLOT_LENGTH)
+    build.event(m.EVENT_START, start)
+    build.base = start + ARM_LEAD - GAP
+    build.field(long_scene, 0, instance=3)
+    build.field(long_scene, 1, instance=3)
     return build
 
 
@@ -594,7 +610,7 @@ def resets():
     scene = Scene(17, 2, 256, 64)
     for chain, sector, slot, amplitude in [
         (1, 0, 0, 40), (1, 0, 4, 60), (4, 1, 1, 30), (4, 1, 6, 57),
-        (0, 1, 3, 50), (2, 0, 5, 48), (3, 1, 2, 46), (5, 0, 6, 44),
+        (0, 1, 3, 75), (2, 0, 5, 48), (3, 1, 2, 46), (5, 0, 6, 44),
         (6, 1, 7, 42), (7, 0, 1, 40),
     ]:
         scene.set(chain, sector, slot, amplitude)
@@ -604,9 +620,9 @@ def resets():
         "latest, 8 entries behind chain 3's, so its credits pace every advance.",
         "Sweep A: chain 0's lane is reset at sample 376 of slot 5 of field 0,",
         "and the cfg side is reset during field 1, after which the registers",
-        "are written again. Chain 0 carries a strong beam in field 1, which",
-        "shows that it searched again at once after the reset and took the next",
-        "marker. Sweep B is ended by a core reset in its first field, and so is",
+        "are written again. Chain 0 carries the strongest beam of field 1,",
+        "which reaches the report only if chain 0 searched again at once after",
+        "the reset and took the next marker. Sweep B is ended by a core reset in its first field, and so is",
         "sweep C. The start of sweep D is written 2 lines into the core reset",
         "that ends sweep C, so the core takes it in its first cycle after the",
         "reset, while the partitions are still in reset. Sweep D: the cfg side",
@@ -802,13 +818,20 @@ def overflow():
         "440 MHz until its elastic buffer overflows. The expected report and",
         "records are those of the other seven chains, with chain 7's records",
         "invalid and without chain error. Lane 7 carries the strongest beam,",
-        "which must not appear in the report.",
+        "which must not appear in the report. Chain 0's marker comes %d lane" % OVERFLOW_SHIFT,
+        "words (%d entries) after the other chains' markers in both fields, so" % (2 * OVERFLOW_SHIFT),
+        "chain 0 is skipped, searches again after half a field and writes its",
+        "own field while the other chains' field still runs. Nothing reads it,",
+        "so its deskew buffer overflows in each field, and CHAIN_FLAGS must",
+        "show that overflow at the end.",
     ]
 
     build.event(m.EVENT_START, LEAD_LINES)
     build.advance(LEAD_LINES + ARM_LEAD - GAP)
-    build.field(scene, 0)
-    build.field(scene, 1)
+    build.field(scene, 0, shift={0: OVERFLOW_SHIFT})
+    build.field(scene, 1, shift={0: OVERFLOW_SHIFT})
+    build.advance(OVERFLOW_SHIFT)
+    build.deskew_overflow = 0x01
     return build
 
 
@@ -866,6 +889,12 @@ def expect(name, result):
         lost = {d.index: d.lost_from for d in fields}
         check(lost[0][0] == 3 and lost[1][5] == 2 and lost[2][3] == 1 and lost[2][6] == 3, "faults: lost slots")
         check(all(chain_aligned(3, c) for c in range(8)), "faults: every chain back in field 3")
+    if name == "overflow":
+        check(not any(d.aligned[0] for d in fields), "overflow: chain 0 skipped in every field")
+    if name == "rearm":
+        long_fields = [d for d in result.sweeps[-1].fields]
+        check(result.sweeps[-1].config["slot_length"] == LONG_SLOT_LENGTH, "rearm: long slots in the last sweep")
+        check(len(long_fields) == 2 and all(all(d.aligned) for d in long_fields), "rearm: long fields aligned")
     if name == "resets":
         check(len(result.reports) == 2 and sum(s.aborted for s in result.sweeps) == 2, "resets: two aborted sweeps")
         lost = {d.index: d.lost_from for d in fields}

@@ -162,6 +162,7 @@ module rxss_tb;
   int dumps_expected = 0;
   int event_count = 0;
   bit drift = 1'b0;
+  logic [7:0] deskew_overflow_expected = 8'h00;
   real skew_ns [LANES] = '{default: 0.0};
   bit status_checked_by_events = 1'b0;
 
@@ -321,6 +322,7 @@ module rxss_tb;
     reports_expected = int'(setup[16]);
     dumps_expected = int'(setup[17]);
     drift = setup[18][0];
+    deskew_overflow_expected = setup[19][7:0];
     for (int lane = 0; lane < LANES; lane++) begin
       skew_ns[lane] = real'(setup[6 + lane]) / 1000.0;
     end
@@ -716,7 +718,7 @@ module rxss_tb;
   function automatic void check_overflow_bits(input logic [31:0] flags, input string when);
     logic [7:0] allowed;
     allowed = (fast_lane >= 0) ? 8'(1 << fast_lane) : 8'h00;
-    if ((flags[15:8] & ~allowed) != 8'h00 || (flags[23:16] & ~allowed) != 8'h00) begin
+    if ((flags[15:8] & ~allowed) != 8'h00 || (flags[23:16] & ~(allowed | deskew_overflow_expected)) != 8'h00) begin
       fail($sformatf("CHAIN_FLAGS %06h %s: elastic overflow %02h, deskew overflow %02h", flags[23:0], when,
                      flags[15:8], flags[23:16]));
     end
@@ -1694,6 +1696,10 @@ module rxss_tb;
     check_overflow_bits(flags, "at the end");
     if (fast_lane >= 0 && !flags[8 + fast_lane]) begin
       fail($sformatf("CHAIN_FLAGS %06h: lane %0d ran fast and shows no elastic overflow", flags[23:0], fast_lane));
+    end
+    if ((flags[23:16] & deskew_overflow_expected) != deskew_overflow_expected) begin
+      fail($sformatf("CHAIN_FLAGS %06h: deskew overflow %02h, expected at least %02h", flags[23:0], flags[23:16],
+                     deskew_overflow_expected));
     end
   endtask
 

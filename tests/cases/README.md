@@ -29,11 +29,11 @@ streams end until every expected frame has arrived.
 | skew | 5338 | 5 | 2 | 0 |
 | tolerance | 5014 | 6 | 1 | 1 |
 | faults | 3473 | 4 | 1 | 1 |
-| rearm | 4992 | 6 | 2 | 0 |
+| rearm | 10272 | 8 | 3 | 0 |
 | resets | 6161 | 6 | 2 | 0 |
 | reset_all | 2681 | 3 | 1 | 1 |
 | conflicts | 3789 | 2 | 1 | 1 |
 | fullscale | 12833 | 16 | 1 | 1 |
-| overflow | 1864 | 2 | 1 | 0 |
+| overflow | 2414 | 2 | 1 | 0 |
 | beyond | 3457 | 4 | 1 | 1 |
-| total | 82484 | | | |
+| total | 88314 | | | |

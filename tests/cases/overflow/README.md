@@ -6,12 +6,17 @@ Chain 7 is disabled and the testbench clocks lane 7 faster than
 440 MHz until its elastic buffer overflows. The expected report and
 records are those of the other seven chains, with chain 7's records
 invalid and without chain error. Lane 7 carries the strongest beam,
-which must not appear in the report.
+which must not appear in the report. Chain 0's marker comes 550 lane
+words (1100 entries) after the other chains' markers in both fields, so
+chain 0 is skipped, searches again after half a field and writes its
+own field while the other chains' field still runs. Nothing reads it,
+so its deskew buffer overflows in each field, and CHAIN_FLAGS must
+show that overflow at the end.
 
 | sweep | fields | chains not aligned | report |
 |---|---|---|---|
-| 0 | 0 to 1 | none | report_0.hex |
+| 0 | 0 to 1 | field 0, chain 0, late by 1099.0 entries<br>field 1, chain 0, late by 1099.0 entries | report_0.hex |
 
 | lines | fields | reports | dumps |
 |---|---|---|---|
-| 1864 | 2 | 1 | 0 |
+| 2414 | 2 | 1 | 0 |

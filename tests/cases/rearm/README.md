@@ -6,7 +6,9 @@ Chain 3 is disabled in the first sweep (window 262, 30 taps) and enabled
 in the second. Two fields pass between the sweeps while no sweep runs,
 and the second sweep is started while the second of them is on the air.
 Chain 3 carries the strongest beams, which appear only in the second
-report.
+report. A third sweep of the same 2 sectors runs with SLOT_LENGTH
+1026, so each field holds 4,104 entries and the partitions' entry
+counters pass 4,096 before the field ends.
 Every lane idles for four single lane clocks inside each field. Three
 of them sit before the same three words on every lane, at a point that
 moves from field to field, and the fourth before a random word of its
@@ -19,7 +21,8 @@ The last five to eight lines before every marker are idle as well.
 |---|---|---|---|
 | 0 | 0 to 1 | none | report_0.hex |
 | 1 | 4 to 5 | none | report_1.hex |
+| 2 | 6 to 7 | none | report_2.hex |
 
 | lines | fields | reports | dumps |
 |---|---|---|---|
-| 4992 | 6 | 2 | 0 |
+| 10272 | 8 | 3 | 0 |

@@ -7,9 +7,9 @@ third start and 0 after the second and fourth. Chain 0's lane is the
 latest, 8 entries behind chain 3's, so its credits pace every advance.
 Sweep A: chain 0's lane is reset at sample 376 of slot 5 of field 0,
 and the cfg side is reset during field 1, after which the registers
-are written again. Chain 0 carries a strong beam in field 1, which
-shows that it searched again at once after the reset and took the next
-marker. Sweep B is ended by a core reset in its first field, and so is
+are written again. Chain 0 carries the strongest beam of field 1,
+which reaches the report only if chain 0 searched again at once after
+the reset and took the next marker. Sweep B is ended by a core reset in its first field, and so is
 sweep C. The start of sweep D is written 2 lines into the core reset
 that ends sweep C, so the core takes it in its first cycle after the
 reset, while the partitions are still in reset. Sweep D: the cfg side

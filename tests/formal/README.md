@@ -1,0 +1,83 @@
+# Formal proofs
+
+These proofs cover mutants of the sign-off mutation run that no legal test can
+catch, and the command crossing. `make formal` writes the mutant copies into a
+work folder (`FORMAL_WORK`, by default under `/tmp`), runs every task of every
+proof with SymbiYosys and stops at the first task whose result differs from
+the one expected. A task that times out or ends in an error counts as a
+failure. Every proof also has tasks that are expected to fail, so every run
+shows that the proof can fail and that the case it excludes can be reached.
+
+| proof | mutant | mutated line | input rule assumed | engine |
+|---|---|---|---|---|
+| `deskew_held_upper.sby` | partition 104 | `rtl/deskew_buffer.sv:67`, the branch `else if (held_valid & held_upper)` sets `held_upper` to 1 instead of 0 | `test_mode` is 0 outside mode `shift` (the specification, Test modes) | abc pdr |
+| `chain_status_reset.sby` | partition 101 | `rtl/rxss_chain.sv:253`, `sts_elastic_overflow` takes the elastic buffer's flag during a core reset instead of 0 | `rst_core_n` is asserted for at least 60 ns (the specification, Resets) | abc pdr |
+| `bank_pipeline.sby` (`address`) | top 30 | `rtl/bank_pipeline.sv:69`, the SRAM address ignores `write_pending` and takes the dump or record address | `SLOT_LENGTH` is at least 384 (the interface, Registers), and a dump is refused while a sweep runs, a start while a dump is leaving (the specification, Result link and Start conditions) | abc pdr |
+| `bank_pipeline.sby` (`energy`) | top 7 | `rtl/bank_pipeline.sv:135`, bit 1 of the saturated energy `32'hffff_ffff` inverted | `PASS_COUNT` is at most 16 (the interface, Registers) | abc pdr |
+| `config_crossing.sby` | none | none | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
+
+## Held word of the deskew buffer
+
+The miter runs `deskew_buffer` and its mutant side by side from a start of
+zeros, with every input free and registered on the core clock, and compares
+all outputs at every time step. Task `equal` proves them equal. The mutant
+leaves `held_upper` set once a word is used up, but `held_upper` selects only
+the half of `held_data` that the next cycle writes into `entry_data`, and an
+entry is written into the buffer only when `entry_valid` was set from
+`held_valid`. In mode `shift` the row clock gates are open and every row takes
+`entry_data` whether it is valid or not, so the proof holds `test_mode` at 0.
+The proof sets `BUFFER_DEPTH` to 4, because at the partition's 32 entries abc
+pdr had not decided after 25 minutes. The depth sizes only the storage rows,
+the pointers and the count, none of which the mutated register drives.
+Task `broken` compares the RTL with a copy whose `held_valid` stays set in
+the same branch and must fail.
+
+## Elastic overflow status in a core reset
+
+The mutant loads the elastic buffer's overflow flag into
+`sts_elastic_overflow` in every cycle of the partition's core reset, where the
+RTL loads 0, so the two differ in the cycle after a reset cycle in which the
+flag stands. The proof runs one partition on one core clock and checks that
+the top never reads such a cycle. The lane clock holds each level for one to
+three steps of the core clock's two per cycle, in any phase, which covers
+440 MHz with drift and a lane fast enough to overflow the elastic buffer.
+Lane resets and every lane and spine input are free. The top's core reset is
+carried to `rst_core_n` through the two registers of the top, starts asserted
+as at power-up, and is held for at least 60 core cycles each time. The top
+reads the status only outside its own reset, which ends three cycles before
+the partition's. Task `hold` proves that in each of those cycles the flag was
+clear in the cycle before. The script connects the partition's `core_reset`
+register and the output of its overflow synchronizer to the proof's probes
+after flattening.
+
+Task `short_reset` allows resets of four cycles and must fail: an overflow
+flag from before the reset then still stands when the top leaves reset. Task
+`reach` claims that the flag never stands during a core reset, and must fail
+with a trace of the case that the mutant passes on.
+
+## Metric bank
+
+`bank_pipeline.sby` runs one bank with its inputs registered on the core
+clock. The SRAM model in `model/fakeram_256x64.sv` keeps one word at a free
+fixed address and returns any value for every other address. Records come
+at least 8 cycles apart, where a slot of 384 samples keeps them 192 cycles
+apart, the record address moves only with a new record, as the crossbar
+drives it, and no dump read comes within 8 cycles of a record.
+
+Task `address` proves that while a write is pending no dump read is pending
+and the record address equals `write_address`, so the mutant writes to the
+same address as the RTL. Task `moving_address` lets the address move freely
+and must fail.
+
+Task `energy` gives every record the 28-bit energy that the crossbar passes on
+and allows at most 16 records of the watched address from its first-pass
+record on (a core reset starts over). It proves that a later pass never
+finds the energy sum at 2^32, so the saturated value that the mutant changes
+is never selected. Task `extra_pass` allows 17 records and must fail.
+
+## Command crossing
+
+`config_crossing.sby` proves that the command crossing executes every command
+once, in order, and answers it, across resets of either side (`safety`,
+`live`). The `reach_*` tasks are expected to fail, each with a trace of one
+case the proof must cover.
