@@ -57,7 +57,8 @@ The first sign-off run of this layout failed only on the pending rows that
 it no longer needed, on hold in shift at FF (-0.55 ps, ``write_binary[3]``
 to ``gray_bit[3].u_write_gray_sync/stage1``, through an SLVT inverter), on
 the record of the old outline, and on gatesim (below). The inverter swap
-took the hold miss away in the second run.
+took the hold miss away (+0.58 ps), and the third run, with the pending rows
+removed and ``--record``, gave ``SIGNOFF PASS rxss_chain: 27 passed``.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,7 @@ took the hold miss away in the second run.
      - +30.7
    * - hold WNS (sign-off, ps)
      - +0.68
-     - -0.55, then met after the inverter swap
+     - -0.55, then +0.58 after the inverter swap
    * - IR drop VDD / VSS
      - 0.52% / 0.55%
      - 0.37% / 0.40%
