@@ -216,6 +216,15 @@ if {$sdc_failed || $sdc_messages ne ""} {
 set_propagated_clock [all_clocks]
 puts "$check: constraints rxss_top_$mode.sdc, clocks propagated"
 
+# Time the clock gates as open by their enable in shift. OpenSTA passes no rising edge through an
+# ICG whose test enable is held at 1, which would leave every register behind it untimed.
+if {$mode eq "shift"} {
+  set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  suppress_msg 1521
+  set_case_analysis 0 $gate_enables
+  puts "$check: [llength $gate_enables] clock gate test enables timed at 0, so the gates pass both edges"
+}
+
 # Partition crossing bounds
 # The top's constraints time each partition by its Liberty view, so they bound none of the crossings inside it.
 # Bound them as the specification does, one core period for every crossing and 800 ps for each Gray pointer bus.

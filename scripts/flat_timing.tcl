@@ -19,6 +19,19 @@ proc in_ps {time} {
   return [sta::time_sta_ui $time]
 }
 
+# Count the endpoints that no clock times
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints
+set setup_text [sta::redirect_string_end]
+set unconstrained 0
+if {[string trim $setup_text] ne "" && ![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $setup_text -> unconstrained]} {
+  fail_run "unparsed check_setup output: [string trim $setup_text]"
+}
+puts "$check: $unconstrained unconstrained endpoints"
+if {$unconstrained > 0} {
+  incr misses
+}
+
 # Slack by path group
 puts "$check: timing every path group"
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
