@@ -278,19 +278,27 @@ These mutants still survive the bench:
    * - partition 6
      - ``aln_flush`` rises one cycle after a lane reset is seen and stays
        high while the reset lasts
-     - The top drops the chain and clears its count one cycle later. At
-       most one advance is delayed by one cycle, so the frames are the same
-       and can leave one cycle later. The bench compares frame contents, not
-       their arrival cycle.
+     - The top drops the chain and clears its count one cycle later, and
+       the flush stays high for the rest of the lane reset, when the
+       partition writes no credit. In a running field this delays at most
+       one advance by one cycle. The one cycle matters more only when the
+       marker window closes in exactly the cycle that the RTL's flush
+       reaches the top: the RTL then starts the reset chain with a count
+       of zero and stalls the field for ``DROP_CYCLES`` before it skips
+       the chain, where the mutant drops it at once. The records, flags
+       and report are the same unless those eight cycles overflow another
+       chain's deskew buffer, which needs that chain near the upper skew
+       bound and the lane reset in one exact core cycle. No case places
+       that, and no proof over the top and the partition was run.
    * - partition 27
      - a write into a full deskew buffer counts as an overflow in the cycle
        of a skip
      - A skip reaches a chain at the window close, when its marker has not
-       shown, or when its credit count is zero, and within the deskew bounds
-       its buffer is then never full. A chain far beyond the bounds (chain 0
-       in ``overflow``) does fill its buffer, but the skip would have to fall
-       into the cycle of a write, which no case can place. No proof over the
-       top and the partition was run.
+       shown, or when its credit count has been zero for ``DROP_CYCLES``
+       cycles, so its buffer was empty a few cycles before and holds at most
+       four entries, at any skew. ``deskew_skip_overflow.sby`` states this
+       over ``sweep_control`` and the partition, but abc pdr has not decided
+       it, so it is not a proof yet.
    * - partition 101
      - ``sts_elastic_overflow`` follows the flag during a core reset
      - Proved unobservable with the 60 ns minimum core reset

@@ -7,7 +7,7 @@ FORMAL_MUTANTS := $(FORMAL_ROOT)/mutants
 FORMAL_JOBS ?= 3
 FORMAL_SBY = cd $(FORMAL_DIR) && FORMAL_MUTANTS=$(FORMAL_MUTANTS) sby -f -j $(FORMAL_JOBS)
 
-.PHONY: formal formal-mutants
+.PHONY: formal formal-mutants formal-deskew-skip
 
 # Write the mutant copies that the proofs compare with the RTL. They live in
 # the work folder only and are made again on every run.
@@ -28,3 +28,8 @@ formal: formal-mutants
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/chain_status_reset chain_status_reset.sby
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/bank_pipeline bank_pipeline.sby
 	@echo "formal: every proof passed and every expected failure showed"
+
+# Run the deskew skip proof. Its task hold is not decided yet, so it is kept
+# out of formal, and this target fails until abc pdr proves it.
+formal-deskew-skip:
+	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/deskew_skip_overflow deskew_skip_overflow.sby

@@ -1,0 +1,216 @@
+// Deskew overflow in the cycle of a skip
+
+module deskew_skip_overflow_proof #(
+  parameter int RESET_CYCLES = 60,
+  parameter int LANE_RESET_CYCLES = 60,
+  parameter bit FREE_SKIP = 0,
+  parameter bit REACH_OVERFLOW = 0,
+  parameter bit REACH_SKIP_WRITE = 0
+);
+
+  // run the core clock on the global time step
+  (* gclk *) logic step;
+  logic core_clk = 1'b0;
+
+  always @(posedge step) begin
+    core_clk <= !core_clk;
+  end
+
+  // free spine and command inputs
+  (* anyseq *) logic core_reset_next;
+  (* anyseq *) logic lane_reset_next;
+  (* anyseq *) logic core_command_take;
+  (* anyseq *) logic [1:0] core_command_code;
+  (* anyseq *) logic [7:0] chain_enable;
+  (* anyseq *) logic [5:0] sector_count;
+  (* anyseq *) logic [4:0] pass_count;
+  (* anyseq *) logic [11:0] slot_length;
+  (* anyseq *) logic [11:0] window_start;
+  (* anyseq *) logic [6:0] window_length;
+  (* anyseq *) logic link_busy;
+  (* anyseq *) logic field_written;
+  (* anyseq *) logic field_was_last;
+  (* anyseq *) logic ranker_done;
+  (* anyseq *) logic extra_skip;
+
+  // The script drives the elastic buffer model's read side from these, so
+  // the deskew buffer sees any word with any start flag in any cycle. That
+  // covers every lane timing, idle clock and missing or early marker.
+  (* anyseq *) logic word_valid;
+  (* anyseq *) logic word_start;
+  (* anyseq *) logic word_overflow;
+
+  // Chains 1 to 7 are free but for one rule. Every partition begins its
+  // field at the same start or skip and counts the same advances, so each
+  // one hides its marker in the same cycles as chain 0, while its field runs.
+  (* anyseq *) logic [7:1] other_marker;
+  (* anyseq *) logic [7:1] other_credit;
+  (* anyseq *) logic [7:1] other_flush;
+  (* anyseq *) logic [7:1] other_elastic_overflow;
+  (* anyseq *) logic [7:1] other_deskew_overflow;
+
+  // Carry the top's core reset to the partition pin through the two
+  // registers of the top, starting in reset as at power-up.
+  logic top_reset = 1'b1;
+  logic [1:0] chain_reset_n = 2'b00;
+
+  always @(posedge core_clk) begin
+    top_reset <= core_reset_next;
+    chain_reset_n <= {chain_reset_n[0], !top_reset};
+  end
+
+  // hold every core reset for the specification's minimum
+  logic [6:0] reset_cycles = 7'd0;
+
+  always @(posedge core_clk) begin
+    if (!top_reset) begin
+      reset_cycles <= 7'd0;
+    end else if (reset_cycles != 7'd127) begin
+      reset_cycles <= reset_cycles + 7'd1;
+    end
+  end
+
+  always @* begin
+    if (top_reset && reset_cycles < 7'(RESET_CYCLES)) assume (core_reset_next);
+  end
+
+  // Change the lane reset on core clock edges only and hold it for the
+  // specification's minimum too. A lane reset of a few cycles lets the top
+  // keep a chain aligned that its partition has already given up.
+  logic lane_reset = 1'b0;
+  logic [6:0] lane_reset_cycles = 7'd0;
+
+  always @(posedge core_clk) begin
+    lane_reset <= lane_reset_next;
+    if (!lane_reset) begin
+      lane_reset_cycles <= 7'd0;
+    end else if (lane_reset_cycles != 7'd127) begin
+      lane_reset_cycles <= lane_reset_cycles + 7'd1;
+    end
+  end
+
+  always @* begin
+    if (lane_reset && lane_reset_cycles < 7'(LANE_RESET_CYCLES)) assume (lane_reset_next);
+  end
+
+  // run the top's sweep control
+  logic [7:0] aln_arm;
+  logic [7:0] aln_start;
+  logic [7:0] aln_skip;
+  logic [7:0] aln_advance;
+  logic [7:0] ctl_enable;
+  logic [11:0] ctl_slot_length;
+  logic [11:0] ctl_window_start;
+  logic [6:0] ctl_window_length;
+  logic chain_marker;
+  logic chain_credit;
+  logic chain_flush;
+  logic chain_elastic_overflow;
+  logic chain_deskew_overflow;
+
+  sweep_control u_sweep (
+    .clk                  (core_clk),
+    .rst                  (top_reset),
+    .core_command_take    (core_command_take),
+    .core_command_code    (core_command_code),
+    .core_command_refused (),
+    .chain_enable         (chain_enable),
+    .sector_count         (sector_count),
+    .pass_count           (pass_count),
+    .slot_length          (slot_length),
+    .window_start         (window_start),
+    .window_length        (window_length),
+    .link_busy            (link_busy),
+    .dump_go              (),
+    .aln_marker           ({other_marker & {7{marker_allowed}}, chain_marker}),
+    .aln_credit           ({other_credit, chain_credit}),
+    .aln_flush            ({other_flush, chain_flush}),
+    .sts_elastic_overflow ({other_elastic_overflow, chain_elastic_overflow}),
+    .sts_deskew_overflow  ({other_deskew_overflow, chain_deskew_overflow}),
+    .aln_arm              (aln_arm),
+    .aln_start            (aln_start),
+    .aln_skip             (aln_skip),
+    .aln_advance          (aln_advance),
+    .ctl_enable           (ctl_enable),
+    .ctl_slot_length      (ctl_slot_length),
+    .ctl_window_start     (ctl_window_start),
+    .ctl_window_length    (ctl_window_length),
+    .descriptor_push      (),
+    .descriptor_sector    (),
+    .descriptor_first     (),
+    .descriptor_last      (),
+    .field_written        (field_written),
+    .field_was_last       (field_was_last),
+    .ranker_done          (ranker_done),
+    .ranker_clear         (),
+    .ranker_select        (),
+    .sweep_running        (),
+    .chain_flags          ()
+  );
+
+  // show the other markers only where chain 0 could show its own
+  logic in_field_probe;
+  logic marker_allowed = 1'b0;
+
+  always @(posedge core_clk) begin
+    marker_allowed <= !in_field_probe;
+  end
+
+  // FREE_SKIP lets a skip reach the partition in any cycle, as if the top
+  // had no marker window.
+  logic chain_skip;
+
+  assign chain_skip = aln_skip[0] | (FREE_SKIP & extra_skip);
+
+  // run partition 0 with its lane words from the elastic buffer model
+  rxss_chain u_chain (
+    .lane_rclk            (1'b0),
+    .rst_lane_n           (!lane_reset),
+    .lane_valid           (1'b0),
+    .lane_start           (1'b0),
+    .lane_data            (64'd0),
+    .core_clk             (core_clk),
+    .rst_core_n           (chain_reset_n[1]),
+    .scan_clk             (1'b0),
+    .scan_en              (1'b0),
+    .test_mode            (1'b0),
+    .scan_in              (4'd0),
+    .scan_out             (),
+    .ctl_enable           (ctl_enable[0]),
+    .ctl_slot_length      (ctl_slot_length),
+    .ctl_window_start     (ctl_window_start),
+    .ctl_window_length    (ctl_window_length),
+    .aln_arm              (aln_arm[0]),
+    .aln_start            (aln_start[0]),
+    .aln_skip             (chain_skip),
+    .aln_advance          (aln_advance[0]),
+    .aln_marker           (chain_marker),
+    .aln_credit           (chain_credit),
+    .aln_flush            (chain_flush),
+    .rec_valid            (),
+    .rec_data             (),
+    .sts_elastic_overflow (chain_elastic_overflow),
+    .sts_deskew_overflow  (chain_deskew_overflow),
+    .sts_lane_reset       ()
+  );
+
+  // The script connects these to the deskew buffer's inputs and write
+  // decision, and to the field flag of the chain control, after flattening.
+  logic skip_probe;
+  logic arm_probe;
+  logic write_request_probe;
+  logic full_probe;
+
+  // The mutant counts an overflow where the RTL does not only in a cycle
+  // with a skip, a write request, a full buffer and the chain armed.
+  always @* begin
+    if (REACH_OVERFLOW) begin
+      assert (!(write_request_probe && full_probe && arm_probe));
+    end else if (REACH_SKIP_WRITE) begin
+      assert (!(skip_probe && write_request_probe && arm_probe));
+    end else begin
+      assert (!(skip_probe && write_request_probe && full_probe && arm_probe));
+    end
+  end
+
+endmodule

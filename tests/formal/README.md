@@ -7,6 +7,8 @@ proof with SymbiYosys and stops at the first task whose result differs from
 the one expected. A task that times out or ends in an error counts as a
 failure. Every proof also has tasks that are expected to fail, so every run
 shows that the proof can fail and that the case it excludes can be reached.
+`deskew_skip_overflow.sby` is not decided yet and runs only with
+`make formal-deskew-skip`.
 
 | proof | mutant | mutated line | input rule assumed | engine |
 |---|---|---|---|---|
@@ -15,6 +17,7 @@ shows that the proof can fail and that the case it excludes can be reached.
 | `bank_pipeline.sby` (`address`) | top 30 | `rtl/bank_pipeline.sv:69`, the SRAM address ignores `write_pending` and takes the dump or record address | `SLOT_LENGTH` is at least 384 (the interface, Registers), and a dump is refused while a sweep runs, a start while a dump is leaving (the specification, Result link and Start conditions) | abc pdr |
 | `bank_pipeline.sby` (`energy`) | top 7 | `rtl/bank_pipeline.sv:135`, bit 1 of the saturated energy `32'hffff_ffff` inverted | `PASS_COUNT` is at most 16 (the interface, Registers) | abc pdr |
 | `config_crossing.sby` | none | none | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
+| `deskew_skip_overflow.sby` (not decided) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0 | abc pdr, abc bmc3 |
 
 ## Held word of the deskew buffer
 
@@ -74,6 +77,53 @@ and allows at most 16 records of the watched address from its first-pass
 record on (a core reset starts over). It proves that a later pass never
 finds the energy sum at 2^32, so the saturated value that the mutant changes
 is never selected. Task `extra_pass` allows 17 records and must fail.
+
+## Deskew overflow in the cycle of a skip
+
+The mutant counts an overflow when a skip reaches a chain in the same cycle as
+a write into its full deskew buffer. The RTL flushes the buffer for the skip
+and counts nothing, so the two differ only in such a cycle. The proof claims
+that the cycle never occurs. It runs the top's `sweep_control` with partition
+0 on one core clock. The elastic buffer is replaced by
+`model/elastic_buffer.sv`, whose read side the script drives from free inputs,
+so the deskew buffer sees any word with any start flag in any cycle. Chains 1
+to 7 are free inputs of `sweep_control`, but their markers are hidden while
+chain 0's field runs, because every partition begins its field at the same
+start or skip and counts the same advances. Commands, configuration and the
+core and lane resets are free, and both resets are held for at least 60 core
+cycles.
+
+The proof rests on this argument. A skip comes at the window close to a chain
+that shows no marker, or to an aligned chain whose credit count has been zero
+for `DROP_CYCLES` cycles. In both cases the chain's buffer was empty two to
+four cycles before the skip arrives, so it holds at most four entries, far
+from the 32 of a full buffer. A chain beyond the skew bounds (chain 0 in the
+`overflow` case) fills and overflows its buffer while its field runs, but it
+hides its marker only until that field ends, and then shows it together with
+the other chains.
+
+Task `hold` is not decided. abc pdr had not proved it after 24 minutes (frame
+29 at most), nor in 23 minutes of a trial run with `SLOT_LENGTH` held at 8 and
+only chains 0 and 1 enabled. It is therefore kept out of `make formal` and
+runs on its own with `make formal-deskew-skip`, which fails until the proof is
+found. Partition 27 stays a survivor.
+
+The other tasks are expected to fail and do, each within a few seconds of abc
+bmc3. Task `free_skip` lets a skip reach the partition in any cycle and fails
+at step 195. Task `reach_overflow` claims that no write ever meets a full
+buffer and fails at step 195, and task `reach_skip_write` claims that no skip
+ever meets a write and fails at step 161. They run without traces (`aigsmt
+none`), because the trace replay in yosys-smtbmc had not ended after a minute.
+
+Before the lane reset was held for 60 cycles, abc bmc3 found a failing trace
+at step 103 with a lane reset of a few cycles (`SLOT_LENGTH` 8, chains 0 and
+1). The lane reset flushes chain 0 in the cycle that the window closes. The
+top starts the chain with a count of zero, but the partition leaves its reset
+before the top drops the chain for lack of credit, so the top counts the
+chain's new credits and advances while the partition reads nothing. The buffer
+then fills, and the skip that finally drops the chain meets a write into it.
+The specification's 60 ns minimum keeps the partition in reset until the top
+has dropped the chain.
 
 ## Command crossing
 
