@@ -54,8 +54,8 @@ def read_netlist(path):
 
 # Find the next scan cell from a net, through buffers and inverters that a repair step may have added.
 # A flop's QN also drives functional logic, so a scan input on the net itself comes first.
-def next_hop(loads, partition_chains, net, depth, end):
-    if depth > 0 and net == end:
+def next_hop(loads, partition_chains, net, depth, end, aliases):
+    if depth > 0 and (net == end or aliases.get(net) == end):
         return "port", end, 0, 0
     for cell, name, pin, pins in loads.get(net, []):
         if cell.startswith("SDFH") and pin == "SI":
@@ -71,7 +71,7 @@ def next_hop(loads, partition_chains, net, depth, end):
     for cell, name, pin, pins in loads.get(net, []):
         if pin != "A" or not re.match(r"(BUF|HB|INV)", cell):
             continue
-        hop = next_hop(loads, partition_chains, pins.get("Y"), depth + 1, end)
+        hop = next_hop(loads, partition_chains, pins.get("Y"), depth + 1, end, aliases)
         if hop is not None:
             kind, following, flops, inverted = hop
             return kind, following, flops, inverted + cell.startswith("INV")
@@ -93,7 +93,7 @@ def trace(path, first, count, partition_chains, label):
             steps += 1
             if steps > 1_000_000:
                 sys.exit(f"scan_chains: {label} chain {chain} loops")
-            hop = next_hop(loads, partition_chains, net, 0, end)
+            hop = next_hop(loads, partition_chains, net, 0, end, aliases)
             if hop is None or hop[1] is None:
                 sys.exit(f"scan_chains: {label} chain {chain} breaks at net {net} after {flops} flops")
             kind, net, hop_flops, inverted = hop

@@ -41,17 +41,18 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # Floorplan
 # Two rows of four 102.06 x 101.52 um partitions with 10 um channels, the 61 um spine and the
-# 72 um PLL keep-out. The core reaches to 0.54 um of the north and south edges, so that five rows
-# lie between each partition and its lane pins for the lane port buffers.
+# 72 um PLL keep-out. The core reaches to 0.27 um of the north and south edges, so that rows for the
+# lane port buffers remain between each partition and its lane pins outside the 1 um macro halo.
 export DIE_AREA = 0 0 518.4 268.38
-export CORE_AREA = 1.08 0.54 517.32 267.84
+export CORE_AREA = 1.08 0.27 517.32 268.11
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
 export FOOTPRINT_TCL = $(RXSS_FLOW)/rxss_top/layout.tcl
 export POST_FLOORPLAN_TCL = $(RXSS_FLOW)/rxss_top/floorplan.tcl
 export PDN_TCL = $(RXSS_FLOW)/rxss_top/pdn.tcl
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 0.27
+# A smaller halo let cells crowd the banks' clock pins at their corners, where the router found no path (DRT-0255)
+export MACRO_ROWS_HALO_Y = 1
 
 # Placement
 export PLACE_DENSITY = 0.65

@@ -136,7 +136,10 @@ foreach row [$block getRows] {
   }
 }
 
-# Metric banks in one row along the spine, unrotated, pins on their west edge toward the crossbar
+# Metric banks in one row along the spine, their pin edge toward the middle of the spine, where the
+# crossbar and the ranker are: the western banks are mirrored (MY), so that their pins face east. With
+# every bank's pins on its west edge, the pipelines of the western banks sat east of them, and the
+# detailed router found no path from their pins across the banks (DRT-0255, runs/033).
 set spine_bottom [expr {$margin + $part_height}]
 set bank_master [$db findMaster fakeram_256x64]
 set bank_y [snap [expr {($spine_bottom + $north_y - [$bank_master getHeight]) / 2}] $y_step]
@@ -146,8 +149,9 @@ for {set index 0} {$index < 8} {incr index} {
   if {$inst eq "NULL"} {
     error "layout: bank $index not found"
   }
-  $inst setOrient R0
-  $inst setLocation [snap [expr {40 * $dbu + $index * $bank_pitch}] $x_step] $bank_y
+  set bank_x [snap [expr {40 * $dbu + $index * $bank_pitch}] $x_step]
+  $inst setOrient [expr {$bank_x + [$bank_master getWidth] / 2 < $die_width / 2 ? "MY" : "R0"}]
+  $inst setLocation $bank_x $bank_y
   $inst setPlacementStatus FIRM
 }
 

@@ -28,18 +28,16 @@ set bump_column_vdd 9.28
 set bump_column_vss 6.08
 set bump_half 0.8
 
-# Rails, and M5/M6 straps for the top's own cells. M5 is at the banks' 2.16 um pitch, because at 5.4 um
-# a cluster of clock buffers in the spine dropped 17.6 mV on its rails, against 10.0 mV at 2.16 um.
+# Rails, and M5/M6 straps for the top's own cells
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps down to the partitions' M6 pins. The drop analysis draws a partition's current from the middle
-# of each pin, so narrow straps at 5.4 um keep that point close to a via and leave M7 as much routing room
-# as 0.544 um straps at 10.8 um did.
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.288 -pitch 5.4 -offset 2.0
+# M7 straps down to the partitions' M6 pins, as routed in run 32. Straps of 0.288 um at 5.4 um ran past
+# the banks' pin edges, and the detailed router then found no path from those pins over the banks (DRT-0255).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
 # M8 pairs astride every bump row, VDD below and VSS above; 1.8 um keeps under the layer's 2 um maximum width
 set m8_width 1.8

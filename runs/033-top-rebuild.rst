@@ -1,0 +1,69 @@
+Top rebuilt on the 102 um partitions
+====================================
+
+``rxss_top`` was rebuilt from synthesis on the views of the rebuilt
+partition (run 13), with the RTL change that registers the bank read data
+(DR-15), to remove the misses of run 32 at their cause.
+
+Global route without overflow
+-----------------------------
+
+Run 31 kept 296 gcells of overflow, and the repair after global route was
+left out. Most of it lay in the gcells of the partitions' spine-edge pins,
+where the pins sat inside the abstract's whole-layer M5 blockage and a top
+M7 strap took the only other vertical layer. The abstract now gives M5 as
+drawn in the 1.08 um band along the spine edge, the partition's core margin,
+which holds only its pins, its straps and the wires into the pins
+(``flow/rxss_chain/top_lef.tcl``).
+
+A first trial on this abstract, at the platform's flat adjustment of 0.25,
+still ran all 30 extra iterations. A three-iteration global route of its
+clock tree database read the overflow by layer:
+
+.. code-block:: text
+
+   adjustment 0.25 on M2 to M7
+   M2  87   M4  111   M6  172   M7  92       total 462
+   adjustment 0.25 on M2 and M3, 0.10 on M4 to M7
+   M2   5   M4    4   M6   78   M7  18       total 105
+
+The vertical overflow at the pins was gone. The rest was horizontal, one
+track over in each gcell, in the middle of the spine where the crossbar,
+the ranker and the result link meet. The top now takes 0.25 off M2 and M3,
+0.10 off M4 and M5 and 0.05 off M6 and M7 (``flow/rxss_top/global_route.tcl``,
+read before global route and not at the floorplan, where the placer would
+read it too). With the stock 30 iterations the route ended without
+overflow, and the flow's repair after global route runs again.
+
+Detailed route stopped at the bank pins
+---------------------------------------
+
+The first detailed route of this layout stopped in its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_118_core_clk_registers in worker of routeBox ( 151620 151620 ) ( 155610 155610 ).
+
+The net reaches ``u_bank_2``'s clock pin, an M4 shape 0.34 um below the
+bank's northwest corner, and flops stood 0.39 um above the bank because the
+macro row halo had been cut from 1 um to 0.27 um in y (to leave rows for the
+lane buffers). The halo went back to 1 um, and the core now reaches to
+0.27 um of the north and south die edges, which keeps rows for the lane
+buffers outside it. The second run stopped the same way, now on 19 nets,
+every one of them a pin on the west edge of banks 0 to 2, whose pipelines
+the placer puts east of the bank, so that these nets cross the bank:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_bank_0/u_ram/u_macro/rd_out[1] and source aps:
+   ( 462 320 5 ) (Idx) / ( 43890 113232 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net u_bank_0/ram_read_data\[1\] in worker of routeBox ( 39900 111720 ) ( 43890 115710 ).
+
+Run 32 routed the same placement of the bank pipelines. A first pass of the
+detailed router on this layout's clock tree database, with the platform's
+flat 0.25 adjustment as in run 32, failed on the same nets, so the global
+route settings are not the cause. In the failing boxes the new grid has an
+M7 strap pair with its M6-M7 and M7-M8 via arrays 0.7 um inside the bank's
+pin edge, where run 32's grid had none: the grid of this run had M7 at
+0.288 um every 5.4 um, against 0.544 um every 10.8 um before. M7 and M5 are
+back at run 32's pitch, with the new M8 and M9 kept.
