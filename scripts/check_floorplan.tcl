@@ -207,8 +207,8 @@ if {$level eq "rxss_top"} {
       regexp {u_chain_(\d+)} [$inst getName] -> index
       set want [expr {$index < 4 ? "R0" : "MX"}]
     } else {
-      set box [$inst getBBox]
-      set want [expr {([$box xMin] + [$box xMax]) / 2 < [[$block getDieArea] xCenter] ? "MY" : "R0"}]
+      regexp {u_bank_(\d+)} [$inst getName] -> index
+      set want [expr {$index < 3 ? "MY" : "R0"}]
     }
     if {$orient ne $want} {
       lappend bad_orient "[$inst getName] $orient"

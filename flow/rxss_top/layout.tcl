@@ -136,10 +136,11 @@ foreach row [$block getRows] {
   }
 }
 
-# Metric banks in one row along the spine, their pin edge toward the middle of the spine, where the
-# crossbar and the ranker are: the western banks are mirrored (MY), so that their pins face east. With
-# every bank's pins on its west edge, the pipelines of the western banks sat east of them, and the
-# detailed router found no path from their pins across the banks (DRT-0255, runs/033).
+# Metric banks in one row along the spine. The pipelines of banks 0 to 2 are placed east of their banks,
+# toward the crossbar, and those of banks 3 to 7 west of theirs (runs 32 and 33), so banks 0 to 2 are
+# mirrored (MY) to face their pins east. With every bank's pins on its west edge, the detailed router
+# found no path from the pins of banks 0 to 2 across the banks (DRT-0255, runs/033).
+set mirrored_banks {0 1 2}
 set spine_bottom [expr {$margin + $part_height}]
 set bank_master [$db findMaster fakeram_256x64]
 set bank_y [snap [expr {($spine_bottom + $north_y - [$bank_master getHeight]) / 2}] $y_step]
@@ -150,7 +151,7 @@ for {set index 0} {$index < 8} {incr index} {
     error "layout: bank $index not found"
   }
   set bank_x [snap [expr {40 * $dbu + $index * $bank_pitch}] $x_step]
-  $inst setOrient [expr {$bank_x + [$bank_master getWidth] / 2 < $die_width / 2 ? "MY" : "R0"}]
+  $inst setOrient [expr {$index in $mirrored_banks ? "MY" : "R0"}]
   $inst setLocation $bank_x $bank_y
   $inst setPlacementStatus FIRM
 }
