@@ -138,9 +138,10 @@ ROUTE_INPUTS_rxss_top := flow/rxss_top/final_rc.tcl flow/rxss_top/global_route.t
 
 # The partitions' abstract leaves M5 as drawn in the band along their spine edge, so the global router
 # reaches their pins and the flow's repair at global route runs as stock (runs/033). The upper layers
-# lose less capacity to the router's adjustment than the platform sets (flow/rxss_top/global_route.tcl). Antenna repair is
+# lose less capacity to the router's adjustment than the platform sets (flow/rxss_top/global_route.tcl), and
+# the route may take 50 extra iterations instead of 30. Antenna repair is
 # left out: the kit has no antenna rules and no diode cell, and the repair step drops the global routes.
-ROUTE_SETTINGS_rxss_top := DETAILED_ROUTE_END_ITERATION=20 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+ROUTE_SETTINGS_rxss_top := GLOBAL_ROUTE_ARGS='-congestion_iterations 50 -congestion_report_iter_step 5 -verbose' DETAILED_ROUTE_END_ITERATION=20 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
   PRE_GLOBAL_ROUTE_TCL=$(RXSS_FLOW)/rxss_top/global_route.tcl
 $(eval $(call stage_stamp,rxss_top,cts,CTS))
 $(eval $(call stage_stamp,rxss_top,route,ROUTE))

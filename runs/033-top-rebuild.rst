@@ -62,8 +62,20 @@ the placer puts east of the bank, so that these nets cross the bank:
 Run 32 routed the same placement of the bank pipelines. A first pass of the
 detailed router on this layout's clock tree database, with the platform's
 flat 0.25 adjustment as in run 32, failed on the same nets, so the global
-route settings are not the cause. In the failing boxes the new grid has an
-M7 strap pair with its M6-M7 and M7-M8 via arrays 0.7 um inside the bank's
-pin edge, where run 32's grid had none: the grid of this run had M7 at
-0.288 um every 5.4 um, against 0.544 um every 10.8 um before. M7 and M5 are
-back at run 32's pitch, with the new M8 and M9 kept.
+route settings were not the cause. The grid of this run had M7 at 0.288 um
+every 5.4 um, with an M7 pair and its via arrays 0.7 um inside the pin edge
+of bank 0, where run 32's grid had none. M7 and M5 went back to run 32's
+pitch, and banks 0 to 2, whose pipelines lie east of them, were mirrored so
+that their pins face east. A first pass with run 32's M7 on the same
+database still failed, and so did the next full run, now at the mirrored
+banks' east edges:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_bank_0/ram_read_data\[1\] in worker of routeBox ( 55860 111720 ) ( 59850 115710 ).
+
+The cause was the banks' height on the die. The layout snapped it to
+0.54 um (two rows), which put the banks at y = 112.86 um, 0.012 um off the
+M4 track grid of 0.048 um, and every bank pin is an M4 shape 0.024 um tall.
+In run 32 the same rule had put them at 105.84 um, on the grid by chance.
+The banks' y is now snapped to 2.16 um, a multiple of both.

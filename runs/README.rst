@@ -155,6 +155,17 @@ file named in the last column.
      - 46,361 own
      - die 123,600
      - 032-first-full-signoff.rst
+   * - 13
+     - partition, 102.06 x 101.52 um
+     - detailed route, ECO, GDS and sign-off
+     - +30.7
+     - 0
+     - +0.58
+     - 0
+     - 0
+     - 37,682
+     - 6,199 in cells
+     - 013-partition-rebuild.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

@@ -143,7 +143,9 @@ foreach row [$block getRows] {
 set mirrored_banks {0 1 2}
 set spine_bottom [expr {$margin + $part_height}]
 set bank_master [$db findMaster fakeram_256x64]
-set bank_y [snap [expr {($spine_bottom + $north_y - [$bank_master getHeight]) / 2}] $y_step]
+# Snap the banks' y to 2.16 um, a multiple of both the two-row step and the 0.048 um M4 track pitch.
+# Their pins are M4 shapes 0.024 um tall, and off the track grid the detailed router reaches none of them (DRT-0255).
+set bank_y [snap [expr {($spine_bottom + $north_y - [$bank_master getHeight]) / 2}] [expr {round(2.16 * $dbu)}]]
 set bank_pitch [expr {($die_width - 60 * $dbu) / 8}]
 for {set index 0} {$index < 8} {incr index} {
   set inst [$block findInst u_bank_$index/u_ram/u_macro]
