@@ -79,3 +79,70 @@ The cause was the banks' height on the die. The layout snapped it to
 M4 track grid of 0.048 um, and every bank pin is an M4 shape 0.024 um tall.
 In run 32 the same rule had put them at 105.84 um, on the grid by chance.
 The banks' y is now snapped to 2.16 um, a multiple of both.
+
+The run that followed (the banks on the track grid) routed globally without
+overflow, and the detailed router ended after its 20 iterations with 59
+violations in 32 minutes. Every one of them lies within 0.2 um of the spine
+edge of the south partitions (y = 103.52 um): M3 to M5 spacing to the
+partitions, and five shorts between VDD and signal nets on M5. The top grid
+runs to the partitions' edges there (its macro halo is 0 in y, which the
+lane strips on the other edges needed), and nothing of the kind happened at
+the north partitions. A 1 um halo on the spine edges alone is the next
+change, and it needs a new top run.
+
+Sign-off
+--------
+
+``signoff run`` of this layout (the verdict is in ``runs/signoff.csv`` only
+for the partition; the top's run was not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 32
+     - this run
+   * - global route overflow
+     - 296 kept, no repair after it
+     - 0, repair restored
+   * - ports without a buffer
+     - 536
+     - 0
+   * - slew over 320 ps at SS
+     - 247 pins
+     - 68 pins (worst 461.5 ps)
+   * - setup at SS, func
+     - -99.3 ps, bank read path (estimate)
+     - -54.2 ps inside the ranker
+   * - hold at FF, func
+     - -22.4 ps, 248 endpoints
+     - met (SS: -0.2 ps on one endpoint)
+   * - hold in shift (SS / FF)
+     - -836.6 ps at FF
+     - -151.2 ps / -102.4 ps
+   * - output hold in shift, cfg_rdata
+     - -670 ps
+     - -13.2 ps
+   * - clocks
+     - 73 ps slew at TT, scan_clk port skew 0.84 ns
+     - both met; core_clk port skew 59.1 ps against 50 ps
+   * - IR drop VDD / VSS (top's own)
+     - 2.92% / 6.74%
+     - 1.67% / 1.90% (limit 2.5%)
+   * - core_clk over both levels (own check)
+     - 483.0 to 648.3 ps, skew 165.3 ps
+     - 471.3 to 628.2 ps, skew 156.9 ps
+   * - partitions' core_clk pins (own check)
+     - south row 80 ps late
+     - all eight within 19 ps of each other
+   * - routing, lvs
+     - pass
+     - 59 violations, five M5 shorts (above)
+
+The partitions now see ``core_clk`` within 471.3 to 544.7 ps, and the
+two-level skew comes from the top's own registers: the ranker's
+``list_beam`` registers reach 628.2 ps, on the same late leaves that make
+the port skew of ``u_ranker/candidate_valid``. Flat timing in shift, with
+every clock gate now timed, reads hold at -669.7 ps at SS and -496.1 ps at
+FF on 680 and 646 endpoints. The own checks' figures are in
+``build/flat/`` of this run and are quoted in the README.

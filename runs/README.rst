@@ -166,6 +166,17 @@ file named in the last column.
      - 37,682
      - 6,199 in cells
      - 013-partition-rebuild.rst
+   * - 33
+     - top, 518.4 x 268.38 um, on run 13's views
+     - detailed route, GDS and sign-off
+     - -54.2
+     - -2,503
+     - -151.2 (shift)
+     - 0
+     - 59
+     - 48,715 own
+     - die 139,127
+     - 033-top-rebuild.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

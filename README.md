@@ -11,60 +11,69 @@ hardened once and placed eight times in the top `rxss_top`.
 
 ![rxss_top routed](doc/images/rxss_top.png)
 
-The picture shows the routed top without its supply grid: the eight
-partitions in two rows, the spine between them with the banks and the top's
-logic, and the PLL keep-out at the northeast corner. The routed partition
-is in `doc/images/rxss_chain_routed.png`.
+The picture shows the routed top on M2 to M9 (`scripts/layout_picture.py`):
+the eight partitions in two rows, the spine between them with the banks and
+the top's logic, the M8 and M9 supply mesh, and the PLL keep-out at the
+northeast corner. The routed partition is in
+`doc/images/rxss_chain_routed.png`.
 
-**Status: not signed off.** Both levels are routed to GDS and have had a
-full `signoff run` in both modes (`runs/032-first-full-signoff.rst`). The
-partition ends SIGNOFF OPEN: 24 checks pass, and IR drop and the electrical
-check stand in `signoff/pending`. At the top 23 checks pass (drc, lvs,
-equiv, gatesim, bench, coverage and mutants among them), and slack,
-electrical, clocks, IR drop and rtl fail; they stand in `signoff/pending`,
-and levels is open on the partition. The own checks fail on core_clk
-insertion and skew over both levels and on flat timing (see Open items).
-The RTL is frozen (see RTL freeze).
+**Status: not signed off.** The partition `rxss_chain` gives SIGNOFF PASS
+(27 checks, `runs/013-partition-rebuild.rst`, recorded in
+`runs/signoff.csv`). The top `rxss_top` was rebuilt on the new partition and
+routed to GDS, but its sign-off run fails on routing and lvs (59 detailed
+route violations and five VDD shorts along the south partitions' spine
+edge), electrical (68 slews), slack, clocks (one port register's skew) and
+rtl, while IR drop, equivalence, gate-level simulation, power and the
+constraint checks pass (`runs/033-top-rebuild.rst`). The own checks fail on core_clk skew over
+both levels, on flat timing in shift, and on the routed top's chain trace.
+No clean `make signoff` from an empty build folder was run for these
+figures, and no release was made. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
-Layout figures come from the runs of commit `0b9af07` (the partition's
-layout was routed at `3491ce0` and is unchanged since), recorded in
-`runs/`. The banks have a typical-only view, so every figure through them is
-an estimate.
+Layout and sign-off figures come from the partition routed at commit
+`a18fd92` with the ECO of `a2cdad9`, and the top routed at `c05080d`, recorded
+in `runs/` (runs 13 and 33). The banks have a typical-only view, so every figure through them
+is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | partition +49.5 ps; top -99.3 ps (bank read path, estimate) | `signoff run`, run 32 |
-| hold at SS and FF, both modes | met | partition +0.68 ps; top -22.4 ps at FF in func, -0.84 ns in shift | `signoff run`, run 32 |
-| beam report latency | 2,200 cycles | 46 cycles | bench `workload` |
+| core clock, setup at SS | 1.0 GHz | partition +30.7 ps; top -54.2 ps (ranker) | `signoff run`, runs 13 and 33 |
+| hold at SS and FF, both modes | met | partition +0.58 ps; top func -0.2 ps at SS (one endpoint), shift -151.2 ps at SS | `signoff run`, runs 13 and 33 |
+| beam report latency | 2,200 cycles | 47 cycles | bench `workload` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` |
-| deskew tolerance | 32 samples at depth 16 | 39 samples | bench `tolerance` |
-| Gray bus delay, spread | 800 ps, 200 ps | write 132.1 ps, 10.7 ps; read 113.9 ps, 18.2 ps (routed partition) | `make check-gray`, run 32 |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 483.0 to 648.3 ps, 165.3 ps (missed) | `make check-flat-clocks`, run 32 |
-| lane_rclk insertion, skew | 350 ps, 80 ps | 127.5 to 147.5 ps, 20.0 ps | `make check-flat-clocks`, run 32 |
-| starting utilization, partition | 58% | 58% of the synthesized area (67.5% after the scan swap; 77.6% routed, without fill) | run 3, `make check-floorplan` |
-| top channels | 12 um | 9.91 to 10.34 um | `make check-channels`, run 32 |
-| SLVT share | 32% | 11.0% over the whole design, 9.5% partition, 21.5% top | `make check-slvt`, run 32 |
-| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.52% VDD, 0.55% VSS; top 2.92% VDD, 6.74% VSS (missed) | `signoff run`, run 32 |
-| partition cells | about 26,000 | 32,541 synthesized, 41,961 routed | runs 1 and 12 |
-| top cells of its own | about 16,000 | 41,617 synthesized | run 2 |
-| bench coverage | 90% lines and branches | 98.8% and 98.6% | `signoff run --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20; partition passes with 8 survivors | `signoff run`, run 32 |
+| deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench at `622dbcb`, specification |
+| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 137.0 ps, 8.2 ps; read 119.8 ps, 18.9 ps (flat, run 32's layouts) | `make check-gray`, `doc/gray_buses.rst` |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 471.3 to 628.2 ps, 156.9 ps (missed: the ranker's leaves are late; the eight partitions lie within 471.3 to 544.7 ps) | `make check-flat-clocks`, run 33 |
+| core_clk inside the partition | 250 ps | 157.6 to 216.8 ps, skew 59.2 ps | `make check-clock-tree`, run 13 |
+| lane_rclk insertion, skew | 350 ps, 80 ps | 129.9 to 146.8 ps, 16.8 ps | `make check-flat-clocks`, run 33 |
+| starting utilization, partition | 58% | 57.4% of the placed netlist | `make check-floorplan`, run 13 |
+| outline | 10,400 um2 partition, 139,500 um2 top | 10,361 um2 (102.06 x 101.52 um); 139,127 um2 (518.4 x 268.38 um) | `signoff run` goals |
+| top channels | 12 um | 9.83 to 10.26 um | `make check-channels`, run 33 |
+| SLVT share | 32% | 12.1% over the whole design, 20.8% of the top's own cells | `make check-slvt`, run 33 |
+| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.37% VDD, 0.40% VSS; top 1.67% VDD, 1.90% VSS | `signoff run`, runs 13 and 33 |
+| partition cells | about 26,000 | 32,541 synthesized, 37,682 routed | runs 1 and 13 |
+| top cells of its own | about 16,000 | 48,715 routed | run 33 |
+| bench coverage | 90% lines and branches | passes | `signoff run`, runs 13 and 33 |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, two open | `signoff run --only mutants` |
 
 ## RTL freeze
 
-The RTL is frozen at commit `aa377a4`, the last one that changed `rtl/`.
-Coverage is checked in CI (`make ci`). From here on an RTL change needs a
+The RTL was frozen at commit `aa377a4`. It was changed once after the
+freeze, at commit `7f1abb1`: the bank read data is registered ahead of the
+energy add, because sign-off estimated a setup miss of 99.3 ps at SS on
+that path (DR-15 in the design review, runs/032). The record path takes
+seven cycles, the budget's limit, and the bench's report latency went from
+46 to 47 cycles. Coverage is checked in CI (`make ci`). An RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Using the repository
 
 You need the installed sign-off command `signoff` (the project's sign-off:
 only its SIGNOFF PASS counts), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog and Python 3
-with NumPy. `.ci/run` installs the Debian packages that the project uses on
-top of those tools.
+`$FLOW_HOME`, Yosys with read_slang, SymbiYosys, Verilator, Icarus Verilog,
+KLayout's Python module and Python 3 with NumPy. `.ci/run` installs the
+Debian packages that the project uses on top of those tools.
 
 | command | what it does |
 |---|---|
@@ -74,12 +83,16 @@ top of those tools.
 | `make views-chain` | the partition's LEF and Liberty views, one corner a session |
 | `make gds-top` | the top, built on the partition's views, through routing and the merged GDS |
 | `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
-| `make own-checks` | the project's own checks: the four-state reset simulation on the RTL and the netlists, floorplan and utilization, Gray buses, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with both levels' clock trees from the sign-off runs (`make check-flat`, in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
+| `make own-checks` | the project's own checks: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest, each read back in OpenROAD, OpenSTA and KLayout |
+| `make formal` | the formal proofs in `tests/formal/` (the command crossing, and the mutants that no legal input reaches) |
 | `python3 model/make_cases.py` | regenerates every case in `tests/cases/` |
 | `python3 model/test_model.py` | the reference model's self-test |
 
 Make `build/` a link to a folder outside the checkout if you want the
 results kept. A stage is redone when the content of its inputs changes.
+Regenerate the cases only while no bench, gatesim or mutant run is reading
+them: a run that reads both the old and the new files fails.
 
 ## Layout of the repository
 
@@ -88,12 +101,12 @@ results kept. A stage is redone when the content of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file; `rtl/model/` holds the SRAM's simulation model |
 | `tb/` | the top-level testbench, which reads the cases |
 | `model/` | the Python reference model and the case generator |
-| `tests/cases/` | generated test cases; `tests/formal/` the crossing proof; `tests/*.sv` benches of the own checks |
+| `tests/cases/` | generated test cases; `tests/formal/` the formal proofs; `tests/*.sv` benches of the own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configuration and the Tcl of each level |
-| `scripts/` | the own checks and the CI steps |
+| `flow/` | ORFS configuration and the Tcl of each level, and the hand-off views |
+| `scripts/` | the own checks, the CI steps, the bump table and the layout pictures |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification, interface, verification plan, design review |
+| `doc/` | specification, interface, verification plan, design review, integration notes, Gray bus report |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
@@ -101,19 +114,28 @@ results kept. A stage is redone when the content of its inputs changes.
 Every miss of the sign-off runs stands in `signoff/pending` with its figure
 and cause. In short:
 
-- Partition: IR drop 0.52% and 0.55% against its 0.5% share; test_mode
-  drives 49 select pins over one net (538 ps slew) and the scan outputs have
-  no buffers. The ECO that buffers both stopped twice in detailed routing
-  (`runs/012-partition-route.rst`).
-- Top: the repair at global route is left out (`runs/031-top-global-route.rst`),
-  which leaves 247 slew misses and hold misses at FF; 536 ports have no
-  buffer; shift hold between the cfg and core trees misses by up to
-  0.84 ns; IR drop 6.74% on VSS; the rtl check reads the top's two reset
-  synchronizers as different from the RTL (equiv and gatesim pass).
-- core_clk over both levels: 483 to 648 ps and 165 ps of skew, with the
-  south partitions 80 ps late.
-- Mutants: the partition run passes its bars with eight survivors, and the
-  top run with survivors 7 and 30 (taken as unreachable in
-  `runs/005-mutants.rst`); the eight have no better test yet.
-- The top's own cell count is 2.6 times the plan, mainly in the ranker, the
-  bank pipelines and the crossbar (`runs/002-top-synthesis.rst`).
+- Top routing and lvs: 59 detailed-route violations and five VDD shorts on
+  M5 within 0.2 um of the south partitions' spine edge, where the top grid
+  has no halo (`runs/033-top-rebuild.rst`). A 1 um grid halo on the spine
+  edges only is the next change.
+- Top timing: setup -54.2 ps inside the ranker, shift hold -151.2 ps at SS
+  between core status registers and the cfg synchronizers, cfg_rdata output
+  hold in shift -13.2 ps, 68 slews over 320 ps and one capacitance over its
+  limit, and core_clk port skew 59.1 ps on one ranker register.
+- core_clk over both levels: skew 156.9 ps, from late leaves of the ranker.
+- Flat timing in shift: hold -669.7 ps at SS on 680 endpoints; it times
+  every clock gate now, which earlier runs of the check did not.
+- The rtl check reads the top's two reset synchronizers as different from
+  the RTL; the wrapper was proved equal to the RTL, the same cells pass in
+  the partition, and the cause is not found.
+- The floorplan check on the routed top cannot trace the core ends of
+  chains 8 to 11, because its clock trace stops after 16 tree levels; the
+  placed top passes.
+- Mutants: partition survivors 6 and 27 have no test or decided proof
+  (`doc/verification.rst`).
+- The top's own cell count is three times the plan, mainly in the ranker,
+  the bank pipelines and the crossbar (`runs/002-top-synthesis.rst`).
+- The hand-off views (`make handoff`) and the integration notes
+  (`doc/integration.rst`) were written on the previous layouts; the views
+  are rebuilt by `make handoff` from the current databases, and the
+  integration notes' top figures are those of run 32 where they say so.
