@@ -43,7 +43,7 @@ is an estimate.
 | beam report latency | 2,200 cycles | 47 cycles | bench `workload` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench at `622dbcb`, specification |
-| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 137.0 ps, 8.2 ps; read 119.8 ps, 18.9 ps (flat, run 32's layouts) | `make check-gray`, `doc/gray_buses.rst` |
+| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 144.5 ps, 14.1 ps; read 122.0 ps, 22.7 ps (flat, runs 13 and 33) | `make check-gray`, `doc/gray_buses.rst` |
 | core_clk insertion, skew over both levels | 600 ps, 100 ps | 471.3 to 628.2 ps, 156.9 ps (missed: the ranker's leaves are late; the eight partitions lie within 471.3 to 544.7 ps) | `make check-flat-clocks`, run 33 |
 | core_clk inside the partition | 250 ps | 157.6 to 216.8 ps, skew 59.2 ps | `make check-clock-tree`, run 13 |
 | lane_rclk insertion, skew | 350 ps, 80 ps | 129.9 to 146.8 ps, 16.8 ps | `make check-flat-clocks`, run 33 |
