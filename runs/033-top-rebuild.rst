@@ -146,3 +146,10 @@ the port skew of ``u_ranker/candidate_valid``. Flat timing in shift, with
 every clock gate now timed, reads hold at -669.7 ps at SS and -496.1 ps at
 FF on 680 and 646 endpoints. The own checks' figures are in
 ``build/flat/`` of this run and are quoted in the README.
+
+The sign-off run ended SIGNOFF FAIL with 21 checks passed. Besides the
+routing and lvs faults above, drc found 50 markers of M9.W.5: the new M9
+straps are 6.6 um wide, sized for the drop, and the deck allows 2 um. They
+must become several straps of at most 2 um under each bump column, and the
+drop must then be measured again. The top's record in ``runs/signoff.csv``
+was not rewritten by this run.

@@ -20,11 +20,13 @@ northeast corner. The routed partition is in
 **Status: not signed off.** The partition `rxss_chain` gives SIGNOFF PASS
 (27 checks, `runs/013-partition-rebuild.rst`, recorded in
 `runs/signoff.csv`). The top `rxss_top` was rebuilt on the new partition and
-routed to GDS, but its sign-off run fails on routing and lvs (59 detailed
-route violations and five VDD shorts along the south partitions' spine
-edge), electrical (68 slews), slack, clocks (one port register's skew) and
-rtl, while IR drop, equivalence, gate-level simulation, power and the
-constraint checks pass (`runs/033-top-rebuild.rst`). The own checks fail on core_clk skew over
+routed to GDS, and its sign-off run passes 21 checks (IR drop, equivalence,
+gate-level simulation, bench, mutants, power, levels, the outline goals and
+the constraint checks among them) but fails on routing, lvs and drc (59
+detailed route violations and five VDD shorts along the south partitions'
+spine edge, and M9 supply straps wider than the 2 um rule), electrical (68
+slews), slack, clocks (one port register's skew) and rtl
+(`runs/033-top-rebuild.rst`). The own checks fail on core_clk skew over
 both levels, on flat timing in shift, and on the routed top's chain trace.
 No clean `make signoff` from an empty build folder was run for these
 figures, and no release was made. Each miss stands in `signoff/pending`.
@@ -114,10 +116,11 @@ them: a run that reads both the old and the new files fails.
 Every miss of the sign-off runs stands in `signoff/pending` with its figure
 and cause. In short:
 
-- Top routing and lvs: 59 detailed-route violations and five VDD shorts on
-  M5 within 0.2 um of the south partitions' spine edge, where the top grid
-  has no halo (`runs/033-top-rebuild.rst`). A 1 um grid halo on the spine
-  edges only is the next change.
+- Top routing, lvs and drc: 59 detailed-route violations and five VDD
+  shorts on M5 within 0.2 um of the south partitions' spine edge, where the
+  top grid has no halo (`runs/033-top-rebuild.rst`); a 1 um grid halo on
+  the spine edges only is the next change. The M9 straps are 6.6 um wide
+  against the 2 um maximum width (50 markers) and must be split.
 - Top timing: setup -54.2 ps inside the ranker, shift hold -151.2 ps at SS
   between core status registers and the cfg synchronizers, cfg_rdata output
   hold in shift -13.2 ps, 68 slews over 320 ps and one capacitance over its
