@@ -141,8 +141,10 @@ ROUTE_INPUTS_rxss_top := flow/rxss_top/final_rc.tcl flow/rxss_top/global_route.t
 # lose less capacity to the router's adjustment than the platform sets (flow/rxss_top/global_route.tcl), and
 # the route may take 50 extra iterations instead of 30. Antenna repair is
 # left out: the kit has no antenna rules and no diode cell, and the repair step drops the global routes.
+# The repair at global route works to margins: in run 33 the ranker's paths, met there by 0.5 ps, missed
+# by 54 ps once routed, and 68 nets left at the slew limit's estimate read up to 461 ps.
 ROUTE_SETTINGS_rxss_top := GLOBAL_ROUTE_ARGS='-congestion_iterations 50 -congestion_report_iter_step 5 -verbose' DETAILED_ROUTE_END_ITERATION=20 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-  PRE_GLOBAL_ROUTE_TCL=$(RXSS_FLOW)/rxss_top/global_route.tcl
+  PRE_GLOBAL_ROUTE_TCL=$(RXSS_FLOW)/rxss_top/global_route.tcl SETUP_SLACK_MARGIN=30 SLEW_MARGIN=20 CAP_MARGIN=20
 $(eval $(call stage_stamp,rxss_top,cts,CTS))
 $(eval $(call stage_stamp,rxss_top,route,ROUTE))
 

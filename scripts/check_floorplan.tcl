@@ -4,6 +4,42 @@ set level $::env(RXSS_LEVEL)
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/scan.tcl
 
+# Trace a clock net back to a port like scan_clock_source, without its depth limit of 16 levels,
+# which a routed top's tree and delay chains exceed. Each net is traced once.
+proc clock_source {net ports {depth 0}} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {$depth > 500} {
+    error "check_floorplan: clock trace deeper than 500 levels at [$net getName]"
+  }
+  set key [$net getId]
+  if {[info exists ::clock_sources($key)]} {
+    return $::clock_sources($key)
+  }
+  set ::clock_sources($key) ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $ports} {
+      return [set ::clock_sources($key) [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {![$input isInputSignal]} {
+        continue
+      }
+      set source [clock_source [$input getNet] $ports [expr {$depth + 1}]]
+      if {$source ne ""} {
+        return [set ::clock_sources($key) $source]
+      }
+    }
+  }
+  return ""
+}
+
 read_db $::env(RXSS_ODB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -307,7 +343,7 @@ foreach chain $chain_ports {
       if {$pin eq "SI" && [string match SDFH* $master]} {
         incr length
         set last $inst
-        lappend sources [scan_clock_source [[$inst findITerm CLK] getNet] $clock_ports]
+        lappend sources [clock_source [[$inst findITerm CLK] getNet] $clock_ports]
         set next [[$inst findITerm QN] getNet]
         break
       }

@@ -33,7 +33,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 pairs every 5.56 um from 0.334 um above the die's south edge, which keeps every pair at least
+# 2.4 um off both spine edges and puts one pair in each lane strip. At run 33's 5.4 um pitch a pair lay on
+# the south partitions' spine edge, its VSS strap 7 nm inside the partitions, and the top's M5 straps
+# ran down to it through their pin band; no offset at 5.4 um clears both spine edges by 1 um and keeps
+# a pair in the south lane strip.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.56 -offset 0.208
 
 # M7 straps down to the partitions' M6 pins, as routed in run 32. Straps of 0.288 um at 5.4 um ran past
 # the banks' pin edges, and the detailed router then found no path from those pins over the banks (DRT-0255).
@@ -47,13 +52,16 @@ set vdd_m8 [expr {$bump_row - $m8_gap / 2 - $m8_width / 2}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch \
   -offset [grid_offset $vdd_m8 $core_y $m8_pitch] -starts_with POWER
 
-# M9 straps with each bump column just inside the inner edge of its rail's strap
-set m9_width 6.6
-set m9_pitch 20.0
-set m9_gap [expr {$bump_column_vdd - $bump_column_vss - 2 * $bump_half - 0.2}]
-set vss_m9 [expr {$bump_column_vss + $bump_half + 0.1 - $m9_width / 2}]
+# M9 straps of 1.8 um, under the deck's 2 um maximum width (M9.W.5): VSS and VDD pairs every third of the
+# 20 um bump period, each strap centred on its rail's bump column in every third pair, so that every bump
+# sits on a strap of its own rail. The pitch of 6.667 um gains 0.001 um a period, 0.03 um over the die,
+# which a strap 0.1 um wider than the bump on each side absorbs. pdngen counts a strap's offset to its
+# centre. One call serves, because pdngen dropped the straps of a second call on the same layer.
+set m9_width 1.8
+set m9_pitch 6.667
+set m9_gap [expr {$bump_column_vdd - $bump_column_vss - $m9_width}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_gap -pitch $m9_pitch \
-  -offset [grid_offset $vss_m9 $core_x $m9_pitch] -starts_with GROUND
+  -offset [grid_offset $bump_column_vss $core_x $m9_pitch] -starts_with GROUND
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -64,8 +72,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 supply pins joined by the M7 straps above them
-define_pdn_grid -name partitions -macro -cells rxss_chain -voltage_domains CORE -halo {1 0 1 0}
+# Partitions: their M6 supply pins joined by the M7 straps above them. The top grid keeps 1 um off the
+# spine edge of each partition, where the partition's M5 pins lie in its core margin (run 33 routed
+# the top's M5 up to the south partitions' spine edge and shorted VDD to signal pins there), and
+# reaches the lane edge, where the rows of the lane port buffers need it. pdngen reads the halo in the
+# partition's own frame (left, bottom, right, top), and the spine edge is its bottom in both rows.
+define_pdn_grid -name partitions -macro -cells rxss_chain -voltage_domains CORE -halo {1 1 1 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Banks: M4 supply pins strapped on M5
