@@ -41,16 +41,22 @@ module reset_sync (
   output rst_sync_n
 );
   wire one;
+  wire stage1_qn;
   wire stage1_q;
+  wire stage2_qn;
   wire stage2_q;
   wire test_mode_n;
 
   // Tie the constant through a cell so that hilomap leaves the structure alone.
   TIEHIx1_ASAP7_75t_L u_one (.H(one));
-  // The kit's RESETN drives QN high and SETN drives it low, so stage 1 holds
-  // QN at 1 and stage 2 holds QN at 0 while rst_n is low.
-  DFFASRHQNx1_ASAP7_75t_L stage1 (.CLK(clk), .D(one), .RESETN(rst_n), .SETN(one), .QN(stage1_q));
-  DFFASRHQNx1_ASAP7_75t_L stage2 (.CLK(clk), .D(stage1_q), .RESETN(one), .SETN(rst_n), .QN(stage2_q));
+
+  // Both stages clear on RESETN and have only QN, so each is read through an inverter.
+  // A stage set instead, with its QN taken as the true value, holds the inverse of the
+  // RTL's register under the same name, and the layout-to-RTL comparison reads a set for a reset.
+  DFFASRHQNx1_ASAP7_75t_L stage1 (.CLK(clk), .D(one), .RESETN(rst_n), .SETN(one), .QN(stage1_qn));
+  INVx1_ASAP7_75t_L u_stage1_inv (.A(stage1_qn), .Y(stage1_q));
+  DFFASRHQNx1_ASAP7_75t_L stage2 (.CLK(clk), .D(stage1_q), .RESETN(rst_n), .SETN(one), .QN(stage2_qn));
+  INVx1_ASAP7_75t_L u_stage2_inv (.A(stage2_qn), .Y(stage2_q));
 
   // test bypass
   INVx1_ASAP7_75t_L u_test_inv (.A(test_mode), .Y(test_mode_n));
