@@ -225,6 +225,77 @@ if {$mode eq "shift"} {
   puts "$check: [llength $gate_enables] clock gate test enables timed at 0, so the gates pass both edges"
 }
 
+# Collect the registers that a clock tree output drives, through its buffers and clock gates
+proc clock_tree_registers {root} {
+  set registers {}
+  set drivers [list $root]
+  while {[llength $drivers]} {
+    set drivers [lassign $drivers driver]
+    set loads [$driver connected_pin_iterator]
+    while {[$loads has_next]} {
+      set pin [$loads next]
+      if {![$pin is_load] || ![$pin is_leaf]} {
+        continue
+      }
+      set instance [$pin instance]
+      set cell [[$instance cell] liberty_cell]
+      if {[$cell is_buffer] || [$cell is_inverter] || [string match ICG* [$cell name]]} {
+        lappend drivers {*}[get_pins -of_objects $instance -filter "direction == output"]
+      } elseif {[get_property $pin is_clock]} {
+        lappend registers $instance
+      } else {
+        fail_run "the clock tree from [get_full_name $root] reaches [get_full_name $pin], neither a buffer nor a clock pin"
+      }
+    }
+    $loads finish
+  }
+  return $registers
+}
+
+# Lane-to-core crossings in shift
+# The lane registers get scan_clk through the partition's scan_clk pin several hundred ps before the core
+# registers get it through the top's core trunk. In shift their D pins capture nothing, and in func these
+# crossings are asynchronous with hold cut, which is done here as well. The Liberty conditions these D
+# hold checks on !SE, which OpenSTA leaves unread, and the scan shift simulation (make check-scan) shifts
+# through every chain with the functional logic running, so a captured D would show there. Only scan flop
+# D pins are cut, because the scan steps between the domains must stay timed through their lockup latches.
+if {$mode eq "shift"} {
+  set scan_flops {}
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ SDF*"] {
+    if {[regexp {^(u_chain_\d+)/} [get_full_name $cell] -> partition]} {
+      dict lappend scan_flops $partition $cell
+    }
+  }
+  set lane_count 0
+  set input_count 0
+  foreach partition $partitions {
+    set lane_mux [get_pins -quiet $partition/u_lane_clock_mux/u_mux/Y]
+    if {[llength $lane_mux] != 1} {
+      fail_run "$partition has no lane clock mux output u_lane_clock_mux/u_mux/Y"
+    }
+    set lane_registers {}
+    foreach cell [clock_tree_registers $lane_mux] {
+      dict set lane_registers $cell 1
+    }
+    set core_flops {}
+    if {[dict exists $scan_flops $partition]} {
+      foreach cell [dict get $scan_flops $partition] {
+        if {![dict exists $lane_registers $cell]} {
+          lappend core_flops $cell
+        }
+      }
+    }
+    if {[dict size $lane_registers] == 0 || [llength $core_flops] == 0} {
+      fail_run "$partition has [dict size $lane_registers] lane registers and [llength $core_flops] other scan flops"
+    }
+    set core_inputs [get_pins -of_objects $core_flops -filter "lib_pin_name == D"]
+    set_false_path -hold -from [dict keys $lane_registers] -to $core_inputs
+    incr lane_count [dict size $lane_registers]
+    incr input_count [llength $core_inputs]
+  }
+  puts "$check: hold cut from $lane_count lane registers to $input_count D pins of the partitions' other scan flops"
+}
+
 # Partition crossing bounds
 # The top's constraints time each partition by its Liberty view, so they bound none of the crossings inside it.
 # Bound them as the specification does, one core period for every crossing and 800 ps for each Gray pointer bus.

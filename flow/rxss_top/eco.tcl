@@ -1,0 +1,245 @@
+# Top route ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+set ::eco_clock [clock seconds]
+set eco_start $::eco_clock
+
+proc step_done {label} {
+  puts [format "eco: %-40s %5d s" $label [expr {[clock seconds] - $::eco_clock}]]
+  set ::eco_clock [clock seconds]
+}
+
+# Extraction
+# The routed parasitics come from a session of their own (eco_extract.tcl), because the extractor reorders
+# the routed wires, which the detailed router then reads as broken. Only the final figures are extracted
+# here, once the database is written.
+proc extract_routed {spef} {
+  source $::env(RXSS_FLOW)/rxss_top/eco_rc.tcl
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+# Mode switch
+# Sign-off reads each mode's constraints alone, so every switch clears the timer and reads them afresh:
+# placement estimates for all nets, the extracted SPEF over them at both corners, then the SDC.
+# Nets made since the extraction keep their estimate. The port delays measure the clock tree, so
+# the clocks are taken as built, and RXSS_FLOW_SDC is dropped so that scan_en is held as in sign-off.
+unset -nocomplain ::env(RXSS_FLOW_SDC)
+proc read_mode {mode spef} {
+  sta::clear_sta
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+
+  # The sign-off helper refuses a second input delay with a reference pin on a port, and its
+  # record of them outlives clear_sta, although the earlier delays are gone with the timer.
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  uplevel #0 [list source $::env(RXSS_ROOT)/constraints/rxss_top_$mode.sdc]
+  set ::eco_mode $mode
+}
+
+# Print setup and hold per corner, and the electrical limits
+proc path_ends {scene side slack_max count} {
+  sta::find_path_ends "NULL" {} "NULL" 0 [sta::find_scenes $scene] $side $count 1 1 0 -1e30 $slack_max \
+    0 {} [expr {$side eq "max"}] [expr {$side eq "min"}] 0 0 0 0
+}
+proc timing_summary {label} {
+  foreach scene {slow fast} corner {SS FF} {
+    foreach side {max min} check {setup hold} {
+      set worst ""
+      foreach end [path_ends $scene $side 1e30 1] {
+        if {$worst eq "" || [$end slack] < $worst} {
+          set worst [$end slack]
+        }
+      }
+      set failing [llength [path_ends $scene $side 0.0 1000000]]
+      puts [format "eco: %-6s %-5s %s %-5s worst %7.1f ps, %4d endpoints failing" \
+        $label $::eco_mode $corner $check [expr {$worst * 1e12}] $failing]
+    }
+  }
+  puts [format "eco: %-6s %-5s max slew %d pins, max capacitance %d pins over the Liberty limits" \
+    $label $::eco_mode [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set routed_spef $::env(OBJECTS_DIR)/5_4_eco_routed.spef
+if {![file exists $routed_spef]} {
+  error "eco: no extraction at $routed_spef"
+}
+
+# Figures before
+read_mode shift $routed_spef
+timing_summary before
+step_done "shift timing"
+read_mode func $routed_spef
+timing_summary before
+step_done "func timing"
+
+# Record cells and pins before the edits
+remove_fillers
+global_route -start_incremental
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+proc signal_net {net} {
+  expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[signal_net $net]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+step_done "record"
+
+# Find new and resized cells
+proc changed_cells {} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters_before $name] || [dict get $::masters_before $name] ne [[$inst getMaster] getName]} {
+      dict set changed $name $inst
+    }
+  }
+  return $changed
+}
+
+# Destroy the wires of nets whose pins changed or moved
+# Their old wires would give a stale extraction, and the router must draw them again anyway.
+proc destroy_touched_wires {} {
+  set touched {}
+  dict for {name inst} [changed_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [signal_net $net]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: [dict size $touched] nets with changed or moved pins, $destroyed wires destroyed"
+  return [dict keys $touched]
+}
+
+# Repair slew, capacitance, setup and hold in func
+# A slew and capacitance margin of 15% covers the corner of sign-off that the session does not load (TT).
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
+timing_summary repair
+step_done "func repair"
+
+# Repair shift hold
+# The nets changed so far lose their wires and are left out of the extraction that shift reads,
+# so that they keep placement estimates instead of parasitics of an old connection.
+# In shift the cfg registers and the core registers share scan_clk through trees of different make, and
+# the cfg delay chain grows more from FF to SS than the spine does. Misses therefore fall on core-to-cfg
+# steps at SS and on cfg-to-core steps at FF, so no length of the chain meets both, and hold buffers do.
+set touched [destroy_touched_wires]
+set touched_list $::env(OBJECTS_DIR)/5_4_eco_touched.txt
+set stream [open $touched_list w]
+puts $stream [join $touched "\n"]
+close $stream
+set switch_spef $::env(OBJECTS_DIR)/5_4_eco_switch.spef
+exec python3 $::env(RXSS_ROOT)/scripts/spef_drop_nets.py $routed_spef $touched_list $switch_spef >@ stdout
+read_mode shift $switch_spef
+timing_summary switch
+# The margin covers the new nets' placement estimates, which read 23 ps short of their routed hold in
+# run 34's first pass. Shift has over 1.3 ns of setup slack to spend.
+repair_timing -hold -hold_margin 30 -verbose
+timing_summary repair
+step_done "shift hold repair"
+
+# Legalize the new and resized cells only
+# Every other placed cell is locked, so that the detailed placer moves no routed cell.
+set changed [changed_cells]
+set added 0
+dict for {name inst} $changed {
+  if {![dict exists $masters_before $name]} {
+    incr added
+  }
+}
+puts "eco: [dict size $changed] cells new or resized, $added of them new"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step_done "legalization"
+
+# Route the changed nets globally
+destroy_touched_wires
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+step_done "incremental global route"
+
+# Route
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 {*}$route_args
+# Count what the router left, from its report
+if {[file exists $route_report]} {
+  set stream [open $route_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  puts "eco: detailed route left $violations violations"
+} else {
+  puts "eco: detailed route wrote no violation report, see the router's own count above"
+}
+step_done "detailed route"
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+step_done "fill and write"
+
+# Figures after, on a new extraction
+set final_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+extract_routed $final_spef
+read_mode func $final_spef
+timing_summary after
+read_mode shift $final_spef
+timing_summary after
+step_done "final timing"
+puts [format "eco: done in %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]
