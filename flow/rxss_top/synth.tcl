@@ -12,5 +12,5 @@ memory -nowiden sweep_control*
 # Keep the read data register one flop a bit.
 # Bits that only the ID read sets (25, 28 and 30) have the same next state, and merged into one flop
 # they leave the RTL comparison two outputs without a register partner.
-select -assert-count 1 {register_file/$driver$cfg_rdata}
-setattr -set keep 1 {register_file/$driver$cfg_rdata}
+select -assert-count 1 {register_file*/$driver$cfg_rdata}
+setattr -set keep 1 {register_file*/$driver$cfg_rdata}
