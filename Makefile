@@ -171,29 +171,34 @@ route-top: grt-top
 
 # Repair on the routed top from its own extraction, in func and shift, then route the changed nets.
 # The repair at global route works on estimates, and routed wires moved slack, slew and shift hold past it (runs/033).
-# Its result replaces the database that the final stage reads, and it runs again whenever the routed database or the script changes.
+# A second round repairs what the first round's new nets missed once routed (their estimates read up to 23 ps
+# short in run 34), and routes nothing when nothing is left. Its result replaces the database that the final
+# stage reads, and it runs again whenever the routed database or the scripts change.
 TOP_RESULTS := $(call results,rxss_top)
 TOP_LOGS := build/rxss_top/logs/asap7/rxss_top/base
 ECO_INPUTS_rxss_top := flow/rxss_top/eco.tcl flow/rxss_top/eco_extract.tcl flow/rxss_top/eco_rc.tcl scripts/spef_drop_nets.py $(TOP_RESULTS)/5_3_fillcell.odb
+eco_round = \
+	  echo "eco-top: round $(3)"; \
+	  rm -f $(TOP_RESULTS)/$(2); \
+	  RXSS_ECO_INPUT=$(1) RXSS_ECO_OUTPUT=$(2) $(call top_backend,run RUN_SCRIPT=$(CURDIR)/flow/rxss_top/eco_extract.tcl RUN_LOG_NAME_STEM=$(basename $(2))_extract) > /dev/null; \
+	  grep -q "^eco_extract: done" $(TOP_LOGS)/$(basename $(2))_extract.log || { tail -30 $(TOP_LOGS)/$(basename $(2))_extract.log; exit 1; }; \
+	  RXSS_ECO_INPUT=$(1) RXSS_ECO_OUTPUT=$(2) $(NO_FLOW_SDC) $(call top_backend,$(ROUTE_SETTINGS_rxss_top) run RUN_SCRIPT=$(CURDIR)/flow/rxss_top/eco.tcl RUN_LOG_NAME_STEM=$(basename $(2))) > /dev/null; \
+	  grep -q "^eco: done" $(TOP_LOGS)/$(basename $(2)).log && [ -f $(TOP_RESULTS)/$(2) ] \
+	    || { tail -30 $(TOP_LOGS)/$(basename $(2)).log; echo "eco-top: failed"; exit 1; }; \
+	  grep -h "^eco:" $(TOP_LOGS)/$(basename $(2)).log | grep -v " s$$";
 
 .PHONY: eco-top
 eco-top:
 	@mkdir -p build/rxss_top/stamps
 	@sha256sum $(ECO_INPUTS_rxss_top) > build/rxss_top/stamps/eco.new
-	@if cmp -s build/rxss_top/stamps/eco.new build/rxss_top/stamps/eco && [ -f $(TOP_RESULTS)/5_4_eco.odb ]; then \
+	@if cmp -s build/rxss_top/stamps/eco.new build/rxss_top/stamps/eco && [ -f $(TOP_RESULTS)/5_5_eco.odb ]; then \
 	  rm build/rxss_top/stamps/eco.new; \
 	  echo "eco-top: up to date"; \
 	else \
-	  echo "eco-top: start"; \
-	  rm -f $(TOP_RESULTS)/5_4_eco.odb; \
-	  $(call top_backend,run RUN_SCRIPT=$(CURDIR)/flow/rxss_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract) > /dev/null; \
-	  grep -q "^eco_extract: done" $(TOP_LOGS)/5_4_eco_extract.log || { tail -30 $(TOP_LOGS)/5_4_eco_extract.log; exit 1; }; \
-	  $(NO_FLOW_SDC) $(call top_backend,$(ROUTE_SETTINGS_rxss_top) run RUN_SCRIPT=$(CURDIR)/flow/rxss_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) > /dev/null; \
-	  grep -q "^eco: done" $(TOP_LOGS)/5_4_eco.log && [ -f $(TOP_RESULTS)/5_4_eco.odb ] \
-	    || { tail -30 $(TOP_LOGS)/5_4_eco.log; echo "eco-top: failed"; exit 1; }; \
-	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	  $(call eco_round,5_3_fillcell.odb,5_4_eco.odb,1) \
+	  $(call eco_round,5_4_eco.odb,5_5_eco.odb,2) \
+	  cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	  mv build/rxss_top/stamps/eco.new build/rxss_top/stamps/eco; \
-	  grep -h "^eco:" $(TOP_LOGS)/5_4_eco.log; \
 	fi
 
 # The GDS merge needs the routed partition's own GDS

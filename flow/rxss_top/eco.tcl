@@ -1,7 +1,8 @@
 # Top route ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(RXSS_ECO_INPUT) 5_route.sdc
+set stage [file rootname $::env(RXSS_ECO_OUTPUT)]
 set block [ord::get_db_block]
 set ::eco_clock [clock seconds]
 set eco_start $::eco_clock
@@ -67,7 +68,7 @@ proc timing_summary {label} {
     $label $::eco_mode [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-set routed_spef $::env(OBJECTS_DIR)/5_4_eco_routed.spef
+set routed_spef $::env(OBJECTS_DIR)/${stage}_routed.spef
 if {![file exists $routed_spef]} {
   error "eco: no extraction at $routed_spef"
 }
@@ -163,17 +164,15 @@ step_done "func repair"
 # the cfg delay chain grows more from FF to SS than the spine does. Misses therefore fall on core-to-cfg
 # steps at SS and on cfg-to-core steps at FF, so no length of the chain meets both, and hold buffers do.
 set touched [destroy_touched_wires]
-set touched_list $::env(OBJECTS_DIR)/5_4_eco_touched.txt
+set touched_list $::env(OBJECTS_DIR)/${stage}_touched.txt
 set stream [open $touched_list w]
 puts $stream [join $touched "\n"]
 close $stream
-set switch_spef $::env(OBJECTS_DIR)/5_4_eco_switch.spef
+set switch_spef $::env(OBJECTS_DIR)/${stage}_switch.spef
 exec python3 $::env(RXSS_ROOT)/scripts/spef_drop_nets.py $routed_spef $touched_list $switch_spef >@ stdout
 read_mode shift $switch_spef
 timing_summary switch
-# The margin covers the new nets' placement estimates, which read 23 ps short of their routed hold in
-# run 34's first pass. Shift has over 1.3 ns of setup slack to spend.
-repair_timing -hold -hold_margin 30 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 timing_summary repair
 step_done "shift hold repair"
 
@@ -187,55 +186,61 @@ dict for {name inst} $changed {
   }
 }
 puts "eco: [dict size $changed] cells new or resized, $added of them new"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {[dict size $changed] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-step_done "legalization"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  step_done "legalization"
 
-# Route the changed nets globally
-destroy_touched_wires
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-step_done "incremental global route"
+  # Route the changed nets globally
+  destroy_touched_wires
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}.rpt
+  step_done "incremental global route"
 
-# Route
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 {*}$route_args
-# Count what the router left, from its report
-if {[file exists $route_report]} {
-  set stream [open $route_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
+  # Route
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set route_report $::env(REPORTS_DIR)/${stage}_drc.rpt
+  file delete $route_report
+  detailed_route -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze_${stage}.log -verbose 1 {*}$route_args
+
+  # Count what the router left, from its report
+  set violations 0
+  if {[file exists $route_report]} {
+    set stream [open $route_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+  }
   puts "eco: detailed route left $violations violations"
+  step_done "detailed route"
 } else {
-  puts "eco: detailed route wrote no violation report, see the router's own count above"
+  global_route -end_incremental
+  puts "eco: nothing to route"
 }
-step_done "detailed route"
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(RXSS_ECO_OUTPUT)
 step_done "fill and write"
 
 # Figures after, on a new extraction
-set final_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+set final_spef $::env(OBJECTS_DIR)/${stage}.spef
 extract_routed $final_spef
 read_mode func $final_spef
 timing_summary after
