@@ -176,7 +176,8 @@ route-top: grt-top
 # stage reads, and it runs again whenever the routed database or the scripts change.
 TOP_RESULTS := $(call results,rxss_top)
 TOP_LOGS := build/rxss_top/logs/asap7/rxss_top/base
-ECO_INPUTS_rxss_top := flow/rxss_top/eco.tcl flow/rxss_top/eco_extract.tcl flow/rxss_top/eco_rc.tcl scripts/spef_drop_nets.py $(TOP_RESULTS)/5_3_fillcell.odb
+ECO_INPUTS_rxss_top := flow/rxss_top/eco.tcl flow/rxss_top/eco_extract.tcl flow/rxss_top/eco_rc.tcl scripts/spef_drop_nets.py \
+  constraints/rxss_top_func.sdc constraints/rxss_top_shift.sdc $(TOP_RESULTS)/5_3_fillcell.odb
 eco_round = \
 	  echo "eco-top: round $(3)"; \
 	  rm -f $(TOP_RESULTS)/$(2); \

@@ -45,3 +45,45 @@ set_input_delay {*}$scan_edge -max 2500 $timed_inputs
 set_input_delay {*}$scan_edge -min 0 $timed_inputs
 set_output_delay {*}$scan_edge -max 2500 [all_outputs]
 set_output_delay {*}$scan_edge -min 0 [all_outputs]
+
+# Clock crossings
+# The crossings between the cfg and core registers keep their func treatment, with no hold check at the D pins.
+# In shift both sides run on scan_clk through trees of different make, a delay chain of cells against the spine
+# and the core trunk, which meet at no single corner. Every scan flop takes SI here, so these D pins capture
+# nothing (the Liberty conditions their hold check on !SE, which OpenSTA does not read), and hold buffers on
+# them would cost the same paths' one-period bound in func. The scan steps between the domains stay timed.
+
+# Registers, latches and macros below a clock tree pin, through its buffers, inverters and clock gates
+proc rxss_clock_tree_registers {root} {
+  set registers {}
+  set drivers [list $root]
+  while {[llength $drivers]} {
+    set drivers [lassign $drivers driver]
+    set loads [$driver connected_pin_iterator]
+    while {[$loads has_next]} {
+      set pin [$loads next]
+      if {![$pin is_load] || ![$pin is_leaf]} {
+        continue
+      }
+      set instance [$pin instance]
+      set cell [[$instance cell] liberty_cell]
+      if {[$cell is_buffer] || [$cell is_inverter] || [string match ICG* [$cell name]]} {
+        lappend drivers {*}[get_pins -of_objects $instance -filter "direction == output"]
+      } elseif {[get_property $pin is_clock]} {
+        lappend registers $instance
+      } else {
+        error "rxss_top_shift: the tree from [get_full_name $root] reaches [get_full_name $pin], neither a buffer nor a clock pin"
+      }
+    }
+    $loads finish
+  }
+  if {[llength $registers] == 0} {
+    error "rxss_top_shift: no register below [get_full_name $root]"
+  }
+  return $registers
+}
+
+set cfg_registers [rxss_clock_tree_registers [get_pins u_cfg_clock_mux/u_mux/Y]]
+set core_registers [rxss_clock_tree_registers [get_pins u_core_clock_mux/u_mux/Y]]
+set_false_path -hold -from $cfg_registers -to [get_pins -of_objects $core_registers -filter "lib_pin_name == D"]
+set_false_path -hold -from $core_registers -to [get_pins -of_objects $cfg_registers -filter "lib_pin_name == D"]

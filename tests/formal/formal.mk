@@ -22,7 +22,7 @@ formal-mutants:
 
 # Run every proof. sby exits non-zero on a failed, undecided or broken task,
 # and on an expected failure that did not show, which stops the target.
-formal: formal-mutants
+formal: formal-mutants formal-scan-flop
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/config_crossing config_crossing.sby
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/deskew_held_upper deskew_held_upper.sby
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/chain_status_reset chain_status_reset.sby
@@ -33,3 +33,23 @@ formal: formal-mutants
 # out of formal, and this target fails until abc pdr proves it.
 formal-deskew-skip:
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/deskew_skip_overflow deskew_skip_overflow.sby
+
+# Prove from the kit's Liberty function that a scan flop ignores D while SE is 1, for each Vt flavor,
+# and show that the same proof fails with SE free. The shift constraints cut hold at the D pins of the
+# crossings between the cfg and core registers on this ground.
+SCAN_FLOP_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib
+scan_flop_sat = yosys -q -p "read_liberty -ignore_miss_func $(call SCAN_FLOP_LIB,$(1)); \
+  read_verilog -sv -DSCAN_FLOP=SDFHx1_ASAP7_75t_$(2) $(FORMAL_DIR)/scan_flop_shift_proof.sv; \
+  chparam -set SHIFT $(3) scan_flop_shift_proof; hierarchy -top scan_flop_shift_proof; flatten; proc; opt_clean; \
+  sat -tempinduct -prove same 1 -set-init-zero $(4) scan_flop_shift_proof"
+
+.PHONY: formal-scan-flop
+formal-scan-flop:
+	@for flavor in LVT:L RVT:R SLVT:SL; do \
+	  library=$${flavor%%:*}; suffix=$${flavor##*:}; \
+	  $(call scan_flop_sat,$${library},$${suffix},1,-verify) > /dev/null \
+	    || { echo "formal-scan-flop: FAIL, SDFHx1_ASAP7_75t_$$suffix takes D with SE at 1"; exit 1; }; \
+	  $(call scan_flop_sat,$${library},$${suffix},0,-falsify) > /dev/null \
+	    || { echo "formal-scan-flop: FAIL, the proof with SE free did not fail for SDFHx1_ASAP7_75t_$$suffix"; exit 1; }; \
+	  echo "formal-scan-flop: SDFHx1_ASAP7_75t_$$suffix ignores D with SE at 1, and takes it with SE free"; \
+	done

@@ -17,6 +17,7 @@ shows that the proof can fail and that the case it excludes can be reached.
 | `bank_pipeline.sby` (`address`) | top 30 | `rtl/bank_pipeline.sv:69`, the SRAM address ignores `write_pending` and takes the dump or record address | `SLOT_LENGTH` is at least 384 (the interface, Registers), and a dump is refused while a sweep runs, a start while a dump is leaving (the specification, Result link and Start conditions) | abc pdr |
 | `bank_pipeline.sby` (`energy`) | top 7 | `rtl/bank_pipeline.sv:135`, bit 1 of the saturated energy `32'hffff_ffff` inverted | `PASS_COUNT` is at most 16 (the interface, Registers) | abc pdr |
 | `config_crossing.sby` | none | none | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
+| `scan_flop_shift_proof.sv` (`make formal-scan-flop`) | none | none | `scan_en` is 1 in mode `shift` (the specification, Test modes) | yosys sat, induction |
 | `deskew_skip_overflow.sby` (not decided) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0 | abc pdr, abc bmc3 |
 
 ## Held word of the deskew buffer
@@ -131,3 +132,14 @@ has dropped the chain.
 once, in order, and answers it, across resets of either side (`safety`,
 `live`). The `reach_*` tasks are expected to fail, each with a trace of one
 case the proof must cover.
+
+## Scan flop in shift
+
+The shift constraints of the top cut hold at the D pins of the crossings
+between the cfg and core registers. Two copies of `SDFHx1` read from the kit's
+Liberty function (LVT, RVT and SLVT) share the clock and `SI` and take any two
+`D` values. With `SE` held at 1 their outputs agree at every step, proved by
+induction, so no D value reaches a scan flop in mode `shift`. With `SE` free
+the same proof fails, which the target checks as well. The Liberty conditions
+the D hold check on `!SE` for the same reason; OpenSTA does not read that
+condition.
