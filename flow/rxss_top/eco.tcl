@@ -73,6 +73,11 @@ if {![file exists $routed_spef]} {
   error "eco: no extraction at $routed_spef"
 }
 
+# Start the incremental route ahead of any timing, so that the parasitics that each mode reads stay
+# consistent with it (starting it after them stopped repair_design in a second round with EST-0104)
+remove_fillers
+global_route -start_incremental
+
 # Figures before
 read_mode shift $routed_spef
 timing_summary before
@@ -82,8 +87,6 @@ timing_summary before
 step_done "func timing"
 
 # Record cells and pins before the edits
-remove_fillers
-global_route -start_incremental
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -157,6 +160,22 @@ repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 timing_summary repair
 step_done "func repair"
 
+# Find the nets of func paths within 150 ps of their limit at SS
+# Shift asks for hold delay on some paths that func times against its period (res_ready, whose port is
+# timed from the mean scan_clk arrival in shift and has 450 ps of its period used outside in func), and a
+# shift repair that sees only its own mode breaks func there (run 34: -58.3 ps). Those nets are left alone
+# in shift, and what that leaves stays reported.
+set func_critical {}
+foreach end [find_timing_paths -path_delay max -slack_max 150 -group_path_count 100000 -endpoint_path_count 10] {
+  foreach point [get_property $end points] {
+    set net [[get_property $point pin] net]
+    if {$net ne "NULL"} {
+      dict set func_critical [get_full_name $net] 1
+    }
+  }
+}
+puts "eco: [dict size $func_critical] nets on func paths within 150 ps at SS are left alone in shift"
+
 # Repair shift hold
 # The nets changed so far lose their wires and are left out of the extraction that shift reads,
 # so that they keep placement estimates instead of parasitics of an old connection.
@@ -172,7 +191,10 @@ set switch_spef $::env(OBJECTS_DIR)/${stage}_switch.spef
 exec python3 $::env(RXSS_ROOT)/scripts/spef_drop_nets.py $routed_spef $touched_list $switch_spef >@ stdout
 read_mode shift $switch_spef
 timing_summary switch
+set protected [get_nets [dict keys $func_critical]]
+set_dont_touch $protected
 repair_timing -hold -hold_margin 10 -verbose
+unset_dont_touch $protected
 timing_summary repair
 step_done "shift hold repair"
 
