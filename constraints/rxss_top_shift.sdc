@@ -85,5 +85,9 @@ proc rxss_clock_tree_registers {root} {
 
 set cfg_registers [rxss_clock_tree_registers [get_pins u_cfg_clock_mux/u_mux/Y]]
 set core_registers [rxss_clock_tree_registers [get_pins u_core_clock_mux/u_mux/Y]]
+
+# No hold at core D pins from cfg registers, as in func, since no scan flop takes D in shift
 set_false_path -hold -from $cfg_registers -to [get_pins -of_objects $core_registers -filter "lib_pin_name == D"]
+
+# No hold at cfg D pins from core registers, as in func, since no scan flop takes D in shift
 set_false_path -hold -from $core_registers -to [get_pins -of_objects $cfg_registers -filter "lib_pin_name == D"]
