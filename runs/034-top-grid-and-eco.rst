@@ -85,19 +85,19 @@ the first round's new nets missed once routed.
    * - func setup, SS
      - +32.1
      - +32.0
-     - see below
+     - +32.0
    * - func hold, SS / FF
      - -21.2 (4) / -7.0 (1)
      - +34.8 / +10.2
-     -
+     - +34.8 / +10.2
    * - shift hold, SS / FF
      - -83.7 (70) / -26.9 (6)
      - -4.0 (7) / +10.2
-     -
+     - +12.2 / +10.2
    * - slew and capacitance
      - 6 pins
      - 0
-     -
+     - 0
    * - cells added or resized
      -
      - 91
@@ -105,9 +105,45 @@ the first round's new nets missed once routed.
    * - route violations, minutes
      - 0, 18.6
      - 0, 9
-     -
+     - 0, 3
 
 Sign-off
 --------
 
-The sign-off run of this layout is in the next section once it is done.
+``signoff run`` of this layout (synthesis of run 33, so without the reset
+synchronizer and naming fixes that the rtl check needs) ended SIGNOFF FAIL
+with 21 checks passed. routing, drc (0 violations; no M9.W.5 or M5.AUX.3
+marker), lvs, slack and electrical failed only because their rows in
+``signoff/pending`` had nothing left to cover, and the rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 33
+     - run 34
+   * - route violations, VDD shorts
+     - 59, 5
+     - 0, 0
+   * - drc markers judged
+     - 60 (M9.W.5, M5.AUX.3)
+     - 0
+   * - setup, SS / hold, worst of modes and corners
+     - -54.2 / -151.2 ps
+     - +32.0 / +10.2 ps
+   * - slews over 320 ps at SS, capacitance
+     - 68, 1
+     - 0, 0
+   * - IR drop VDD / VSS (limit 2.5%)
+     - 1.67% / 1.90%
+     - 1.93% / 1.87%
+   * - core_clk port skew at SS (limit 50 ps)
+     - 59.1 ps, ``u_ranker/candidate_valid``
+     - 54.9 ps, ``u_ranker/list_beam[34]``
+   * - power, workload at TT
+     - 291.2 mW
+     - 291.1 mW (banks 275.2 mW, an estimate)
+
+Still open: the port skew above, the rtl check (run with the new synthesis
+in the release run), the exception reasons of the shift mode's two crossing
+cuts (each now has its comment right above it), and the record figures.

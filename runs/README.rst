@@ -177,6 +177,17 @@ file named in the last column.
      - 48,715 own
      - die 139,127
      - 033-top-rebuild.rst
+   * - 34
+     - top, as run 33 with the grid off the spine edges and split M9
+     - detailed route, two ECO rounds, GDS and sign-off
+     - +32.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 48,275 own
+     - die 139,127
+     - 034-top-grid-and-eco.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.
