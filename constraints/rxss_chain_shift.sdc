@@ -49,7 +49,7 @@ set_output_delay {*}$scan_edge -min 0 [all_outputs]
 # hold check on !SE, which OpenSTA does not read; make formal-scan-flop proves it from the Liberty
 # function). The scan steps between the domains stay timed through their lockup latches.
 
-# Registers, latches and macros below a clock tree pin, through its buffers, inverters and clock gates
+# Registers and latches below a clock tree pin, through its buffers, inverters and clock gates
 proc rxss_clock_tree_registers {root} {
   set registers {}
   set drivers [list $root]
@@ -65,7 +65,7 @@ proc rxss_clock_tree_registers {root} {
       set cell [[$instance cell] liberty_cell]
       if {[$cell is_buffer] || [$cell is_inverter] || [string match ICG* [$cell name]]} {
         lappend drivers {*}[get_pins -of_objects $instance -filter "direction == output"]
-      } elseif {[get_property $pin is_clock]} {
+      } elseif {[get_property $pin is_clock] || ![string match *_ASAP7_75t_* [$cell name]]} {
         lappend registers $instance
       } else {
         error "rxss_chain_shift: the tree from [get_full_name $root] reaches [get_full_name $pin], neither a buffer nor a clock pin"

@@ -53,7 +53,8 @@ set_output_delay {*}$scan_edge -min 0 [all_outputs]
 # nothing (the Liberty conditions their hold check on !SE, which OpenSTA does not read), and hold buffers on
 # them would cost the same paths' one-period bound in func. The scan steps between the domains stay timed.
 
-# Registers, latches and macros below a clock tree pin, through its buffers, inverters and clock gates
+# Registers, latches and macros below a clock tree pin, through its buffers, inverters and clock gates.
+# A macro's clock pin counts even where its view does not mark it as one (the placed partition's abstract).
 proc rxss_clock_tree_registers {root} {
   set registers {}
   set drivers [list $root]
@@ -69,7 +70,7 @@ proc rxss_clock_tree_registers {root} {
       set cell [[$instance cell] liberty_cell]
       if {[$cell is_buffer] || [$cell is_inverter] || [string match ICG* [$cell name]]} {
         lappend drivers {*}[get_pins -of_objects $instance -filter "direction == output"]
-      } elseif {[get_property $pin is_clock]} {
+      } elseif {[get_property $pin is_clock] || ![string match *_ASAP7_75t_* [$cell name]]} {
         lappend registers $instance
       } else {
         error "rxss_top_shift: the tree from [get_full_name $root] reaches [get_full_name $pin], neither a buffer nor a clock pin"
