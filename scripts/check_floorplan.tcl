@@ -326,7 +326,7 @@ foreach chain $chain_ports {
     set reached [list $net]
     for {set index 0} {$index < [llength $reached]} {incr index} {
       foreach iterm [[lindex $reached $index] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
           lappend reached [[[$iterm getInst] findITerm Y] getNet]
         }
       }
