@@ -15,41 +15,66 @@ end of this note with its figure.
 Figures and their runs
 ----------------------
 
-Every figure in this note names the run that gave it. The top's timing,
-power and insertion figures below come from its previous layout
-(487.0 x 253.8 um, on the previous 94.2 um partition). The rebuilt top's
-sign-off figures are in the run record "Top rebuilt on the 102 um
-partitions" and in the README, and its open items in the last section. The
-outline, pins and supply points given here are those of the rebuilt top.
+The figures in this note come from the release run, a ``make signoff`` in a
+clean clone of the repository. The partition was built there at commit
+``8bda23b`` and signed off with its constraints. The clone was then brought
+forward to ``9e265b2`` for the partition's release run, to ``c02df59`` for
+the top sign-off, and to ``2809443`` for the own checks and the hand-off
+views. The commits in between change only the top's flow files, the
+constraints, the run records and ``signoff/pending``. The folders below are
+those of the clone's ``build/``.
 
 .. list-table::
    :header-rows: 1
 
    * - name used below
      - run
-     - layout measured
-   * - top sign-off
-     - ``build/signoff/rxss_top_full`` (``signoff run`` on the top, both
-       modes, figures in ``runs/signoff.csv``), described in the run record
-       "First full sign-off of both levels"
-     - previous top, 487.0 x 253.8 um
+     - what it gives
    * - partition sign-off
-     - ``build/signoff/rxss_chain_full`` (``signoff run`` on the partition,
-       both modes, figures in ``runs/signoff.csv``)
-     - rebuilt partition, 102.06 x 101.52 um, described in the run record
-       "Partition rebuilt at 58% starting utilization" (SIGNOFF PASS)
+     - ``signoff/rxss_chain_full``, ``signoff run`` on the partition in both
+       modes, with the constraints of ``8bda23b``
+     - the partition's timing, clocks, power and IR drop. SIGNOFF FAIL on
+       36 slews over the limit and on shift hold at three lane-core
+       crossings at TT and five at FF, which the shift constraints from
+       ``9e265b2`` on no longer time (see Exceptions in shift)
+   * - partition release run
+     - ``signoff/rxss_chain_release``, ``signoff run --release`` on the
+       partition with the constraints of ``9e265b2``
+     - SIGNOFF FAIL with 25 checks passed. Slack passes in both modes at
+       every corner (hold +4.2 ps at FF). Electrical fails on the 36 slews,
+       and the record check reads 21 exceptions and 276 excepted endpoints
+       against the 19 and 202 recorded in ``runs/signoff.csv``, because
+       the two shift cuts are newer than that record
+   * - top sign-off
+     - ``signoff/rxss_top_full``, ``signoff run`` on the top in both
+       modes, with the constraints of ``c02df59``
+     - the top's timing, port register clocks, power and IR drop. SIGNOFF
+       FAIL with 24 checks passed, among them slack in both modes (setup
+       +2.7 ps at SS, hold +10.4 ps at FF), routing, drc and lvs. Failed
+       are electrical (one slew), levels (the partition sign-off says
+       FAIL) and record, and open are rtl and clocks (see Open items)
+   * - own checks
+     - ``make -k own-checks`` inside ``make signoff``
+     - the reset checks on the RTL and on the partition's netlist passed.
+       The rest had not finished when this note was written
+   * - flat timing and floorplan
+     - ``scripts/flat_timing.tcl`` (the sessions of ``make check-flat``) on
+       both levels' sign-off netlists and SPEF, and
+       ``scripts/check_floorplan.tcl`` on the top's final database, run
+       apart from the own checks on the same data
+     - timing across the partition pins in each mode at SS and FF, and the
+       scan chain trace of the routed top
    * - flat clocks
-     - ``make check-flat-clocks`` (``build/flat/clock_tree.log``, SS,
-       func), and the same per-pin reading at SS and FF in both modes with
-       ``scripts/flat_design.tcl`` in OpenSTA on the hand-off views
-     - previous top and previous partition, both from the hand-off
-       build below
-   * - layout script
-     - ``flow/rxss_top/layout.tcl`` with the rebuilt partition's abstract
-       (102.06 x 101.52 um), read back from the rebuilt top's placed
-       database (``3_place.odb``) and checked there by
-       ``scripts/check_floorplan.tcl`` (``build/rxss_top/check_floorplan.log``)
-     - rebuilt top, 518.4 x 268.38 um
+     - OpenSTA sessions that read both levels' sign-off netlists
+       (``layout/final.v``) and SPEF as ``scripts/flat_design.tcl`` does,
+       with the derates removed, in each mode at SS and at FF
+     - the insertion from each clock port to every register
+   * - layout
+     - the top's final database (``rxss_top/results/asap7/rxss_top/base/6_final.odb``)
+       read back in OpenROAD, and the floorplan check of the release on
+       the placed top
+     - positions of the partitions, banks, pins, keep-out and supply straps,
+       and the scan chains
 
 The banks have a typical-only Liberty view, so every figure that passes
 through a bank is an estimate, and so is every top figure that reads the
@@ -126,13 +151,18 @@ delays count from the mean clock arrival at the registers. The top's SDC
 times each partition by its Liberty view and bounds no crossing inside it.
 When you time both levels flat, bound those crossings as
 ``scripts/flat_design.tcl`` does (1.0 ns, and 0.8 ns on each Gray pointer
-bus).
+bus), and in ``shift`` cut hold at the partitions' lane-core crossings as
+it does (see Exceptions in shift).
 
-The views in ``build/handoff/`` at the time of writing were made at commit
-``a18fd92`` (with uncommitted changes) from the previous layouts of both
-levels. The abstracts read 487.00 x 253.80 um for the top and
-94.20 x 94.20 um for the partition, with 685 and 188 signal pins. They will
-be made again from the rebuilt top once its sign-off run is complete.
+The views of the release were made by ``make handoff`` in the release
+clone at commit ``2809443``, from both levels' final databases and the
+sign-off parasitics of the release run, and ``make handoff-check`` passed
+on them. The manifest names the commit ``2809443-dirty``, because the
+clone's ``runs/signoff.csv`` was rewritten during the release run, a
+record that no view is made from. The abstracts read 518.40 x 268.38 um
+with 685 signal pins for the top and 102.06 x 101.52 um with 188 for the
+partition, the netlists link 48,281 and 36,258 cells, and the top's GDS
+holds the partition eight times.
 
 Outline
 -------
@@ -140,10 +170,11 @@ Outline
 The die is 518.4 x 268.38 um. The partitions are placed in two rows of four
 with 10 um channels, the north row (R0) flush west and the south row (MX)
 flush east, so every partition faces the spine with its spine edge. The
-eight banks stand in one row along the spine, unrotated, with their pins on
-the west side. The coordinates below follow from ``flow/rxss_top/layout.tcl``
-with the rebuilt partition of 102.06 x 101.52 um, and were read back from
-the rebuilt top's placed database (layout script).
+eight banks stand in one row along the spine, each with its pins toward its
+pipeline: banks 0 to 2 are mirrored (MY) with their pins on the east side,
+and banks 3 to 7 are unrotated with their pins on the west side. The
+coordinates below follow from ``flow/rxss_top/layout.tcl`` and were read
+back from the release's final database (layout).
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +215,13 @@ the rebuilt top's placed database (layout script).
      - 414.29 to 516.35
      - 2.00 to 103.52
      - MX
-   * - banks ``u_bank_0`` to ``u_bank_7``
-     - 40.18, 97.20, 154.66, 212.11, 269.14, 326.59, 383.62 and 441.07,
-       each 16.72 wide
-     - 112.86 to 154.86
+   * - banks ``u_bank_0`` to ``u_bank_2``
+     - 40.18, 97.20 and 154.66, each 16.72 wide
+     - 112.32 to 154.32
+     - MY
+   * - banks ``u_bank_3`` to ``u_bank_7``
+     - 212.11, 269.14, 326.59, 383.62 and 441.07, each 16.72 wide
+     - 112.32 to 154.32
      - R0
    * - PLL keep-out
      - 446.256 to 518.4
@@ -208,8 +242,9 @@ y = 162.7 um to the north edge (72.1 x 105.7 um) is kept free for the node
 PLL and its supply filter. The block has no cells, no routing on any layer
 and no supply shape there. The layout script puts a placement blockage and
 a routing obstruction on every routing layer over it, and the floorplan
-check of the rebuilt top found 0 cells and 0 supply shapes in it. The M9
-straps that run into it stop at 161.7 um.
+check of the release found 0 cells and 0 supply shapes in it. The M9 straps
+that run into it stop at y = 161.7 um, and the M8 straps north of its south
+edge stop 3 to 6 um west of it.
 
 Note that ``rxss_top.lef`` blocks M1 to M7 over its whole outline, the
 keep-out included, and draws M8 and M9 as routed, which leaves the keep-out
@@ -225,8 +260,8 @@ below (chains 4 to 7) the lane pins of partition i, so each lane crosses
 only the strip between the die edge and its partition. ``core_clk`` enters
 on the east edge just south of the PLL keep-out, and every other pin is on
 the west edge. The positions below follow from ``flow/rxss_top/layout.tcl``
-and the rebuilt partition's abstract, and were read back from the rebuilt
-top's placed database (layout script), 685 signal pins in all.
+and the partition's abstract, and were read back from the release's final
+database (layout), 685 signal pins in all.
 
 North edge (y = 268.38 um), M5, 68 pins a chain. Within a chain the pins of
 ``lane_data`` run west to east from bit 64i, with bits 64i+31 and 64i+32
@@ -367,35 +402,51 @@ budgets). Treat each of these clock pins as a sink with the insertion below
 behind it, and balance your registers on the same interface to the pin plus
 that insertion. The lane inputs are timed from the ``lane_rclk[i]`` pin edge
 instead, so the PHY launches against the clock at the pin and needs no
-balancing to the tree inside.
+balancing to the tree inside. The figures are those of the clocks check of
+the top sign-off and, for the lanes, of the partition sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - clock port
      - mode
-     - mean insertion at the port registers, SS
-     - FF
-     - run
+     - port registers
+     - mean insertion at SS (ps)
+     - FF (ps)
+     - largest offset from the mean, SS
    * - ``core_clk``
      - func
-     - 530.4 ps (64 registers, at most 31.8 ps from the mean)
-     - 348.9 ps
-     - top sign-off, clocks
+     - 64
+     - 507.1
+     - 332.2
+     - 52.8 ps, ``u_ranker/list_beam[403]``
    * - ``cfg_clk``
      - func
-     - 156.2 ps (86 registers, 4.5 ps)
-     - 92.9 ps
-     - top sign-off, clocks
+     - 88
+     - 1024.8
+     - 578.3
+     - 6.2 ps
    * - ``scan_clk``
      - shift
-     - 980.7 ps (148 registers, 843.0 ps, over the 250 ps allowed)
-     - 672.7 ps
-     - top sign-off, clocks
+     - 150
+     - 909.1
+     - 597.3
+     - 104.3 ps, ``u_registers/cfg_rdata[30]``
+   * - ``lane_rclk[i]``
+     - func
+     - 66 in partition i
+     - 136.4
+     - 81.8
+     - 2.5 ps, not needed for balancing
+
+The ``cfg_clk`` tree is about as long as the core tree, because a delay
+chain balances it to the core tree for ``shift``, where both carry
+``scan_clk``. The 10 ns period of ``cfg_clk`` leaves room for that in
+``func``.
 
 The insertion from each clock port to every register of both levels is
-below, without on-chip variation, as the flat clocks reading gives it. The
-banks are listed apart (est.), since they are not in the skew.
+below, from the flat clocks sessions without on-chip variation. The banks
+are listed apart (est.), since they are not in the skew.
 
 .. list-table::
    :header-rows: 1
@@ -407,87 +458,75 @@ banks are listed apart (est.), since they are not in the skew.
      - FF (ps)
    * - ``core_clk``
      - func
-     - the top's own, 6,151
-     - 488.8 to 583.6
-     - 315.3 to 393.4
+     - the top's own, 6,673
+     - 474.2 to 572.2
+     - 307.8 to 386.3
    * - ``core_clk``
      - func
      - ``u_chain_0`` to ``u_chain_3`` (north), 9,958 each
-     - 483.0 to 564.0
-     - 336.8 to 401.3
+     - 460.8 to 538.4
+     - 316.1 to 381.5
    * - ``core_clk``
      - func
-     - ``u_chain_4`` to ``u_chain_6`` (south), 9,958 each
-     - 570.8 to 648.3
-     - 413.0 to 474.0
-   * - ``core_clk``
-     - func
-     - ``u_chain_7`` (south), 9,958
-     - 530.1 to 589.6
-     - 379.4 to 425.0
+     - ``u_chain_4`` to ``u_chain_7`` (south), 9,958 each
+     - 460.6 to 538.3
+     - 316.0 to 381.3
    * - ``core_clk``
      - func
      - all of the above, skew
-     - 483.0 to 648.3, 165.3
-     - 315.3 to 474.0, 158.7
+     - 460.6 to 572.2, 111.6
+     - 307.8 to 386.3, 78.5
    * - ``core_clk``
      - func
      - bank clock pins, 8 (est.)
-     - 551.8 to 605.3
-     - 362.5 to 410.0
+     - 498.5 to 556.2
+     - 326.4 to 374.4
    * - ``lane_rclk[i]``
      - func
      - lane registers of partition i, 605 each
-     - 127.5 to 147.5, skew at most 20.0
-     - 76.4 to 89.0, skew at most 12.5
+     - 129.5 to 145.4, skew at most 15.9
+     - 77.5 to 87.8, skew at most 10.2
    * - ``cfg_clk``
      - func
-     - the top's register file and crossing, 161
-     - 146.2 to 166.1, skew 19.9
-     - 87.0 to 98.9, skew 11.8
+     - the top's register file, crossing and cfg reset synchronizer, 163
+     - 1001.1 to 1052.0, skew 50.9
+     - 566.3 to 595.8, skew 29.5
    * - ``scan_clk``
      - shift
-     - the top's register file and cfg reset synchronizer, 88
-     - 131.0 to 151.9
-     - 77.1 to 89.1
+     - the top's registers on the cfg tree, 163
+     - 982.8 to 1035.2
+     - 553.1 to 583.2
    * - ``scan_clk``
      - shift
-     - the top's configuration crossing, 79, cfg and core sides
-     - 130.5 to 993.4
-     - 76.5 to 679.8
+     - the top's other registers, 6,673
+     - 862.1 to 968.8
+     - 566.9 to 652.0
    * - ``scan_clk``
      - shift
-     - the top's other registers, 6,145
-     - 947.9 to 1052.7
-     - 646.6 to 732.4
+     - core registers of the partitions, 9,958 each
+     - 848.5 to 935.1
+     - 575.2 to 647.2
    * - ``scan_clk``
      - shift
-     - lane registers of the partitions, through their ``scan_clk`` pins
-     - 225.2 to 627.4
-     - 147.1 to 444.4
-   * - ``scan_clk``
-     - shift
-     - core registers of the partitions outside their clock gates
-     - 948.3 to 1113.3
-     - 669.3 to 802.7
+     - lane registers of the partitions, through their ``scan_clk`` pins,
+       605 each
+     - 215.0 to 536.6
+     - 134.8 to 355.6
 
 The specification's limits are 600 ps of insertion and 100 ps of skew for
-``core_clk`` over both levels, which the previous layout misses, and 350 ps
-and 80 ps for each lane clock. The SS figures of ``core_clk`` and the lane
-clocks are those of ``make check-flat-clocks``. The FF figures, ``cfg_clk``
-and ``scan_clk`` were read the same way from the hand-off views. In
-``shift`` that reading found no rising ``scan_clk`` edge at 8,993 clock
-pins of each partition, among them those behind the clock gates of the
-correlator and the deskew buffer (``ICGx`` cells, whose test enable
-``test_mode`` holds at 1), although the partition sign-off finds all
-10,563 clock pins of the partition in its ``shift`` tree. Their insertion
-is therefore not given here.
+``core_clk`` over both levels, and 350 ps and 80 ps for each lane clock.
+The lane clocks meet theirs. ``core_clk`` meets the insertion limit and
+misses the skew limit by 11.6 ps at SS, because the latest of the top's own
+registers sees the edge at 572.2 ps, 33.8 ps after the latest partition
+register. It meets both limits at FF. In ``shift`` the lane registers of
+each partition get ``scan_clk`` 0.3 to 0.7 ns ahead of its core registers,
+which the lockup latches in the scan chains absorb (see Scan).
 
-The rebuilt partition's own tree, from its pins to its registers, is that of
-the partition sign-off (mean at the port registers, SS and FF):
-``core_clk`` 223.6 and 139.7 ps, ``lane_rclk`` 136.6 and 82.0 ps, and
-``scan_clk`` in ``shift`` 221.4 and 138.2 ps, with 57.0 ps of skew over
-its core registers at SS. The rebuilt top balances its trunk to these.
+The partition's own tree, from its pins to its registers, is that of the
+partition sign-off (mean at the port registers, SS and FF): ``core_clk``
+218.9 and 137.8 ps, ``lane_rclk`` 136.4 and 81.8 ps, and ``scan_clk`` in
+``shift`` 216.3 and 135.8 ps, with 58.1 ps of skew over its core registers
+at SS. The top balances its trunk to these.
 
 Port budgets
 ------------
@@ -495,9 +534,9 @@ Port budgets
 The SDCs take every input as driven by a ``BUFx4_ASAP7_75t_R`` and every
 output as loaded with 5 fF, in both modes, so your drivers must be at least
 that strong and your loads no larger. A budget is the time that the path
-outside the block may take. Each port's delay counts from the mean clock arrival at the
-block's registers, except the lane inputs, which count from the
-``lane_rclk[i]`` pin edge.
+outside the block may take. Each port's delay counts from the mean clock
+arrival at the block's registers, except the lane inputs, which count from
+the ``lane_rclk[i]`` pin edge.
 
 .. list-table::
    :header-rows: 1
@@ -574,6 +613,39 @@ block's registers, except the lane inputs, which count from the
      - static
      - held at 0
 
+Exceptions in shift
+~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` every register runs on ``scan_clk``, but the top's cfg and
+core registers get it through two different trees, and so do the lane and
+core registers of each partition. The shift SDCs cut the hold check at the
+D pins of these crossings, as ``func`` does for the crossings between the
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - hold cut
+     - still timed
+   * - ``rxss_top_shift.sdc``
+     - from the registers below the cfg clock mux to the D pins of those
+       below the core clock mux, and back
+     - setup on those paths, and every scan step between the two trees
+   * - ``rxss_chain_shift.sdc``
+     - from the registers below the lane clock mux to the D pins of the
+       core registers, and back
+     - setup on those paths, and every scan step between the two trees,
+       through its lockup latch
+
+While ``scan_en`` is high every scan flop takes SI, so these D pins capture
+nothing. The ASAP7 Liberty conditions the D hold check on SE being low,
+which OpenSTA does not read, and ``make formal-scan-flop`` proves from the
+Liberty function that the scan flop ignores D while SE is 1. If you time the
+block in ``shift`` with constraints of your own, make the same cuts, or you
+will see hold misses on those D pins. Without the cut the partition
+sign-off read down to -13.0 ps at FF on five of them.
+
 Resets
 ------
 
@@ -617,10 +689,19 @@ port high (released) while you shift.
 Supply and power
 ----------------
 
-The block has one supply, VDD and VSS, on its M9 straps. The static IR drop
-is limited to 3% on each rail over both levels, split as 2.5% at the top
-and 0.5% inside a partition, with each bank analyzed at 4 mW. The analysis
-takes the supply as ideal at the M9 source points of
+The block has one supply, VDD and VSS, on its M9 straps. M9 carries
+straps 1.8 um wide in VSS and VDD pairs every 6.667 um, 77 of each rail,
+starting with VSS centred at x = 6.08 um and VDD at 9.28 um. The pitch is a
+third of 20 um, so every third pair is centred on the bump columns (VSS at
+6.08 um and VDD at 9.28 um, modulo 20 um) and every bump lies on a strap of
+its own rail. Below them, M8 carries VDD and VSS pairs 1.8 um wide every
+8 um, each bump row running between the two straps of a pair, and M6 carries
+the top's own pairs every 5.56 um, kept at least 2.4 um off the
+partitions' spine edges (``flow/rxss_top/pdn.tcl``).
+
+The static IR drop is limited to 3% on each rail over both levels, split as
+2.5% at the top and 0.5% inside a partition, with each bank analyzed at
+4 mW. The analysis takes the supply as ideal at the M9 source points of
 ``signoff/rxss_top.toml`` (``[power]``, written by
 ``scripts/bump_table.py``). Your bumps or package must feed the straps at
 these points, or the IR figures below do not hold.
@@ -645,10 +726,12 @@ The lattice stops at the PLL keep-out. A column whose strap runs into the
 keep-out (VDD at 449.28 and 489.28, VSS at 466.08 and 506.08) has points up
 to y = 130 um and one more at 160 um, at the end of its strap.
 
-Power comes from the sign-off power item of each level, on the workload run
-of the testbench (a full sweep at the full lane rate) in mode ``func`` at
-TT, with activity from a simulation without cell delays, so glitch power is
-left out.
+Power comes from the power check of each level's sign-off, on the workload
+run of the testbench (a full sweep at the full lane rate) in mode ``func``
+at TT, with activity from a simulation without cell delays, so glitch power
+is left out. The top counts each partition with the power of the partition
+sign-off, and each bank with its typical Liberty view plus the 4 mW set for
+the analysis, so its total is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -658,17 +741,16 @@ left out.
      - power (mW)
      - static IR drop, VDD and VSS
      - run
-   * - ``rxss_top`` (previous layout)
+   * - ``rxss_top``
      - func
-     - 295.4 (est.), of which 226.2 for the eight partitions at 28.27 each
-       from the previous partition's run, and 69.2 for the top's own
-       logic and the banks
-     - 2.92% and 6.74% against 2.5% (est.)
+     - 289.1 (est.), of which 218.5 for the eight partitions at 27.32
+       each, 54.6 for the banks (est.) and 16.0 for the top's own cells
+     - 1.91% and 1.85% against 2.5% (est.)
      - top sign-off, power and ir
-   * - ``rxss_chain`` (rebuilt)
+   * - ``rxss_chain``
      - func
-     - 27.58, of which 8.23 in the clock tree
-     - 0.367% and 0.398% against 0.5%
+     - 27.32, of which 7.97 in the clock tree
+     - 0.326% and 0.334% against 0.5%
      - partition sign-off, power and ir
    * - either level
      - shift
@@ -676,9 +758,9 @@ left out.
      -
      - no run gives shift activity
 
-The top's IR run took the supply at 87 points for each net on the previous
-grid. The top's grid was rebuilt on the 40 um lattice above, so its IR
-figures will change with the rebuilt top's sign-off.
+The worst top drops lie inside ``u_chain_3`` on VDD and ``u_chain_4`` on
+VSS. Added to the partition's own, they give at most 2.23% on VDD and
+2.18% on VSS over both levels (est.), within the 3% rail budget.
 
 Scan
 ----
@@ -708,20 +790,25 @@ chain, because the kit has no scan flop with an asynchronous reset.
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - top registers, ``core_clk`` and ``cfg_clk`` domains
-     - 1,707
+     - 1,708
      - 2
-   * - 9 to 11
-     - ``scan_in[9]`` to ``[11]``, ``scan_out[9]`` to ``[11]``
+   * - 9 and 10
+     - ``scan_in[9]``, ``[10]``, ``scan_out[9]``, ``[10]``
      - top registers, ``core_clk`` domain
-     - 1,707 each
+     - 1,708 each
+     - 0
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - top registers, ``core_clk`` domain
+     - 1,706
      - 0
 
-The partition's chain lengths come from its newest placement
-(``build/rxss_chain/flow.log``), and the top's from the floorplan check of
-the rebuilt top at placement (``build/rxss_top/check_floorplan.log``), which
-found all 6,828 of the top's scan flops in chains 8 to 11. ``flow/scan.tcl``
-stitches the chains, and ``flow/rxss_top/place.tcl`` stitches chains 8 to
-11 after global placement.
+The partition's chain lengths come from its placement in the release run
+(``rxss_chain/flow.log``), and the top's from the floorplan check of the
+release at placement, which found all 6,830 of the top's scan flops in
+chains 8 to 11, each ending on a core register. ``flow/scan.tcl`` stitches
+the chains, and ``flow/rxss_top/place.tcl`` stitches chains 8 to 11 after
+global placement.
 
 To shift, proceed as follows:
 
@@ -731,9 +818,10 @@ To shift, proceed as follows:
 #. Drive ``scan_en`` high and hold ``core_clk``, ``cfg_clk`` and the lane
    clocks low.
 #. Clock ``scan_clk`` at 200 MHz (5 ns) for 10,557 cycles, the length of
-   chains 0 to 7, which takes 52.8 us. Chains 8 to 11 hold 1,707 flops
-   each, so pad their load with 8,850 leading bits of any value. Their
-   first 1,707 bits out are the captured state.
+   chains 0 to 7, which takes 52.8 us. Pad the loads of the shorter chains
+   with leading bits of any value, 8,849 for chains 8 to 10 and 8,851 for
+   chain 11. Their first 1,708 bits out (1,706 for chain 11) are the
+   captured state.
 
 Inputs change and outputs are read within the 2.5 ns port budgets of mode
 ``shift``. Note that neither SDC times the capture cycle (``test_mode`` high
@@ -743,10 +831,8 @@ Open items
 ----------
 
 The open items below are those of ``signoff/pending`` at commit
-``dd010b1``, with the figures of the top sign-off (previous layout) and of the
-own checks. Each row says what it means for you. The rebuilt top changes
-the core tree, the cfg tree in ``shift`` and the supply grid, and these
-figures stand until its sign-off run is complete.
+``2809443``, with the figures of the release run. Each row says what it
+means for you.
 
 .. list-table::
    :header-rows: 1
@@ -754,57 +840,72 @@ figures stand until its sign-off run is complete.
    * - item
      - figure
      - what it means for you
-   * - ``rxss_top:slack``
-     - setup -99.3 ps at SS from a bank's read data to the ranker (est.).
-       Hold -22.4 ps at FF in ``func`` on 248 endpoints (bank scan
-       steps), -0.84 ns in ``shift`` between the cfg and core trees (333
-       endpoints at FF), and output hold on ``cfg_rdata`` in ``shift``
-       (-0.67 ns)
-     - the timing models and the 1.0 GHz figure are not met yet. The RTL
-       now registers the bank read data, which the rebuilt top contains
    * - ``rxss_top:electrical:slew/*``
-     - 247 pins over 320 ps at SS. The ``test_mode`` port buffer drives
-       its eight group buffers over one unbuffered net (1.93 ns)
-     - ``test_mode`` is static in both modes, so its slow edge is not
-       timed, but its slew is over the limit
-   * - ``rxss_top:electrical:port_buffers``
-     - 536 ports meet logic with no buffer, mostly ``lane_data``,
-       ``lane_valid`` and ``lane_start``, which go straight to the
-       partition pins
-     - your lane drivers see the partition's input pins and the wire to
-       them directly
+     - one pin over 320 ps at SS in both modes, ``place6861/Y`` at
+       330.1 ps, a buffer on the static ``ctl_slot_length`` bus into
+       ``u_chain_5`` to ``u_chain_7`` (top sign-off)
+     - none at the ports. The bus is static during a sweep, and the top's
+       timing counts with this slew
    * - ``rxss_top:clocks``
-     - clock slew 73 ps at TT on two crossbar registers (limit 60 ps).
-       ``scan_clk`` port skew 0.84 ns in ``shift``, where the cfg
-       registers see ``scan_clk`` at 0.14 ns and the core registers at
-       0.98 ns on average
-     - in ``shift`` the register port's registers are clocked 0.84 ns
-       ahead of the mean arrival that their 2.5 ns budgets count from.
-       The scan ports sit on core registers
-   * - ``rxss_top:ir``
-     - 6.74% on VSS (47 mV at ``u_chain_6``) and 2.92% on VDD, against
-       2.5% (est.)
-     - the 3% rail budget is not met on the previous grid
+     - ``core_clk`` port skew 52.8 ps at SS against 50 ps, on
+       ``u_ranker/list_beam[403]``, one of the 64 port registers
+       (559.8 ps against a mean of 507.1 ps). It is 48.3 ps at TT and
+       45.6 ps at FF (top sign-off)
+     - the top's own timing of the port paths counts with this arrival and
+       passes, so the port budgets stand
    * - ``rxss_top:rtl``
-     - the check reads the top's two reset synchronizers
-       (``u_core_reset``, ``u_cfg_reset``) with other resets than the
-       RTL's, and 3,305 register next states and 88 partition and bank
-       inputs behind them as different. The cause is not found yet
+     - every output and every register's reset is proved equal to the
+       RTL, but 164 of 6,975 register next states (the second stages of
+       the status synchronizers in ``u_crossing`` among them) and 23 of
+       1,520 partition and bank inputs (``aln_advance`` of every
+       partition among them) read as different. The synchronizer cell's
+       second stage holds the inverse of the RTL's ``stage2`` under that
+       name (top sign-off)
      - the final netlist passes equivalence with the synthesized one and
        the netlist simulation, so nothing at the ports is known to differ
    * - ``core_clk_two_level``
-     - ``make check-flat-clocks``: 483.0 to 648.3 ps, skew 165.3 ps,
-       against 600 ps and 100 ps. ``u_chain_4`` to ``u_chain_6`` see
-       ``core_clk`` about 80 ps later than the north partitions
-     - the insertion behind ``core_clk`` is not final
+     - 460.6 to 572.2 ps at SS, skew 111.6 ps, against 600 ps and
+       100 ps. The eight partitions lie within 460.6 to 538.4 ps and the
+       top's own registers reach 572.2 ps. At FF it is 307.8 to 386.3 ps,
+       skew 78.5 ps (flat clocks, read as ``make check-flat-clocks`` reads
+       it)
+     - none at the ports. Your tree balances to the port register means
+       under Clocks
    * - ``flat_timing``
-     - ``make check-flat``: hold -35.1 ps at FF in ``func`` on the
-       alignment strobes from ``u_sweep`` into the partitions (-22.9 ps
-       at SS), setup -99.3 ps at SS (the bank read path above), hold in
-       ``shift`` down to -829 ps at SS
-     - as for ``rxss_top:slack``
+     - ``func`` at SS misses setup by 7.2 ps and 2.4 ps on two paths from
+       ``scan_in[7]`` and ``scan_in[5]`` to the first scan flop of
+       ``u_chain_7`` and ``u_chain_5``, with hold +7.5 ps. ``func`` at FF
+       passes (hold +2.9 ps). ``shift`` misses hold by 21.9 ps at SS on 22
+       endpoints, none of them across a partition pin, and by 8.7 ps at
+       FF on 4, the worst from ``scan_in[0]`` to the first scan flop of
+       ``u_chain_0`` (flat timing)
+     - in ``func`` those two scan inputs have up to 7.2 ps less than their
+       0.45 ns budget. In ``shift`` hold ``scan_in`` at least 8.7 ps past
+       the edge instead of 0, and note that shift hold inside the block is
+       not yet met flat
+   * - ``floorplan_check``
+     - on the routed top every layout item passes, but the chain trace
+       finds 0 flops in chains 8 to 10, because a hold buffer
+       (``HB4xp67``) now follows ``scan_in[8]`` and the trace looks
+       through ``BUF`` cells only. Chain 11 reads 1,706 flops with core
+       ends. On the placed top every chain passed (flat timing and
+       floorplan)
+     - none at the ports. The scan chains are as listed under Scan
+   * - ``rxss_chain:electrical:slew/*``
+     - 36 pins over 320 ps at SS (worst ``u_deskew/_6464_/A``, 335.3 ps),
+       33 at TT and 40 at FF (partition sign-off and partition release
+       run)
+     - none at the ports. Every one lies inside the deskew buffer, at most
+       15.3 ps over, and the partition's timing counts with these slews
 
-The README at the same commit also lists the mutants that no test catches
-yet (eight in the partition's run, 7 and 30 in the top's) and the top's
-own cell count, 2.6 times the planned 16,000. Neither changes what you see
-at the ports.
+The release run also failed two checks that ``signoff/pending`` does not
+list. The top's levels check fails because the partition sign-off says
+FAIL, and the record check of both levels fails because ``runs/signoff.csv``
+still holds the figures of earlier layouts (the top's setup slack, for
+example, is recorded as -99.3 ps). Neither changes what you see at the
+ports.
+
+Two more items do not change what you see at the ports either. Mutants 6
+and 27 of the partition have no test that catches them yet, and the top's
+own cell count (48,265 placed cells in the top sign-off) is about three
+times the planned 16,000.

@@ -188,6 +188,17 @@ file named in the last column.
      - 48,275 own
      - die 139,127
      - 034-top-grid-and-eco.rst
+   * - 35
+     - both levels, release 1.0 from a clean clone
+     - ``make signoff`` and ``signoff run --release``
+     - +2.7 (top), +33.0 (partition)
+     - 0
+     - +10.4 (top), +4.2 (partition)
+     - 0
+     - 0
+     - 48,265 own, 36,258 partition
+     - die 139,128
+     - 035-release.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

@@ -5,8 +5,8 @@ rxss_chain,bench_sustained_gsps,14.08
 rxss_chain,cell_area_um2,6199.36
 rxss_chain,core_area_um2,9926.06
 rxss_chain,die_area_um2,10361.1
-rxss_chain,excepted_endpoints,202
-rxss_chain,exceptions,19
+rxss_chain,excepted_endpoints,276
+rxss_chain,exceptions,21
 rxss_chain,hold_slack_ns,0.000582
 rxss_chain,max_delays_ns,0.8
 rxss_chain,period_ns,1
@@ -16,18 +16,18 @@ rxss_chain,synth_cells,32541
 rxss_chain,timed_endpoints,42465
 rxss_chain,wire_length_um,113372
 rxss_top,bench_deskew_tolerance,39
-rxss_top,bench_report_cycles,46
+rxss_top,bench_report_cycles,47
 rxss_top,bench_sustained_gsps,14.08
-rxss_top,cell_area_um2,6117.67
-rxss_top,core_area_um2,121998
-rxss_top,die_area_um2,123601
-rxss_top,excepted_endpoints,338
-rxss_top,exceptions,17
-rxss_top,hold_slack_ns,-0.836598
+rxss_top,cell_area_um2,6465.46
+rxss_top,core_area_um2,138270
+rxss_top,die_area_um2,139128
+rxss_top,excepted_endpoints,446
+rxss_top,exceptions,19
+rxss_top,hold_slack_ns,0.010416
 rxss_top,max_delays_ns,1
 rxss_top,period_ns,1
-rxss_top,power_mw,295.365
-rxss_top,setup_slack_ns,-0.099323
-rxss_top,synth_cells,40735
+rxss_top,power_mw,289.123
+rxss_top,setup_slack_ns,0.002723
+rxss_top,synth_cells,42816
 rxss_top,timed_endpoints,27758
-rxss_top,wire_length_um,497032
+rxss_top,wire_length_um,477437

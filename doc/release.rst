@@ -1,0 +1,172 @@
+RXSS release 1.0
+================
+
+Release 1.0 is the receive sector-sweep engine as built by ``make signoff``
+from commit ``c02df59``: the RTL frozen at ``aa377a4`` with the changes
+listed in the README, the constraints of both levels and modes, the flow of
+the partition ``rxss_chain`` and of the top ``rxss_top`` through GDS, the
+testbench and its cases, the own checks, the formal proofs and the documents.
+Layouts, views and reports are generated and are not part of the commit:
+``make signoff`` rebuilds both levels from it, and ``make handoff`` writes the
+views for chip integration from the databases that it leaves.
+
+1.0 is not signed off. Neither level gives SIGNOFF PASS, and the items that
+remain open are listed below with their cause.
+
+Release run
+-----------
+
+The release run was made on this machine in a clean clone of the repository
+with an empty build folder.
+
+#. ``make signoff`` was started at commit ``8bda23b``. While the partition was
+   being built, the clone was fast-forwarded to ``c02df59``, before the top's
+   flow began. The commits in between change only the top's ECO script, the
+   shift constraints of both levels and ``signoff/pending``; none is an input
+   of the partition's flow, so its stamps kept it, and the top was built
+   wholly at ``c02df59``. The partition's sign-off inside ``make signoff``
+   therefore read the partition's shift constraints of ``8bda23b``.
+#. The record of the partition's exception counts in ``runs/signoff.csv``
+   was renewed (``signoff run --only exceptions --record``), and that of the
+   top's main figures (````signoff run --only bench,size,placement,routing,exceptions,slack,power --record````).
+#. ``signoff run --release`` was run at each level on the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``rxss_chain``
+     - ``rxss_top``
+   * - ``make signoff`` (sign-off inside it)
+     - SIGNOFF FAIL, 25 passed; slack (shift hold -13.0 ps at FF on a
+       lane-to-core D pin, cut since by constraint) and electrical
+     - SIGNOFF FAIL, 24 passed; electrical (one slew of 330.1 ps), levels
+       (the partition's verdict) and record (run 32's figures); open: rtl
+       and clocks
+   * - ``signoff run --release``
+     - SIGNOFF FAIL, 26 passed; electrical
+     - @TOP_RELEASE@
+   * - own checks (``make -k own-checks``, the checks after the reset checks run in
+       parallel by hand to finish in time)
+     - reset checks on RTL and netlist, scan shift (4 chains), core_clk
+       tree (157.1 to 198.9 ps), floorplan (57.4% at placement) pass
+     - reset check on RTL passes, @RESET_TOP@; scan shift (12 chains),
+       Gray buses, SLVT share, channels, lane clocks pass; flat timing and
+       core_clk over both levels fail; the floorplan check failed on chains 8
+       to 10, a fault of its own trace (``7576f5c``)
+
+Figures
+-------
+
+From the release run, at SS with 5% derates unless stated. Figures through
+the banks rest on their typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ``rxss_chain``
+     - ``rxss_top``
+   * - setup, worst of modes at SS
+     - 1.0 GHz
+     - +33.0 ps
+     - +2.7 ps
+   * - hold, worst of modes and corners
+     - met
+     - +4.2 ps
+     - +10.4 ps
+   * - slew
+     - 320 ps
+     - 36 pins over at SS, worst 335.3 ps
+     - one pin, 330.1 ps
+   * - core_clk port skew at the port registers
+     - 50 ps
+     - 44.5 ps
+     - 52.8 ps at SS, ``u_ranker/list_beam[403]``
+   * - static IR drop, VDD / VSS
+     - 0.5% / 2.5% a level
+     - 0.33% / 0.33%
+     - 1.91% / 1.85%
+   * - power, workload at TT
+     - none
+     - 27.32 mW
+     - 289.1 mW (banks 273.1 mW, an estimate)
+   * - outline
+     - 10,400 / 139,500 um2
+     - 10,361 um2
+     - 139,128 um2
+   * - cells, synthesized and placed
+     - about 26,000 / 16,000
+     - 32,545 and 36,258
+     - 42,816 and 48,265 (291,166 over both levels)
+   * - route and drc violations
+     - 0
+     - 0 and 0
+     - 0 and 0
+   * - bench, coverage of lines and branches
+     - 90%
+     - 25 of 25; 100% and 98.2%
+     - 25 of 25; 100% and 99.5%
+   * - mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 20 of 20
+   * - report latency, lane rate, deskew tolerance
+     - 2,200 cycles, 14.08 Gsample/s, 32 samples
+     - the top's bench
+     - 47 cycles, 14.08 Gsample/s, 39 samples
+   * - core_clk insertion and skew over both levels (flat, SS)
+     - 600 ps, 100 ps
+     - 157.1 to 198.9 ps inside the partition
+     - 460.6 to 572.2 ps, 111.6 ps
+   * - lane_rclk insertion and skew (flat, SS)
+     - 350 ps, 80 ps
+     - at the top
+     - 129.5 to 145.4 ps, 15.9 ps
+   * - Gray buses, worst delay and spread (flat, SS)
+     - 800 ps, 200 ps
+     - at the top
+     - write 146.3 ps and 17.8 ps, read 121.6 ps and 20.9 ps
+   * - flat timing, worst setup and hold
+     - met
+     - at the top
+     - func -7.2 ps setup at SS; shift -21.9 ps hold at SS, -8.7 ps at FF
+   * - SLVT share
+     - 32%
+     - 10.6%
+     - 20.9% of the top's own cells, 12.0% overall
+   * - channels between partitions
+     - 12 um
+     - at the top
+     - 9.83 to 10.26 um
+
+
+Open items
+----------
+
+The rows of ``signoff/pending`` as the release run left them, key first,
+each with its figure and cause:
+
+``rxss_top:electrical:slew/*``
+   release run: one pin over 320 ps at SS, place6861/Y at 330.1 ps, in func and shift; the routed ECO met slew with a 15% margin on its own extraction, which reads this net lighter than sign-off
+
+``rxss_top:clocks``
+   port skew of core_clk at the port registers 52.8 ps at SS against 50 ps, on u_ranker/list_beam[403] (one of 64 port registers, 0.5598 ns against a mean of 0.5071 ns, release run; run 34: 54.9 ps). The ranker's leaves end about 50 ps after the mean of the top's registers once routed, where the tree stage balanced them on placement parasitics; TT and FF pass
+
+``rxss_top:rtl``
+   release run: resets and outputs now pass (both reset synchronizer stages clear on reset and are read through inverters, the sweep control's arrays keep one word per chain, and cfg_rdata keeps one flop a bit). Still different: 164 register next states, the second stages of the status synchronizers u_crossing.g_status[*].u_status_sync and u_crossing.answer_toggle and answer_refused among them, and 23 partition inputs (aln_advance of every partition and others). The synchronizer's second stage takes the first stage's QN, so the cell holds the inverse of the RTL's stage2 under that name, as the reset synchronizer did; the same wrapper passes in the partition, and a fix with inverters needs both levels rebuilt. equiv and gatesim pass
+
+``core_clk_two_level``
+   own check (make check-flat-clocks): release run, core_clk reaches the registers of both levels 460.6 to 572.2 ps after the port at SS, within the 600 ps insertion limit, with 111.6 ps of skew against 100 ps; the top's ranker leaves end last, as in the port skew row (run 33: 471.3 to 628.2 ps, 156.9 ps)
+
+``flat_timing``
+   own check (make check-flat): release run, func setup -7.2 ps at SS from scan_in[7] to the first scan flop of u_chain_7 (SI), on the 450 ps func budget of the scan inputs, which sign-off reads at the partition pin as +2.7 ps; shift hold -21.9 ps at SS on 22 endpoints and -8.7 ps at FF on 4 (worst from scan_in[0]); func at FF passes (setup +167.6 ps, hold +2.9 ps). Lane-to-core D pins inside the partitions are cut in shift, as the shift constraints do at the top
+
+``rxss_chain:electrical:slew/*``
+   release run: 36 pins over 320 ps at SS (worst u_deskew/_6464_/A 335.3 ps), 33 at TT and 40 at FF, in the partition rebuilt on the reset synchronizer wrapper that clears both stages; run 13 on the previous netlist passed. The partition's repair at global route works without a slew margin and it has no routed repair; the top's margins (20% of slew) and its routed ECO are the fix, which needs a partition rebuild and then the top's
+
+The floorplan check's row was removed after the release run: at ``c02df59``
+its trace read chains 8 to 10 of the routed top as empty, because it looked
+through BUF cells only and the ECO put a hold buffer after those scan
+inputs; fixed at ``7576f5c``, it passes every item on the release layout.
