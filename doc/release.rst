@@ -45,12 +45,15 @@ with an empty build folder.
        and clocks
    * - ``signoff run --release``
      - SIGNOFF FAIL, 26 passed; electrical
-     - @TOP_RELEASE@
+     - SIGNOFF FAIL, 24 passed; electrical (the same slew), levels (the
+       partition's verdict), record (``timed_endpoints`` 29,854 against
+       27,758, a figure of the constrained check, which the record run left
+       out), and clocks and rtl, which a release may not leave open
    * - own checks (``make -k own-checks``, the checks after the reset checks run in
        parallel by hand to finish in time)
      - reset checks on RTL and netlist, scan shift (4 chains), core_clk
        tree (157.1 to 198.9 ps), floorplan (57.4% at placement) pass
-     - reset check on RTL passes, @RESET_TOP@; scan shift (12 chains),
+     - reset checks on RTL and netlist pass; scan shift (12 chains),
        Gray buses, SLVT share, channels, lane clocks pass; flat timing and
        core_clk over both levels fail; the floorplan check failed on chains 8
        to 10, a fault of its own trace (``7576f5c``)

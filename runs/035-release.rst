@@ -89,10 +89,11 @@ Own checks
 ----------
 
 ``make -k own-checks`` ran inside ``make signoff`` after the top's sign-off.
-Its reset checks passed on the RTL of both levels and on the partition's
-netlist, and the top's netlist simulation was still running 25 minutes in,
-so the remaining checks were started by hand on the same clone with
-``make -k -j 5`` to finish in time.
+Its reset checks passed on the RTL and the netlists of both levels; the
+top's netlist simulation took 34 minutes, so the remaining checks were also
+started by hand on the same clone with ``make -k -j 5`` while it ran, and
+their figures are given here. The sequence inside ``make signoff`` then
+repeated them.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +103,7 @@ so the remaining checks were started by hand on the same clone with
    * - reset, RTL and partition netlist
      - PASS
    * - reset, top netlist
-     - @RESET_TOP@
+     - PASS, 4 cases (34 minutes of simulation)
    * - scan shift
      - PASS, 4 partition chains and 12 top chains
    * - Gray buses (flat, SS)
@@ -130,4 +131,18 @@ so the remaining checks were started by hand on the same clone with
 clone (``handoff-check: PASS``); its manifest names the commit as dirty
 because ``runs/signoff.csv`` had just been rewritten by the record runs.
 
-@RELEASE@
+Release runs
+------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL rxss_chain (not signed off): 26 passed; failed: electrical
+   SIGNOFF FAIL rxss_top (not signed off): 24 passed; failed: rtl, clocks, electrical, levels, record
+
+A release run may leave nothing open, so the top's two open items count as
+failures there. Its record check failed on ``timed_endpoints`` (29,854
+against 27,758), which comes from the constrained check that the record run
+(``--only bench,size,placement,routing,exceptions,slack,power --record``)
+did not include; every other main figure agreed with the renewed record.
+The partition's figures agreed with the record after its exception counts
+were renewed.
