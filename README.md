@@ -28,7 +28,8 @@ power and the outline goals, and fails on one slew (330.1 ps), on the
 partition's verdict, and on two open items: core_clk port skew 52.8 ps
 against 50 ps at SS, and the rtl check, which still reads 164 register next
 states behind the status synchronizers as different from the RTL. Its
-`--release` run fails on the same items, with the open ones counted as failures. Of the own checks, the reset checks on the RTL and the netlists of both levels, scan shift through every chain, the Gray buses, SLVT share, channels and lane clocks pass; flat timing (func setup -7.2 ps at SS on a scan input, shift hold -21.9 ps) and core_clk skew over both levels (111.6 ps) fail, and the floorplan check failed on a fault of its own trace, fixed at `7576f5c`.
+`--release` run fails on the same items and on one figure of the record
+(`timed_endpoints`), with the open ones counted as failures. Of the own checks, the reset checks on the RTL and the netlists of both levels, scan shift through every chain, the Gray buses, SLVT share, channels and lane clocks pass; flat timing (func setup -7.2 ps at SS on a scan input, shift hold -21.9 ps) and core_clk skew over both levels (111.6 ps) fail, and the floorplan check failed on a fault of its own trace, fixed at `7576f5c`.
 Every miss stands in `signoff/pending`.
 
 ## Targets and results
