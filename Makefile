@@ -169,38 +169,50 @@ route-top: grt-top
 	@$(MAKE) --no-print-directory eco-top
 	@echo "route-top: done, $(call results,rxss_top)/5_route.odb"
 
-# Repair on the routed top from its own extraction, in func and shift, then route the changed nets.
+# Routed ECO of a level: repair on its own extraction, in func and shift, then route the changed nets.
 # The repair at global route works on estimates, and routed wires moved slack, slew and shift hold past it (runs/033).
-# A second round repairs what the first round's new nets missed once routed (their estimates read up to 23 ps
-# short in run 34), and routes nothing when nothing is left. Its result replaces the database that the final
-# stage reads, and it runs again whenever the routed database or the scripts change.
+# A further round repairs what the last round's new nets missed once routed (their estimates read up to 23 ps
+# short in run 34), up to three rounds and only while the last one reports misses on its new extraction (release
+# run: one slew left after the second). The result replaces the database that the final stage reads, and the ECO
+# runs again whenever the routed database, the scripts or the constraints change.
 TOP_RESULTS := $(call results,rxss_top)
 TOP_LOGS := build/rxss_top/logs/asap7/rxss_top/base
-ECO_INPUTS_rxss_top := flow/rxss_top/eco.tcl flow/rxss_top/eco_extract.tcl flow/rxss_top/eco_rc.tcl scripts/spef_drop_nets.py \
-  constraints/rxss_top_func.sdc constraints/rxss_top_shift.sdc $(TOP_RESULTS)/5_3_fillcell.odb
-eco_round = \
-	  echo "eco-top: round $(3)"; \
-	  rm -f $(TOP_RESULTS)/$(2); \
-	  RXSS_ECO_INPUT=$(1) RXSS_ECO_OUTPUT=$(2) $(call top_backend,run RUN_SCRIPT=$(CURDIR)/flow/rxss_top/eco_extract.tcl RUN_LOG_NAME_STEM=$(basename $(2))_extract) > /dev/null; \
-	  grep -q "^eco_extract: done" $(TOP_LOGS)/$(basename $(2))_extract.log || { tail -30 $(TOP_LOGS)/$(basename $(2))_extract.log; exit 1; }; \
-	  RXSS_ECO_INPUT=$(1) RXSS_ECO_OUTPUT=$(2) $(NO_FLOW_SDC) $(call top_backend,$(ROUTE_SETTINGS_rxss_top) run RUN_SCRIPT=$(CURDIR)/flow/rxss_top/eco.tcl RUN_LOG_NAME_STEM=$(basename $(2))) > /dev/null; \
-	  grep -q "^eco: done" $(TOP_LOGS)/$(basename $(2)).log && [ -f $(TOP_RESULTS)/$(2) ] \
-	    || { tail -30 $(TOP_LOGS)/$(basename $(2)).log; echo "eco-top: failed"; exit 1; }; \
-	  grep -h "^eco:" $(TOP_LOGS)/$(basename $(2)).log | grep -v " s$$";
+ECO_SCRIPTS := flow/route_eco.tcl flow/route_eco_extract.tcl flow/route_eco_rc.tcl scripts/spef_drop_nets.py
+ECO_INPUTS = $(ECO_SCRIPTS) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(call results,$(1))/5_3_fillcell.odb
+eco_run_rxss_top = $(call top_backend,$(ROUTE_SETTINGS_rxss_top) run $(1)) > /dev/null
+eco_run_rxss_chain = $(call backend_step,$(DROUTE_SETTINGS_rxss_chain) run $(1))
 
-.PHONY: eco-top
-eco-top:
-	@mkdir -p build/rxss_top/stamps
-	@sha256sum $(ECO_INPUTS_rxss_top) > build/rxss_top/stamps/eco.new
-	@if cmp -s build/rxss_top/stamps/eco.new build/rxss_top/stamps/eco && [ -f $(TOP_RESULTS)/5_5_eco.odb ]; then \
-	  rm build/rxss_top/stamps/eco.new; \
-	  echo "eco-top: up to date"; \
+define eco_level
+.PHONY: eco-$(2)
+eco-$(2):
+	@mkdir -p build/$(1)/stamps
+	@sha256sum $$(call ECO_INPUTS,$(1)) > build/$(1)/stamps/eco.new
+	@if cmp -s build/$(1)/stamps/eco.new build/$(1)/stamps/eco && (cd $$(call results,$(1)) && sha256sum --status -c $$(CURDIR)/build/$(1)/stamps/eco.result); then \
+	  rm build/$(1)/stamps/eco.new; \
+	  echo "eco-$(2): up to date"; \
 	else \
-	  $(call eco_round,5_3_fillcell.odb,5_4_eco.odb,1) \
-	  $(call eco_round,5_4_eco.odb,5_5_eco.odb,2) \
-	  cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb; \
-	  mv build/rxss_top/stamps/eco.new build/rxss_top/stamps/eco; \
+	  rm -f build/$(1)/stamps/eco build/$(1)/stamps/eco.result; \
+	  results=$$(call results,$(1)); logs=build/$(1)/logs/asap7/$(1)/base; \
+	  input=5_3_fillcell.odb; \
+	  for round in 1 2 3; do \
+	    output=5_$$$$((round + 3))_eco.odb; stem=$$$${output%.odb}; \
+	    echo "eco-$(2): round $$$$round"; \
+	    rm -f $$$$results/$$$$output; \
+	    RXSS_ECO_INPUT=$$$$input RXSS_ECO_OUTPUT=$$$$output $$(NO_FLOW_SDC) $$(call eco_run_$(1),RUN_SCRIPT=$$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=$$$${stem}_extract); \
+	    grep -q "^eco_extract: done" $$$$logs/$$$${stem}_extract.log || { tail -30 $$$$logs/$$$${stem}_extract.log; exit 1; }; \
+	    RXSS_ECO_INPUT=$$$$input RXSS_ECO_OUTPUT=$$$$output $$(NO_FLOW_SDC) $$(call eco_run_$(1),RUN_SCRIPT=$$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$$$$stem); \
+	    grep -q "^eco: done" $$$$logs/$$$$stem.log && [ -f $$$$results/$$$$output ] \
+	      || { tail -30 $$$$logs/$$$$stem.log; echo "eco-$(2): failed"; exit 1; }; \
+	    grep -h "^eco:" $$$$logs/$$$$stem.log | grep -v " s$$$$"; \
+	    input=$$$$output; \
+	    if grep -q "^eco: 0 misses left" $$$$logs/$$$$stem.log; then break; fi; \
+	  done; \
+	  cp $$$$results/$$$$input $$$$results/5_route.odb; \
+	  (cd $$$$results && sha256sum 5_route.odb) > build/$(1)/stamps/eco.result; \
+	  mv build/$(1)/stamps/eco.new build/$(1)/stamps/eco; \
 	fi
+endef
+$(eval $(call eco_level,rxss_top,top))
 
 # The GDS merge needs the routed partition's own GDS
 gds-top: route-top
@@ -338,24 +350,7 @@ backend_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: route-chain eco-chain views-chain signoff-chain
 
-# Cell swaps on the routed partition, for shift-mode hold. Its result replaces the
-# database that the final stage reads, and it runs again whenever the routed database or the script changes.
-ECO_INPUTS_rxss_chain := flow/rxss_chain/eco.tcl $(CHAIN_RESULTS)/5_3_fillcell.odb
-
-eco-chain:
-	@mkdir -p build/rxss_chain/stamps
-	@sha256sum $(ECO_INPUTS_rxss_chain) > build/rxss_chain/stamps/eco.new
-	@if cmp -s build/rxss_chain/stamps/eco.new build/rxss_chain/stamps/eco && [ -f $(CHAIN_RESULTS)/5_4_eco.odb ]; then \
-	  rm build/rxss_chain/stamps/eco.new; \
-	  echo "eco-chain: up to date"; \
-	else \
-	  RXSS_RESULTS=$(CHAIN_RESULTS) RXSS_REPORTS=$(CURDIR)/build/rxss_chain/reports/asap7/rxss_chain/base \
-	    openroad -no_init -exit -threads 8 flow/rxss_chain/eco.tcl > $(CHAIN_LOGS)/5_4_eco.log 2>&1 \
-	    || { tail -30 $(CHAIN_LOGS)/5_4_eco.log; exit 1; }; \
-	  cp $(CHAIN_RESULTS)/5_4_eco.odb $(CHAIN_RESULTS)/5_route.odb; \
-	  mv build/rxss_chain/stamps/eco.new build/rxss_chain/stamps/eco; \
-	  grep -h "^eco:" $(CHAIN_LOGS)/5_4_eco.log | grep -v " slack " ; \
-	fi
+$(eval $(call eco_level,rxss_chain,chain))
 
 route-chain: place-chain build/rxss_chain/stamps/cts build/rxss_chain/stamps/route build/rxss_chain/stamps/droute build/rxss_chain/stamps/finish
 	@echo "route-chain: clock tree"

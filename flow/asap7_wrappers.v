@@ -27,11 +27,17 @@ module sync_cell (
   input  data_in,
   output data_out
 );
+  wire stage1_qn;
   wire stage1_q;
+  wire data_out_n;
 
-  // QN is the inverse of D, so the second stage restores the polarity.
-  DFFHQNx1_ASAP7_75t_L stage1 (.CLK(clk), .D(data_in), .QN(stage1_q));
-  DFFHQNx1_ASAP7_75t_L stage2 (.CLK(clk), .D(stage1_q), .QN(data_out));
+  // Each stage has only QN and is read through an inverter, so that both hold the RTL's value under
+  // its name. A second stage fed from the first one's QN directly gives the same output, but holds
+  // the inverse of the RTL's stage2, which the layout-to-RTL comparison reads as another next state.
+  DFFHQNx1_ASAP7_75t_L stage1 (.CLK(clk), .D(data_in), .QN(stage1_qn));
+  INVx1_ASAP7_75t_L u_stage1_inv (.A(stage1_qn), .Y(stage1_q));
+  DFFHQNx1_ASAP7_75t_L stage2 (.CLK(clk), .D(stage1_q), .QN(data_out_n));
+  INVx1_ASAP7_75t_L u_stage2_inv (.A(data_out_n), .Y(data_out));
 endmodule
 
 module reset_sync (

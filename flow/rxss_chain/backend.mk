@@ -23,6 +23,10 @@ export POST_CTS_TCL = $(RXSS_FLOW)/rxss_chain/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
+# The repair at global route works to a margin of 20% of the slew and capacitance limits, as the top's
+# does: without one, 36 pins that it left at the limit's estimate read up to 335 ps once routed (release run).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(RXSS_FLOW)/rxss_chain/route_report.tcl
 
 # Final report

@@ -1,11 +1,19 @@
-# Top route ECO
+# Route ECO of a level (rxss_chain or rxss_top)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(RXSS_ECO_INPUT) 5_route.sdc
 set stage [file rootname $::env(RXSS_ECO_OUTPUT)]
+set level $::env(DESIGN_NAME)
+if {$level ni {rxss_chain rxss_top}} {
+  error "eco: no ECO settings for $level"
+}
+# Hold margin of the func repair: the partition keeps the 10 ps of its flow, which covers flat timing at
+# the top (hold inside a partition reads 4 to 6 ps worse there); the top has no level above it.
+set func_hold_margin [dict get {rxss_chain 10 rxss_top 5} $level]
 set block [ord::get_db_block]
 set ::eco_clock [clock seconds]
 set eco_start $::eco_clock
+set ::eco_misses 0
 
 proc step_done {label} {
   puts [format "eco: %-40s %5d s" $label [expr {[clock seconds] - $::eco_clock}]]
@@ -13,11 +21,11 @@ proc step_done {label} {
 }
 
 # Extraction
-# The routed parasitics come from a session of their own (eco_extract.tcl), because the extractor reorders
+# The routed parasitics come from a session of their own (route_eco_extract.tcl), because the extractor reorders
 # the routed wires, which the detailed router then reads as broken. Only the final figures are extracted
 # here, once the database is written.
 proc extract_routed {spef} {
-  source $::env(RXSS_FLOW)/rxss_top/eco_rc.tcl
+  source $::env(RXSS_FLOW)/route_eco_rc.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
 }
@@ -41,7 +49,7 @@ proc read_mode {mode spef} {
   if {[info exists ::clock_arrival::referenced]} {
     set ::clock_arrival::referenced {}
   }
-  uplevel #0 [list source $::env(RXSS_ROOT)/constraints/rxss_top_$mode.sdc]
+  uplevel #0 [list source $::env(RXSS_ROOT)/constraints/${::level}_$mode.sdc]
   set ::eco_mode $mode
 }
 
@@ -60,12 +68,16 @@ proc timing_summary {label} {
         }
       }
       set failing [llength [path_ends $scene $side 0.0 1000000]]
+      incr ::eco_misses $failing
       puts [format "eco: %-6s %-5s %s %-5s worst %7.1f ps, %4d endpoints failing" \
         $label $::eco_mode $corner $check [expr {$worst * 1e12}] $failing]
     }
   }
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  incr ::eco_misses [expr {$slews + $caps}]
   puts [format "eco: %-6s %-5s max slew %d pins, max capacitance %d pins over the Liberty limits" \
-    $label $::eco_mode [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    $label $::eco_mode $slews $caps]
 }
 
 set routed_spef $::env(OBJECTS_DIR)/${stage}_routed.spef
@@ -156,13 +168,13 @@ proc destroy_touched_wires {} {
 # A slew and capacitance margin of 15% covers the corner of sign-off that the session does not load (TT).
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
+repair_timing -hold -hold_margin $func_hold_margin -setup_margin 10 -verbose
 timing_summary repair
 step_done "func repair"
 
 # Find the nets of func paths within 150 ps of their limit at SS
-# Shift asks for hold delay on some paths that func times against its period (res_ready, whose port is
-# timed from the mean scan_clk arrival in shift and has 450 ps of its period used outside in func), and a
+# Shift asks for hold delay on some paths that func times against its period (at the top res_ready, whose port
+# is timed from the mean scan_clk arrival in shift and has 450 ps of its period used outside in func), and a
 # shift repair that sees only its own mode breaks func there (run 34: -58.3 ps). Those nets are left alone
 # in shift, and what that leaves stays reported.
 set func_critical {}
@@ -179,8 +191,8 @@ puts "eco: [dict size $func_critical] nets on func paths within 150 ps at SS are
 # Repair shift hold
 # The nets changed so far lose their wires and are left out of the extraction that shift reads,
 # so that they keep placement estimates instead of parasitics of an old connection.
-# In shift the cfg registers and the core registers share scan_clk through trees of different make, and
-# the cfg delay chain grows more from FF to SS than the spine does. Misses therefore fall on core-to-cfg
+# At the top, the cfg registers and the core registers share scan_clk in shift through trees of different make,
+# and the cfg delay chain grows more from FF to SS than the spine does. Misses therefore fall on core-to-cfg
 # steps at SS and on cfg-to-core steps at FF, so no length of the chain meets both, and hold buffers do.
 set touched [destroy_touched_wires]
 set touched_list $::env(OBJECTS_DIR)/${stage}_touched.txt
@@ -264,9 +276,12 @@ step_done "fill and write"
 # Figures after, on a new extraction
 set final_spef $::env(OBJECTS_DIR)/${stage}.spef
 extract_routed $final_spef
+set ::eco_misses 0
 read_mode func $final_spef
 timing_summary after
 read_mode shift $final_spef
 timing_summary after
 step_done "final timing"
+# The Makefile runs a further round only while misses remain
+puts "eco: $::eco_misses misses left"
 puts [format "eco: done in %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]
