@@ -36,7 +36,7 @@ proc extract_routed {spef} {
 # Nets made since the extraction keep their estimate. The port delays measure the clock tree, so
 # the clocks are taken as built, and RXSS_FLOW_SDC is dropped so that scan_en is held as in sign-off.
 unset -nocomplain ::env(RXSS_FLOW_SDC)
-proc read_mode {mode spef} {
+proc read_mode {mode spef {margins 1}} {
   sta::clear_sta
   estimate_parasitics -placement
   foreach corner {slow fast} {
@@ -51,6 +51,23 @@ proc read_mode {mode spef} {
   }
   uplevel #0 [list source $::env(RXSS_ROOT)/constraints/${::level}_$mode.sdc]
   set ::eco_mode $mode
+  if {$::level eq "rxss_top" && $margins} {
+    flat_margins $mode
+  }
+}
+
+# Margins on the top's ports for flat timing
+# The port delays count from the register nearest the mean clock arrival. At the top alone that mean is
+# the top's registers'; in flat timing it takes in the partitions' 80,000 registers, so the reference moves
+# and the flat check read what the top passed (release run): func setup from scan_in[7] -7.2 ps at SS
+# (top +2.7 ps), and shift hold from the register port into u_registers -21.9 ps at SS (top met). The
+# repair here asks for that much more on those ports, with a few ps to spare, by a second, tighter delay.
+proc flat_margins {mode} {
+  if {$mode eq "func"} {
+    set_input_delay {*}$::core_edge -max 465 -add_delay [get_ports {scan_in[*]}]
+  } else {
+    set_input_delay {*}$::scan_edge -min -30 -add_delay [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+  }
 }
 
 # Print setup and hold per corner, and the electrical limits
@@ -62,15 +79,17 @@ proc timing_summary {label} {
   foreach scene {slow fast} corner {SS FF} {
     foreach side {max min} check {setup hold} {
       set worst ""
+      set worst_pin ""
       foreach end [path_ends $scene $side 1e30 1] {
         if {$worst eq "" || [$end slack] < $worst} {
           set worst [$end slack]
+          set worst_pin [get_full_name [[$end path] pin]]
         }
       }
       set failing [llength [path_ends $scene $side 0.0 1000000]]
       incr ::eco_misses $failing
-      puts [format "eco: %-6s %-5s %s %-5s worst %7.1f ps, %4d endpoints failing" \
-        $label $::eco_mode $corner $check [expr {$worst * 1e12}] $failing]
+      puts [format "eco: %-6s %-5s %s %-5s worst %7.1f ps, %4d endpoints failing%s" \
+        $label $::eco_mode $corner $check [expr {$worst * 1e12}] $failing [expr {$failing ? ", worst at $worst_pin" : ""}]]
     }
   }
   set slews [sta::max_slew_violation_count]
@@ -90,6 +109,105 @@ if {![file exists $routed_spef]} {
 remove_fillers
 global_route -start_incremental
 
+# Balance the partitions' clock pins at the top by the threshold flavour of their taps
+# The tree stage balances the pins on placement parasitics, and routed they spread again: in the
+# release run from 285.4 ps (u_chain_3, u_chain_7) to 314.1 ps (u_chain_1) at SS, which put the first
+# registers of both levels 111.6 ps before the last. LVT and RVT twins of a tap's SLVT buffer add
+# delay in the same footprint, so no wire moves. Each quarter tap, then each partition's tap, takes the
+# flavour that brings its pins nearest the latest pin without passing it by more than 3 ps. The swaps come before the record of cells
+# below, so they count as no change to route, and before the figures, whose reading of the constraints
+# and parasitics afresh keeps the estimator consistent for the repair (EST-0104 otherwise).
+proc partition_pin_arrivals {} {
+  set arrivals {}
+  foreach inst [get_cells -filter "ref_name == rxss_chain"] {
+    dict set arrivals [get_full_name $inst] [get_property [get_pins [get_full_name $inst]/core_clk] arrival_max_rise]
+  }
+  return $arrivals
+}
+proc buffer_flavour {inst flavour} {
+  set name [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] _ASAP7_75t_$flavour]
+  $inst swapMaster [[ord::get_db] findMaster $name]
+}
+# Worst setup slack of the paths that start at the given partitions, in ps
+proc launch_slack {partitions} {
+  set worst ""
+  foreach partition $partitions {
+    foreach end [find_timing_paths -from [get_cells $partition] -path_delay max -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+proc balance_partition_taps {} {
+  set before [partition_pin_arrivals]
+  set target [tcl::mathfunc::max {*}[dict values $before]]
+  # A later partition clock launches its outputs later, and scan_out[7] from u_chain_7 has only a
+  # few ps at SS: a flavour is taken only while the setup slack from the partitions below stays at
+  # its value before or at 5 ps, whichever is lower.
+  set floor {}
+  foreach partition [dict keys $before] {
+    dict set floor $partition [expr {min(5.0, [launch_slack [list $partition]])}]
+  }
+
+  # First the quarter taps, each for the two partitions below it, then each partition's own tap
+  set quarters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match core_clk_quarter_* [$inst getName]]} {
+      lappend quarters [$inst getName]
+    }
+  }
+  if {[llength $quarters] != 4} {
+    error "eco: [llength $quarters] quarter clock taps, expected 4"
+  }
+  foreach quarter [lsort $quarters] {
+    set inst [[ord::get_db_block] findInst $quarter]
+    set below {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match core_clk_tap_* [[$iterm getInst] getName]]} {
+        lappend below [string range [[$iterm getInst] getName] [string length core_clk_tap_] end]
+      }
+    }
+    set best ""
+    foreach flavour {SL L R} {
+      buffer_flavour $inst $flavour
+      set arrivals [partition_pin_arrivals]
+      set values [lmap partition $below {dict get $arrivals $partition}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set kept [expr {[launch_slack $below] >= [tcl::mathfunc::min {*}[lmap partition $below {dict get $floor $partition}]]}]
+      if {$flavour eq "SL" || ($kept && [tcl::mathfunc::max {*}$values] <= $target + 3.0 && $target - $mean < $target - [lindex $best 1])} {
+        set best [list $flavour $mean]
+      }
+    }
+    buffer_flavour $inst [lindex $best 0]
+    puts [format "eco: clock quarter %-18s %-3s for %s" $quarter [lindex $best 0] [join $below ", "]]
+  }
+  foreach partition [lsort [dict keys $before]] {
+    set tap [[ord::get_db_block] findInst core_clk_tap_$partition]
+    if {$tap eq "NULL"} {
+      error "eco: no clock tap core_clk_tap_$partition"
+    }
+    set best ""
+    foreach flavour {SL L R} {
+      buffer_flavour $tap $flavour
+      set arrival [dict get [partition_pin_arrivals] $partition]
+      set kept [expr {[launch_slack [list $partition]] >= [dict get $floor $partition]}]
+      if {$flavour eq "SL" || ($kept && $arrival <= $target + 3.0 && abs($target - $arrival) < abs($target - [lindex $best 1]))} {
+        set best [list $flavour $arrival]
+      }
+    }
+    buffer_flavour $tap [lindex $best 0]
+    puts [format "eco: clock pin %-10s %6.1f ps, tap %-3s %6.1f ps" $partition [dict get $before $partition] [lindex $best 0] [lindex $best 1]]
+  }
+}
+if {$level eq "rxss_top"} {
+  read_mode func $routed_spef
+  balance_partition_taps
+  step_done "partition clock pins"
+}
+
 # Figures before
 read_mode shift $routed_spef
 timing_summary before
@@ -97,6 +215,7 @@ step_done "shift timing"
 read_mode func $routed_spef
 timing_summary before
 step_done "func timing"
+
 
 # Record cells and pins before the edits
 set masters_before {}
@@ -131,10 +250,42 @@ proc changed_cells {} {
   return $changed
 }
 
-# Destroy the wires of nets whose pins changed or moved
+# Signal nets of the cells in the same row within a margin of a changed cell, clock nets aside
+# The detailed router keeps the wires of untouched nets, and a pin next to a new cell can then be left
+# without an access point: the partition's first ECO stopped in its second pass with DRT-1231 on the SE
+# pin of a flop beside a new hold buffer. Those nets are routed again with the changed ones.
+proc neighbour_nets {changed margin} {
+  set rows {}
+  dict for {name inst} $changed {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+  }
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach span [dict get $rows [$box yMin]] {
+      lassign $span low high
+      if {[$box xMax] >= $low && [$box xMin] <= $high} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [signal_net $net] && [$net getSigType] ne "CLOCK"} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Destroy the wires of nets whose pins changed or moved, and of the given others
 # Their old wires would give a stale extraction, and the router must draw them again anyway.
-proc destroy_touched_wires {} {
-  set touched {}
+proc destroy_touched_wires {{others {}}} {
+  set touched $others
   dict for {name inst} [changed_cells] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -228,15 +379,23 @@ if {[dict size $changed] > 0} {
       lappend locked $inst
     }
   }
+  # A new cell that abuts a routed one can leave one of its pins without an access point (DRT-1231:
+  # the partition's first ECO stopped twice on the SE pin of u_correlator/component[0].nb4_line[137]),
+  # so the new and resized cells keep a site free on each side.
+  set padded [get_cells [dict keys $changed]]
+  set_placement_padding -instances $padded -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
   step_done "legalization"
 
-  # Route the changed nets globally
-  destroy_touched_wires
+  # Route the changed nets and their neighbours globally
+  set neighbours [neighbour_nets $changed [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+  puts "eco: [dict size $neighbours] nets of cells within 2 um of a changed cell are routed again"
+  destroy_touched_wires $neighbours
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}.rpt
   step_done "incremental global route"
 
@@ -250,7 +409,20 @@ if {[dict size $changed] > 0} {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set route_report $::env(REPORTS_DIR)/${stage}_drc.rpt
   file delete $route_report
-  detailed_route -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze_${stage}.log -verbose 1 {*}$route_args
+  # A pin left without an access point stops the router (DRT-1231). Its name goes to the log only,
+  # so the retry routes again the nets of every cell within a wider margin of the changed cells.
+  set attempt 1
+  while {[catch {detailed_route -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze_${stage}.log -verbose 1 {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error $message
+    }
+    set margin [lindex {0 2 6 12} [incr attempt]]
+    puts "eco: detailed route stopped ($message), attempt $attempt with the nets within $margin um of a changed cell"
+    global_route -start_incremental
+    destroy_touched_wires [neighbour_nets $changed [expr {$margin * [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+    global_route -end_incremental
+    file delete $route_report
+  }
 
   # Count what the router left, from its report
   set violations 0
@@ -277,9 +449,10 @@ step_done "fill and write"
 set final_spef $::env(OBJECTS_DIR)/${stage}.spef
 extract_routed $final_spef
 set ::eco_misses 0
-read_mode func $final_spef
+# Against the sign-off constraints alone, without the flat margins
+read_mode func $final_spef 0
 timing_summary after
-read_mode shift $final_spef
+read_mode shift $final_spef 0
 timing_summary after
 step_done "final timing"
 # The Makefile runs a further round only while misses remain

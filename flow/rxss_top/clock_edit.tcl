@@ -98,6 +98,74 @@ namespace eval clock_edit {
     return $leaves
   }
 
+  # Buffers and inverters of a clock tree below a net, root side first
+  proc tree_buffers {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+      set pending [lassign $pending current]
+      foreach iterm [loads $current] {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend found [$iterm getInst]
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  # Move every tree buffer that stands on the far side of a bank from all its loads to their side.
+  # A bank blocks M1 to M4, where the router takes the clock's horizontal runs, so such a net goes
+  # round the bank: in runs 34 and 35 the net of clkbuf_3_4_0 ran from east of bank 4 to its four loads
+  # west of it with 2.7 to 3.0 kOhm and 20 to 23 fF, against 0.9 kOhm and 4 fF for its siblings, and
+  # the 870 registers below it, the ranker's port registers among them, ended 30 to 50 ps after the rest.
+  # After the move only the buffer's input leg passes the bank, loaded by one pin.
+  proc clear_bank_crossings {root_net banks} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set space [expr {3 * $dbu}]
+    set moved 0
+    foreach inst [tree_buffers $root_net] {
+      set load_iterms [loads [[$inst findITerm Y] getNet]]
+      if {[llength $load_iterms] == 0} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm $load_iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set load_west [tcl::mathfunc::min {*}$xs]
+      set load_east [tcl::mathfunc::max {*}$xs]
+      set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      lassign [[$inst findITerm A] getAvgXY] found inst_x inst_y
+      foreach bank $banks {
+        set box [$bank getBBox]
+        if {$inst_y < [$box yMin] || $inst_y > [$box yMax] || $load_y < [$box yMin] || $load_y > [$box yMax]} {
+          continue
+        }
+        set width [[$inst getMaster] getWidth]
+        if {$inst_x >= [$box xMax] && $load_east <= [$box xMin]} {
+          set x [expr {[$box xMin] - $space - $width}]
+        } elseif {$inst_x <= [$box xMin] && $load_west >= [$box xMax]} {
+          set x [expr {[$box xMax] + $space}]
+        } else {
+          continue
+        }
+        puts [format "clock_edit: %s moved from %.1f to %.1f um, to the side of its %d loads at [$bank getName]" \
+          [$inst getName] [expr {$inst_x / double($dbu)}] [expr {$x / double($dbu)}] [llength $load_iterms]]
+        place_at $inst [list $x $load_y]
+        incr moved
+        break
+      }
+    }
+    return $moved
+  }
+
   # Rising arrival at every register clock pin of a clock, keyed by the pin's database handle.
   # The late arrival is the slow corner's, the early one the fast corner's.
   proc register_arrivals {clock {property arrival_max_rise}} {

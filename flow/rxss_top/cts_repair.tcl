@@ -4,6 +4,14 @@ source $::env(RXSS_FLOW)/rxss_top/clock_edit.tcl
 
 set block [ord::get_db_block]
 
+# Keep the register tree's nets from running round the banks
+set banks $::rxss_bank_clocks
+set moved [clock_edit::clear_bank_crossings [[$::rxss_register_head findITerm Y] getNet] $banks]
+puts "cts_repair: $moved tree buffers moved to the side of their loads at a bank"
+if {$moved > 0} {
+  detailed_placement
+}
+
 # Collect the register tree and its leaf nets
 set leaf_registers [clock_edit::tree_below [[$::rxss_register_head findITerm Y] getNet]]
 set registers [concat {*}[dict values $leaf_registers]]
