@@ -409,19 +409,27 @@ if {[dict size $changed] > 0} {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set route_report $::env(REPORTS_DIR)/${stage}_drc.rpt
   file delete $route_report
-  # A pin left without an access point stops the router (DRT-1231). Its name goes to the log only,
-  # so the retry routes again the nets of every cell within a wider margin of the changed cells.
-  set attempt 1
-  while {[catch {detailed_route -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze_${stage}.log -verbose 1 {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message] || $attempt == 3} {
+  # A pin left without an access point stops the router (DRT-1231), on a net that the ECO did not touch:
+  # the partition's ECO stopped in its second pass on the SE pin of u_correlator/component[0].nb4_line[137],
+  # whose scan enable net kept its pins, with and without the neighbours and the padding above. The retry
+  # then routes every signal net again from a new global route, as the flow's own route did on the same cells.
+  # The partition took that path in each of three ECO runs, so it goes there at once.
+  set message "DRT-1231 in every earlier ECO of the partition"
+  if {$level eq "rxss_chain" || [catch {detailed_route -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze_${stage}.log -verbose 1 {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
-    set margin [lindex {0 2 6 12} [incr attempt]]
-    puts "eco: detailed route stopped ($message), attempt $attempt with the nets within $margin um of a changed cell"
-    global_route -start_incremental
-    destroy_touched_wires [neighbour_nets $changed [expr {$margin * [[ord::get_db_tech] getDbUnitsPerMicron]}]]
-    global_route -end_incremental
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[signal_net $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: detailed route stopped ($message); every signal net routed again, $destroyed wires destroyed"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}_full.rpt
     file delete $route_report
+    detailed_route -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze_${stage}.log -verbose 1 {*}$route_args
   }
 
   # Count what the router left, from its report
