@@ -199,6 +199,17 @@ file named in the last column.
      - 48,265 own, 36,258 partition
      - die 139,128
      - 035-release.rst
+   * - 36
+     - both levels, rebuilt for the release misses
+     - ``signoff run --record`` at each level
+     - +4.1 (top), +34.4 (partition)
+     - 0
+     - +10.7 (top), +8.0 (partition)
+     - 0
+     - 0
+     - 48,072 own, 36,545 partition
+     - die 139,128
+     - 036-closure-rebuild.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

@@ -17,50 +17,52 @@ the top's logic, the M8 and M9 supply mesh, and the PLL keep-out at the
 northeast corner. The routed partition is in
 `doc/images/rxss_chain_routed.png`.
 
-**Release 1.0, not signed off.** Release 1.0 is the design as built by
-`make signoff` from commit `c02df59` in a clean clone (`runs/035-release.rst`,
-`doc/release.rst`). Neither level gives SIGNOFF PASS. The partition
-`rxss_chain`, rebuilt on the corrected reset synchronizer, fails only on
-36 slews over the 320 ps limit (worst 335.3 ps) in its `--release` run. The
-top `rxss_top` passes drc, lvs, routing, slack in both modes at every
-corner, IR drop, equivalence, gate-level simulation, the bench, mutants,
-power and the outline goals, and fails on one slew (330.1 ps), on the
-partition's verdict, and on two open items: core_clk port skew 52.8 ps
-against 50 ps at SS, and the rtl check, which still reads 164 register next
-states behind the status synchronizers as different from the RTL. Its
-`--release` run fails on the same items and on one figure of the record
-(`timed_endpoints`), with the open ones counted as failures. Of the own checks, the reset checks on the RTL and the netlists of both levels, scan shift through every chain, the Gray buses, SLVT share, channels and lane clocks pass; flat timing (func setup -7.2 ps at SS on a scan input, shift hold -21.9 ps) and core_clk skew over both levels (111.6 ps) fail, and the floorplan check failed on a fault of its own trace, fixed at `7576f5c`.
-Every miss stands in `signoff/pending`.
+**Both levels give SIGNOFF PASS; the design is not signed off, because flat
+timing is open.** Run 36 (`runs/036-closure-rebuild.rst`) rebuilt both
+levels at commit `89a7f78` in this repository's build folder:
+`signoff run --record` gives SIGNOFF PASS for `rxss_chain` (27 checks) and
+for `rxss_top` (29 checks), and `runs/signoff.csv` holds their figures.
+These runs were started by hand with the command that `make signoff` runs
+plus `--record`; a clean `make signoff` has not been run on this commit. Of
+the own checks, reset (RTL and netlists of both levels), scan shift through
+every chain, floorplan, the Gray buses, core_clk and lane_rclk over both
+levels, SLVT share and channels pass. Flat timing fails on the scan inputs
+alone: func setup -16.5 ps at SS from `scan_in[6]` and shift hold -28.2 ps at
+FF from `scan_in[0]`, which the top's own sign-off passes on the partition's
+views (`signoff/pending`). Release 1.0 (`runs/035-release.rst`,
+`doc/release.rst`) is the earlier build from a clean clone at `c02df59`,
+with SIGNOFF FAIL at both levels.
 
 ## Targets and results
 
-Figures come from the release run at commit `c02df59` (`runs/035-release.rst`)
+Figures come from run 36 at commit `89a7f78` (`runs/036-closure-rebuild.rst`)
 unless the source says otherwise. The banks have a typical-only view, so
 every figure through them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | partition +33.0 ps; top +2.7 ps | `signoff run`, release |
-| hold at SS and FF, both modes | met | partition +4.2 ps; top +10.4 ps | `signoff run --release` (partition), `signoff run` (top) |
+| core clock, setup at SS | 1.0 GHz | partition +34.4 ps; top +4.1 ps | `signoff run`, run 36 |
+| hold at SS and FF, both modes | met | partition +8.0 ps; top +10.7 ps | `signoff run`, run 36 |
 | beam report latency | 2,200 cycles | 47 cycles | bench `workload` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench at `622dbcb`, specification |
-| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 146.3 ps, 17.8 ps; read 121.6 ps, 20.9 ps (flat) | `make check-gray`, `doc/gray_buses.rst` |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 460.6 to 572.2 ps, 111.6 ps (insertion met, skew missed; the ranker's leaves end last) | `make check-flat-clocks`, release |
-| core_clk inside the partition | 250 ps | 157.1 to 198.9 ps, skew 41.8 ps | `make check-clock-tree`, release |
-| lane_rclk insertion, skew | 350 ps, 80 ps | 129.5 to 145.4 ps, 15.9 ps | `make check-flat-clocks`, release |
-| core_clk port skew at the top's port registers | 50 ps | 52.8 ps at SS on `u_ranker/list_beam[403]`; TT and FF met | `signoff run`, release |
-| starting utilization, partition | 58% | 57.4% of the placed netlist | `make check-floorplan`, release |
+| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 113.1 ps, 11.9 ps; read 120.5 ps, 21.3 ps (flat) | `make check-gray`, `doc/gray_buses.rst` |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 478.8 to 551.4 ps, 72.6 ps | `make check-flat-clocks`, run 36 |
+| core_clk inside the partition | 250 ps | 157.6 to 215.9 ps, skew 58.3 ps (placement estimate) | `make check-clock-tree`, run 36 |
+| lane_rclk insertion, skew | 350 ps, 80 ps | 127.8 to 144.7 ps, at most 16.7 ps | `make check-flat-clocks`, run 36 |
+| core_clk port skew at the top's port registers | 50 ps | 7.9 ps at SS | `signoff run`, run 36 |
+| starting utilization, partition | 58% | 57.4% of the placed netlist | `make check-floorplan`, run 36 |
 | outline | 10,400 um2 partition, 139,500 um2 top | 10,361 um2 (102.06 x 101.52 um); 139,128 um2 (518.4 x 268.38 um) | `signoff run` goals |
-| top channels | 12 um | 9.83 to 10.26 um | `make check-channels`, release |
-| SLVT share | 32% | 12.0% over the whole design, 20.9% of the top's own cells | `make check-slvt`, release |
-| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.33% VDD, 0.33% VSS; top 1.91% VDD, 1.85% VSS | `signoff run`, release |
-| slew at SS | 320 ps | partition 36 pins over (worst 335.3 ps); top 1 pin (330.1 ps) | `signoff run`, release |
-| power, workload at TT | | partition 27.32 mW; top 289.1 mW, of which the banks 273.1 mW (estimate) | `signoff run`, release |
-| partition cells | about 26,000 | 32,545 synthesized, 36,258 placed | release |
-| top cells of its own | about 16,000 | 42,816 synthesized, 48,265 placed | release |
-| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 100% and 99.5% | `signoff run`, release |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, two open | `signoff run`, release |
+| top channels | 12 um | 9.83 to 10.26 um | `make check-channels`, run 36 |
+| SLVT share | 32% | 12.0% over the whole design, 21.0% of the top's own cells | `make check-slvt`, run 36 |
+| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38%; top 1.92% VDD, 1.86% VSS | `signoff run`, run 36 |
+| slew at SS | 320 ps | no pin over at either level | `signoff run`, run 36 |
+| flat timing, SS and FF, both modes | met | func SS setup -16.5 ps (`scan_in[6]`), shift FF hold -28.2 ps (`scan_in[0]`); func FF and shift SS met | `make check-flat`, run 36 |
+| power, workload at TT | | partition 27.43 mW; top 290.0 mW, of which the banks 274.0 mW (estimate) | `signoff run`, run 36 |
+| partition cells | about 26,000 | 32,563 synthesized, 36,545 placed | run 36 |
+| top cells of its own | about 16,000 | 42,890 synthesized, 48,072 placed | run 36 |
+| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 100% and 99.5% | `signoff run`, run 36 |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, two open | `signoff run`, run 36 |
 
 ## RTL freeze
 
@@ -84,9 +86,9 @@ Debian packages that the project uses on top of those tools.
 |---|---|
 | `make ci` | the test command: model self-test, lock, design, bench, coverage and mutants at both levels, the four-state reset check, the partition flow through placement with its floorplan check, the top's synthesis, and `signoff run --early` on both levels |
 | `make place-chain`, `make place-top` | the flow of a level through global and detailed placement |
-| `make route-chain` | the partition's clock tree, routing, ECO and GDS |
+| `make route-chain` | the partition's clock tree, routing, the routed ECO (`make eco-chain`: repair in func and shift on its own extraction, then the whole partition routed again) and GDS |
 | `make views-chain` | the partition's LEF and Liberty views, one corner a session |
-| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`, two rounds of repair in func and shift on its own extraction) and the merged GDS |
+| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour, then repair in func and shift on its own extraction and an incremental route, up to three rounds while misses remain) and the merged GDS |
 | `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
 | `make own-checks` | the project's own checks: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest, each read back in OpenROAD, OpenSTA and KLayout |
@@ -116,26 +118,20 @@ them: a run that reads both the old and the new files fails.
 
 ## Open items
 
-Every miss of the release run stands in `signoff/pending` with its figure
-and cause, and `doc/release.rst` lists them. In short:
+Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- Partition slews: 36 pins over 320 ps at SS (worst 335.3 ps in
-  `u_deskew`). The partition's repair at global route has no margin and it
-  has no routed repair; the top's margins and routed ECO are the fix, which
-  needs a partition rebuild and then the top's.
-- Top slew: one pin at 330.1 ps; the routed ECO's own extraction reads it
-  under its 15% margin.
-- core_clk port skew 52.8 ps at SS on one ranker register, whose leaves end
-  about 50 ps after the mean of the top's registers once routed.
-- The rtl check: resets and outputs now pass; 164 register next states
-  behind the status synchronizers' second stages and 23 partition inputs
-  still differ. The synchronizer's second stage takes the first stage's QN,
-  as the reset synchronizer did before it was fixed; that fix needs both
-  levels rebuilt.
-- core_clk over both levels: 460.6 to 572.2 ps, skew 111.6 ps against 100 ps.
-- Flat timing: func setup -7.2 ps at SS from `scan_in[7]` into the first scan flop of
-  `u_chain_7` on the scan inputs' 450 ps func budget, and shift hold -21.9 ps
-  at SS (22 endpoints) and -8.7 ps at FF (4).
+- Flat timing on the scan inputs: func setup -16.5 ps at SS from `scan_in[6]`
+  and -4.2 ps from `scan_in[7]`; shift hold -28.2 ps at FF from `scan_in[0]`
+  and -4.2 ps from `scan_in[5]` (17 endpoints in that session). The top's
+  sign-off passes these ports on the partition's views. The port delays
+  count from the register nearest the mean clock arrival, which moves once
+  the partitions' registers are counted, and the top drives the partition's
+  `scan_in` pin through a BUFx2 whose slow edge the view reads better than
+  flat timing. The routed ECO's 15 ps setup margin on `scan_in` was short;
+  a transition limit at those pins and larger margins are the next step.
+- A clean `make signoff` on this commit has not been run; the figures come
+  from the hand-started `signoff run --record` of each level on the same
+  build.
 - Mutants: partition survivors 6 and 27 have no test or decided proof
   (`doc/verification.rst`).
 - The top's own cell count is three times the plan, mainly in the ranker,
