@@ -189,7 +189,9 @@ Run on the two sign-off runs' layouts and parasitics:
      - -16.5 ps (``scan_in[6]``), -4.2 ps (``scan_in[7]``), FAIL
    * - flat timing, shift hold SS / FF
      - -21.9 ps / -8.7 ps
-     - +21.6 ps / -28.2 ps (``scan_in[0]``), FAIL
+     - +21.6 ps / -28.2 ps on 17 endpoints (``scan_in[0]`` into ``u_chain_0``;
+       first scan flops of three top chains, -24.0 to -21.5 ps; 12 D pins in
+       ``u_link``, -12.6 to -1.8 ps), FAIL
    * - flat timing, func FF
      - setup +167.6, hold +2.9 ps
      - setup +168.4, hold +8.0 ps, PASS

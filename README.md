@@ -26,10 +26,10 @@ These runs were started by hand with the command that `make signoff` runs
 plus `--record`; a clean `make signoff` has not been run on this commit. Of
 the own checks, reset (RTL and netlists of both levels), scan shift through
 every chain, floorplan, the Gray buses, core_clk and lane_rclk over both
-levels, SLVT share and channels pass. Flat timing fails on the scan inputs
-alone: func setup -16.5 ps at SS from `scan_in[6]` and shift hold -28.2 ps at
-FF from `scan_in[0]`, which the top's own sign-off passes on the partition's
-views (`signoff/pending`). Release 1.0 (`runs/035-release.rst`,
+levels, SLVT share and channels pass. Flat timing fails: func setup
+-16.5 ps at SS from `scan_in[6]`, and shift hold at FF on 17 endpoints, worst
+-28.2 ps from `scan_in[0]`; the top's own sign-off passes these scan input
+paths on the partition's views (`signoff/pending`). Release 1.0 (`runs/035-release.rst`,
 `doc/release.rst`) is the earlier build from a clean clone at `c02df59`,
 with SIGNOFF FAIL at both levels.
 
@@ -121,9 +121,10 @@ them: a run that reads both the old and the new files fails.
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
 - Flat timing on the scan inputs: func setup -16.5 ps at SS from `scan_in[6]`
-  and -4.2 ps from `scan_in[7]`; shift hold -28.2 ps at FF from `scan_in[0]`
-  and -4.2 ps from `scan_in[5]` (17 endpoints in that session). The top's
-  sign-off passes these ports on the partition's views. The port delays
+  and -4.2 ps from `scan_in[7]`; shift hold at FF on 17 endpoints, -28.2 ps
+  from `scan_in[0]` into `u_chain_0`, -24.0 to -21.5 ps at the first scan
+  flops of three of the top's chains, and down to -12.6 ps at 12 D pins in
+  `u_link`. The top's own sign-off passes all of them. The port delays
   count from the register nearest the mean clock arrival, which moves once
   the partitions' registers are counted, and the top drives the partition's
   `scan_in` pin through a BUFx2 whose slow edge the view reads better than
