@@ -10,6 +10,20 @@ if {$level ni {rxss_chain rxss_top}} {
 # Hold margin of the func repair: the partition keeps the 10 ps of its flow, which covers flat timing at
 # the top (hold inside a partition reads 4 to 6 ps worse there); the top has no level above it.
 set func_hold_margin [dict get {rxss_chain 10 rxss_top 5} $level]
+
+# Setup slack at SS in func below which a net is left alone in the shift hold repair, in ps
+set func_protect_slack 150
+
+# Steps of the level's own, which may also change the settings above
+set level_steps $::env(RXSS_FLOW)/$level/route_eco_$level.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
+proc level_step {name} {
+  if {[info procs ::$name] ne ""} {
+    ::$name
+  }
+}
 set block [ord::get_db_block]
 set ::eco_clock [clock seconds]
 set eco_start $::eco_clock
@@ -56,20 +70,6 @@ proc read_mode {mode spef {margins 1}} {
   }
 }
 
-# Margins on the top's ports for flat timing
-# The port delays count from the register nearest the mean clock arrival. At the top alone that mean is
-# the top's registers'; in flat timing it takes in the partitions' 80,000 registers, so the reference moves
-# and the flat check read what the top passed (release run): func setup from scan_in[7] -7.2 ps at SS
-# (top +2.7 ps), and shift hold from the register port into u_registers -21.9 ps at SS (top met). The
-# repair here asks for that much more on those ports, with a few ps to spare, by a second, tighter delay.
-proc flat_margins {mode} {
-  if {$mode eq "func"} {
-    set_input_delay {*}$::core_edge -max 465 -add_delay [get_ports {scan_in[*]}]
-  } else {
-    set_input_delay {*}$::scan_edge -min -30 -add_delay [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-  }
-}
-
 # Print setup and hold per corner, and the electrical limits
 proc path_ends {scene side slack_max count} {
   sta::find_path_ends "NULL" {} "NULL" 0 [sta::find_scenes $scene] $side $count 1 1 0 -1e30 $slack_max \
@@ -109,104 +109,7 @@ if {![file exists $routed_spef]} {
 remove_fillers
 global_route -start_incremental
 
-# Balance the partitions' clock pins at the top by the threshold flavour of their taps
-# The tree stage balances the pins on placement parasitics, and routed they spread again: in the
-# release run from 285.4 ps (u_chain_3, u_chain_7) to 314.1 ps (u_chain_1) at SS, which put the first
-# registers of both levels 111.6 ps before the last. LVT and RVT twins of a tap's SLVT buffer add
-# delay in the same footprint, so no wire moves. Each quarter tap, then each partition's tap, takes the
-# flavour that brings its pins nearest the latest pin without passing it by more than 3 ps. The swaps come before the record of cells
-# below, so they count as no change to route, and before the figures, whose reading of the constraints
-# and parasitics afresh keeps the estimator consistent for the repair (EST-0104 otherwise).
-proc partition_pin_arrivals {} {
-  set arrivals {}
-  foreach inst [get_cells -filter "ref_name == rxss_chain"] {
-    dict set arrivals [get_full_name $inst] [get_property [get_pins [get_full_name $inst]/core_clk] arrival_max_rise]
-  }
-  return $arrivals
-}
-proc buffer_flavour {inst flavour} {
-  set name [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] _ASAP7_75t_$flavour]
-  $inst swapMaster [[ord::get_db] findMaster $name]
-}
-# Worst setup slack of the paths that start at the given partitions, in ps
-proc launch_slack {partitions} {
-  set worst ""
-  foreach partition $partitions {
-    foreach end [find_timing_paths -from [get_cells $partition] -path_delay max -group_path_count 1] {
-      set slack [get_property $end slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-proc balance_partition_taps {} {
-  set before [partition_pin_arrivals]
-  set target [tcl::mathfunc::max {*}[dict values $before]]
-  # A later partition clock launches its outputs later, and scan_out[7] from u_chain_7 has only a
-  # few ps at SS: a flavour is taken only while the setup slack from the partitions below stays at
-  # its value before or at 5 ps, whichever is lower.
-  set floor {}
-  foreach partition [dict keys $before] {
-    dict set floor $partition [expr {min(5.0, [launch_slack [list $partition]])}]
-  }
-
-  # First the quarter taps, each for the two partitions below it, then each partition's own tap
-  set quarters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match core_clk_quarter_* [$inst getName]]} {
-      lappend quarters [$inst getName]
-    }
-  }
-  if {[llength $quarters] != 4} {
-    error "eco: [llength $quarters] quarter clock taps, expected 4"
-  }
-  foreach quarter [lsort $quarters] {
-    set inst [[ord::get_db_block] findInst $quarter]
-    set below {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match core_clk_tap_* [[$iterm getInst] getName]]} {
-        lappend below [string range [[$iterm getInst] getName] [string length core_clk_tap_] end]
-      }
-    }
-    set best ""
-    foreach flavour {SL L R} {
-      buffer_flavour $inst $flavour
-      set arrivals [partition_pin_arrivals]
-      set values [lmap partition $below {dict get $arrivals $partition}]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      set kept [expr {[launch_slack $below] >= [tcl::mathfunc::min {*}[lmap partition $below {dict get $floor $partition}]]}]
-      if {$flavour eq "SL" || ($kept && [tcl::mathfunc::max {*}$values] <= $target + 3.0 && $target - $mean < $target - [lindex $best 1])} {
-        set best [list $flavour $mean]
-      }
-    }
-    buffer_flavour $inst [lindex $best 0]
-    puts [format "eco: clock quarter %-18s %-3s for %s" $quarter [lindex $best 0] [join $below ", "]]
-  }
-  foreach partition [lsort [dict keys $before]] {
-    set tap [[ord::get_db_block] findInst core_clk_tap_$partition]
-    if {$tap eq "NULL"} {
-      error "eco: no clock tap core_clk_tap_$partition"
-    }
-    set best ""
-    foreach flavour {SL L R} {
-      buffer_flavour $tap $flavour
-      set arrival [dict get [partition_pin_arrivals] $partition]
-      set kept [expr {[launch_slack [list $partition]] >= [dict get $floor $partition]}]
-      if {$flavour eq "SL" || ($kept && $arrival <= $target + 3.0 && abs($target - $arrival) < abs($target - [lindex $best 1]))} {
-        set best [list $flavour $arrival]
-      }
-    }
-    buffer_flavour $tap [lindex $best 0]
-    puts [format "eco: clock pin %-10s %6.1f ps, tap %-3s %6.1f ps" $partition [dict get $before $partition] [lindex $best 0] [lindex $best 1]]
-  }
-}
-if {$level eq "rxss_top"} {
-  read_mode func $routed_spef
-  balance_partition_taps
-  step_done "partition clock pins"
-}
+level_step eco_before_figures
 
 # Figures before
 read_mode shift $routed_spef
@@ -317,6 +220,7 @@ proc destroy_touched_wires {{others {}}} {
 
 # Repair slew, capacitance, setup and hold in func
 # A slew and capacitance margin of 15% covers the corner of sign-off that the session does not load (TT).
+level_step eco_before_repair
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $func_hold_margin -setup_margin 10 -verbose
@@ -329,7 +233,7 @@ step_done "func repair"
 # shift repair that sees only its own mode breaks func there (run 34: -58.3 ps). Those nets are left alone
 # in shift, and what that leaves stays reported.
 set func_critical {}
-foreach end [find_timing_paths -path_delay max -slack_max 150 -group_path_count 100000 -endpoint_path_count 10] {
+foreach end [find_timing_paths -path_delay max -slack_max $func_protect_slack -group_path_count 100000 -endpoint_path_count 10] {
   foreach point [get_property $end points] {
     set net [[get_property $point pin] net]
     if {$net ne "NULL"} {
@@ -337,7 +241,7 @@ foreach end [find_timing_paths -path_delay max -slack_max 150 -group_path_count 
     }
   }
 }
-puts "eco: [dict size $func_critical] nets on func paths within 150 ps at SS are left alone in shift"
+puts "eco: [dict size $func_critical] nets on func paths within $func_protect_slack ps at SS are left alone in shift"
 
 # Repair shift hold
 # The nets changed so far lose their wires and are left out of the extraction that shift reads,
@@ -358,6 +262,7 @@ set protected [get_nets [dict keys $func_critical]]
 set_dont_touch $protected
 repair_timing -hold -hold_margin 10 -verbose
 unset_dont_touch $protected
+level_step eco_after_shift_repair
 timing_summary repair
 step_done "shift hold repair"
 

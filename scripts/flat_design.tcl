@@ -203,6 +203,18 @@ if {$with_parasitics} {
   puts "$check: parasitics missing (RXSS_NO_SPEF=1), wires are not counted and nothing can pass"
 }
 
+# Time the clock gates as open by their enable in shift, ahead of the constraints. OpenSTA passes no
+# rising edge through an ICG whose test enable is held at 1, which would leave every register behind it
+# untimed and out of the mean clock arrival that the port delays count from. Read after the constraints,
+# the mean left them out and the port reference fell on a cfg register at the end of the delay chain,
+# whose early arrival is about 50 ps before the mean at FF.
+if {$mode eq "shift"} {
+  set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  suppress_msg 1521
+  set_case_analysis 0 $gate_enables
+  puts "$check: [llength $gate_enables] clock gate test enables timed at 0, so the gates pass both edges"
+}
+
 # Read the top's constraints of the mode with the tree built
 unset -nocomplain ::env(RXSS_FLOW_SDC)
 set ::clock_tree_built 1
@@ -215,15 +227,6 @@ if {$sdc_failed || $sdc_messages ne ""} {
 }
 set_propagated_clock [all_clocks]
 puts "$check: constraints rxss_top_$mode.sdc, clocks propagated"
-
-# Time the clock gates as open by their enable in shift. OpenSTA passes no rising edge through an
-# ICG whose test enable is held at 1, which would leave every register behind it untimed.
-if {$mode eq "shift"} {
-  set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-  suppress_msg 1521
-  set_case_analysis 0 $gate_enables
-  puts "$check: [llength $gate_enables] clock gate test enables timed at 0, so the gates pass both edges"
-}
 
 # Collect the registers that a clock tree output drives, through its buffers and clock gates
 proc clock_tree_registers {root} {

@@ -83,6 +83,24 @@ foreach row $rows {
 }
 puts "slacks in ps, paths through the banks rest on their typical view"
 
+# Electrical limits
+# Neither level's sign-off sees the edge at a partition input pin. The view gives the pin no slew limit,
+# and the partition's own run drives the pin from the driving cell of its constraints. Here the edge is
+# read at the first cell inside.
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "$check: $slews pins over their slew limit, $caps pins over their capacitance limit"
+if {$slews + $caps > 0} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [split [string trim [sta::redirect_string_end]] \n]
+  puts [join [lrange $violators 0 29] \n]
+  if {[llength $violators] > 30} {
+    puts "... [expr {[llength $violators] - 30}] more lines"
+  }
+  incr misses
+}
+
 # Worst paths across a partition boundary
 puts "$check: paths across the partition boundaries"
 set boundary [get_pins [lmap partition $partitions {string cat $partition /*}]]
