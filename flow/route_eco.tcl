@@ -13,6 +13,7 @@ set func_hold_margin [dict get {rxss_chain 10 rxss_top 5} $level]
 
 # Setup slack at SS in func below which a net is left alone in the shift hold repair, in ps
 set func_protect_slack 150
+set setup_repair_options {}
 
 # Steps of the level's own, which may also change the settings above
 set level_steps $::env(RXSS_FLOW)/$level/route_eco_$level.tcl
@@ -222,7 +223,7 @@ proc destroy_touched_wires {{others {}}} {
 # A slew and capacitance margin of 15% covers the corner of sign-off that the session does not load (TT).
 level_step eco_before_repair
 repair_design -slew_margin 15 -cap_margin 15 -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$setup_repair_options -verbose
 repair_timing -hold -hold_margin $func_hold_margin -setup_margin 10 -verbose
 timing_summary repair
 step_done "func repair"

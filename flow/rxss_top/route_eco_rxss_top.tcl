@@ -1,5 +1,9 @@
 # Route ECO steps of the top
 
+# Take no buffer out in the setup repair. On a routed net of the top the incremental global route then
+# found no segment at the pin of the merged net and stopped (GRT-0703, second round of run 37).
+set setup_repair_options -skip_buffer_removal
+
 # Balance the partitions' clock pins at the top by the threshold flavour of their taps
 # The tree stage balances the pins on placement parasitics, and routed they spread again: in the
 # release run from 285.4 ps (u_chain_3, u_chain_7) to 314.1 ps (u_chain_1) at SS, which put the first
@@ -94,58 +98,65 @@ proc balance_partition_taps {} {
     puts [format "eco: clock pin %-10s %6.1f ps, tap %-3s %6.1f ps" $partition [dict get $before $partition] [lindex $best 0] [lindex $best 1]]
   }
 }
-# Buffer the partitions' first scan inputs next to their pins
-# A partition's Liberty view gives scalar setup and hold at its input pins, written without an input slew,
-# so the top reads the path to the pin as if the pin's edge were sharp. The scan_in[0] pins are fed from
-# the west ports over up to 400 um, and in run 36 they had edges of 118 to 218 ps at SS. The partition's
-# first hold buffer then took 97 ps where the view assumes 28 ps, and flat timing read scan_in[6] at
-# -16.5 ps where the top read +53.0 ps. A buffer beside each such pin gives it a sharp edge and leaves
-# the slow edge on a top cell, which the top times.
-proc buffer_partition_scan_inputs {limit} {
+# Buffer slow partition inputs next to their pins
+# A partition's Liberty view gives scalar setup and hold at its input pins, written without an input
+# slew, and no slew limit, so the top reads the edge at a pin neither for timing nor against a limit.
+# In run 36 the scan_in[0] pins, fed from the west ports over up to 400 um, had edges of 118 to 218 ps
+# at SS, the partition's first hold buffer took 97 ps where the view assumes 28 ps, and flat timing read
+# scan_in[6] at -16.5 ps where the top read +53.0 ps. The ctl_*, aln_*, rst_core_n and test_mode pins had
+# edges of up to 653 ps, against the 320 ps limit of the partition's first cells. A buffer beside each
+# such pin leaves the slow edge on a top cell, which the top times and repairs. The scan inputs, which are
+# timed against the core clock with the least slack, are buffered above 60 ps, the others above 250 ps.
+proc buffer_partition_inputs {} {
   set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gap [expr {2 * $units}]
   set count 0
   foreach inst [lsort [lmap cell [get_cells -filter "ref_name == rxss_chain"] {get_full_name $cell}]] {
-    set pin [get_pins $inst/scan_in[0]]
-    set slew [get_property $pin slew_max]
-    if {$slew <= $limit} {
-      continue
-    }
     set macro [$block findInst $inst]
-    set box [[$macro findITerm scan_in[0]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-    # Place the buffer just outside the partition edge nearest the pin
     set outline [$macro getBBox]
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    set gap [expr {2 * $units}]
-    set sides [list \
-      [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $y] \
-      [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $gap}] $y] \
-      [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $gap}]] \
-      [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $gap}]]]
-    lassign [lindex [lsort -integer -index 0 $sides] 0] distance bx by
-    set name ${inst}_scan_in_buffer
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $pin] \
-      -location [list [expr {double($bx) / $units}] [expr {double($by) / $units}]] \
-      -buffer_name $name -net_name ${inst}_scan_in
-    puts [format "eco: %s/scan_in\[0\] edge %.1f ps, buffer %s at (%.1f, %.1f) um" $inst $slew $name \
-      [expr {double($bx) / $units}] [expr {double($by) / $units}]]
-    incr count
+    foreach pin [get_pins $inst/* -filter "direction == input"] {
+      set pin_name [get_property $pin lib_pin_name]
+      if {[regexp {clk} $pin_name]} {
+        continue
+      }
+      set limit [expr {$pin_name eq "scan_in\[0\]" ? 60.0 : 250.0}]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} {
+        continue
+      }
+
+      # Place the buffer just outside the partition edge nearest the pin
+      set box [[$macro findITerm $pin_name] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set sides [list \
+        [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $y] \
+        [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $gap}] $y] \
+        [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $gap}]] \
+        [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 $sides] 0] distance bx by
+      set stem ${inst}_[regsub -all {\W+} $pin_name _]
+      set stem [string trimright $stem _]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $pin] \
+        -location [list [expr {double($bx) / $units}] [expr {double($by) / $units}]] \
+        -buffer_name ${stem}_input_buffer -net_name ${stem}_input
+      incr count
+      if {$pin_name eq "scan_in\[0\]" || $slew > 400.0} {
+        puts [format "eco: %s edge %.1f ps, buffer %s_input_buffer" [get_full_name $pin] $slew $stem]
+      }
+    }
   }
-  puts "eco: $count partition scan inputs buffered at their pins"
+  puts "eco: $count partition inputs buffered at their pins"
 }
 
-# Margins on the top's ports and partition pins for flat timing
+# Margins on the top's ports for flat timing
 # The port delays count from the register nearest the mean clock arrival, which flat timing takes over
 # both levels. In run 36 its reference for core_clk at SS arrived 8.4 ps later than the top's own
 # (u_chain_7/u_correlator/component[0].nb6[0][10] against u_crossbar/stage_b_data[353]), which the func
-# margin on scan_in covers with the rest of the view's error. The partition pins have no slew limit in the
-# view, so the top read edges of up to 653 ps at SS on the ctl_* pins, which feed a BUFx2 inside, and the
-# design-wide limit gives them the cells' own 320 ps. The shift margin on the register port stays from
-# an earlier flat reading (-21.9 ps at SS into u_registers).
+# margin on scan_in covers with the rest of the view's error. The shift margin on the register port
+# stays from an earlier flat reading (-21.9 ps at SS into u_registers).
 proc flat_margins {mode} {
-  set_max_transition 320 [current_design]
   if {$mode eq "func"} {
     set_input_delay {*}$::core_edge -max 475 -add_delay [get_ports {scan_in[*]}]
   } else {
@@ -160,11 +171,10 @@ proc eco_before_figures {} {
   step_done "partition clock pins"
 }
 
-# Keep the scan input buffers through the repairs. In a later round the setup repair took one out again
-# (UnbufferMove), and the incremental global route then stopped on the partition pin (GRT-0703).
+# Keep the input buffers through the repairs, which would otherwise size them down or take them out.
 proc eco_before_repair {} {
-  buffer_partition_scan_inputs 60
-  set buffers [get_cells -quiet *_scan_in_buffer]
+  buffer_partition_inputs
+  set buffers [get_cells -quiet *_input_buffer]
   if {[llength $buffers]} {
     set_dont_touch $buffers
   }
