@@ -164,6 +164,59 @@ proc flat_margins {mode} {
   }
 }
 
+# Upsize the drivers of pins still over their slew limit
+# On routed wires the slew repair left pins a few ps over 320 ps behind its own wire buffers (run 37,
+# 321 to 328 ps at SS), and found the same pins in the next round. A buffer or inverter that drives such
+# a pin takes the next larger size of its threshold flavour, up to three times.
+proc upsize_slow_drivers {} {
+  set sizes {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $pin] == 1} {
+        dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || ![regexp {^(BUF|INV)x(\w+?)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> kind size flavour]} {
+        continue
+      }
+      set ladder [dict get $sizes $kind]
+      set index [lsearch -exact $ladder $size]
+      if {$index < 0 || $index == [llength $ladder] - 1} {
+        continue
+      }
+      set master [[ord::get_db] findMaster ${kind}x[lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$flavour]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr resized
+      }
+    }
+    puts "eco: slew pass $pass, [dict size $drivers] drivers of pins over the limit, $resized upsized"
+    if {$resized == 0} {
+      break
+    }
+  }
+}
+
 # Steps that flow/route_eco.tcl calls
 proc eco_before_figures {} {
   read_mode func $::routed_spef
@@ -174,8 +227,12 @@ proc eco_before_figures {} {
 # Keep the input buffers through the repairs, which would otherwise size them down or take them out.
 proc eco_before_repair {} {
   buffer_partition_inputs
-  set buffers [get_cells -quiet *_input_buffer]
+  set buffers [get_cells -quiet *_input_buffer*]
   if {[llength $buffers]} {
     set_dont_touch $buffers
   }
+}
+
+proc eco_after_shift_repair {} {
+  upsize_slow_drivers
 }
