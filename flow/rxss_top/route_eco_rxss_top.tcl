@@ -224,13 +224,10 @@ proc eco_before_figures {} {
   step_done "partition clock pins"
 }
 
-# Keep the input buffers through the repairs, which would otherwise size them down or take them out.
+# The input buffers stay free: the slew repair stopped on one that was dont_touch (RSZ-3006), because
+# it could not buffer the net in front of it, and the setup repair takes no buffer out anyway.
 proc eco_before_repair {} {
   buffer_partition_inputs
-  set buffers [get_cells -quiet *_input_buffer*]
-  if {[llength $buffers]} {
-    set_dont_touch $buffers
-  }
 }
 
 proc eco_after_shift_repair {} {
