@@ -251,7 +251,12 @@ openroad_check = $(NO_FLOW_SDC) openroad -no_init -exit -threads 4 $(1) 2>&1 | g
 
 .PHONY: own-checks check-reset check-reset-netlist check-floorplan check-gray check-clock-tree check-slvt check-scan check-channels check-flat check-flat-clocks
 
-own-checks: check-reset check-reset-netlist check-floorplan check-gray check-clock-tree check-slvt check-scan check-channels check-flat
+# Four checks at a time, the longest first, each check's output kept together
+OWN_CHECKS = check-reset-netlist $(FLAT_SESSIONS:%=check-flat-%) check-flat-clocks check-gray check-scan check-reset \
+  check-floorplan check-clock-tree check-slvt check-channels
+
+own-checks:
+	@$(MAKE) --no-print-directory -k -j 4 -O $(OWN_CHECKS)
 
 # Floorplan, utilization, scan coverage and legality of the newest database of each level
 check-floorplan:
