@@ -278,27 +278,50 @@ These mutants still survive the bench:
    * - partition 6
      - ``aln_flush`` rises one cycle after a lane reset is seen and stays
        high while the reset lasts
-     - The top drops the chain and clears its count one cycle later, and
-       the flush stays high for the rest of the lane reset, when the
-       partition writes no credit. In a running field this delays at most
-       one advance by one cycle. The one cycle matters more only when the
-       marker window closes in exactly the cycle that the RTL's flush
-       reaches the top: the RTL then starts the reset chain with a count
-       of zero and stalls the field for ``DROP_CYCLES`` before it skips
-       the chain, where the mutant drops it at once. The records, flags
-       and report are the same unless those eight cycles overflow another
-       chain's deskew buffer, which needs that chain near the upper skew
-       bound and the lane reset in one exact core cycle. No case places
-       that, and no proof over the top and the partition was run.
+     - The mutant delays at most one advance by one cycle, except when the
+       marker window closes in the cycle in which the flush of a chain that
+       shows its marker reaches the top. The RTL then starts that chain
+       with a credit count of zero and stalls the field for
+       ``DROP_CYCLES`` before it skips the chain, while the mutant drops it
+       at once, as the specification describes (Alignment, Skipping and
+       dropping). If the window closes on the reference chain's credit
+       count because another chain has no marker, the reference chain
+       already holds about 27 entries (Sizes and margins, Deskew buffer),
+       and the stall overflows its deskew buffer. At the one point where
+       the two differ, the RTL departs from the specification and the
+       mutant does not, so no case whose expected files follow the
+       specification can catch it, and no proof can show it unreachable.
+       This was simulated on commit ``1c30f99`` with chain 7's marker
+       missing, chain 2 and lane 0 at delays of 0 and 1,200 ps, and chain
+       1's lane reset for 60 ns from 13 lines after lane 0's marker. With
+       seeds 2 to 5 the RTL dropped chains 2 and 5 on a deskew overflow
+       (``CHAIN_FLAGS`` 2400a6), while the mutant, in its own copy of the
+       partition and in the mutated RTL of the mutation run, matched every
+       expected word. With seeds 1 and 6 the reset was seen one cycle later
+       and all three passed. The expected files came from a copy of the
+       reference model that also lets a lane reset before the window of
+       slot 0 lose every slot. The model in ``model/`` refuses such a
+       reset, so the case is not among the runs. The partition's mutation
+       run on the same commit still counts 28 of 30 and 18 of 20, with
+       this mutant among the survivors.
    * - partition 27
      - a write into a full deskew buffer counts as an overflow in the cycle
        of a skip
-     - A skip reaches a chain at the window close, when its marker has not
-       shown, or when its credit count has been zero for ``DROP_CYCLES``
-       cycles, so its buffer was empty a few cycles before and holds at most
-       four entries, at any skew. ``deskew_skip_overflow.sby`` states this
-       over ``sweep_control`` and the partition, but abc pdr has not decided
-       it, so it is not a proof yet.
+     - The bench has no case for it. If a start is taken in the cycle after
+       the chains are disarmed, the top's credit count stays two above the
+       buffer. In the next field the partition then drops the chain without
+       a flush, while the top keeps it aligned, and the unread entries hide
+       the chain's marker at the next window, which skips it in the cycle
+       of a write into the full buffer. ``make formal-deskew-skip`` reaches
+       this on commit ``1c30f99`` in a simulation of ``sweep_control`` and
+       two partitions with lanes that keep the lane rules and
+       ``SLOT_LENGTH`` 1024, where the mutant sets the deskew overflow flag
+       (``CHAIN_FLAGS`` 010001 against 000001). The simulation gives
+       ``ranker_done`` early, and whether the full top can take a start in
+       that cycle was not checked, so no bench case was written and
+       ``deskew_skip_overflow.sby``, whose claim is false, stays out of
+       ``make formal``. The partition's mutation run on the same commit
+       still lists the mutant as a survivor.
    * - partition 101
      - ``sts_elastic_overflow`` follows the flag during a core reset
      - Proved unobservable with the 60 ns minimum core reset

@@ -93,6 +93,15 @@ module deskew_skip_overflow_proof #(
     if (lane_reset && lane_reset_cycles < 7'(LANE_RESET_CYCLES)) assume (lane_reset_next);
   end
 
+  // keep the registers within their ranges
+  always @* begin
+    assume (sector_count >= 6'd1 && sector_count <= 6'd32);
+    assume (pass_count >= 5'd1 && pass_count <= 5'd16);
+    assume (slot_length >= 12'd384 && slot_length <= 12'd4094 && !slot_length[0]);
+    assume (window_start >= 12'd256 && window_start <= 12'd4094 && !window_start[0]);
+    assume (window_length >= 7'd2 && window_length <= 7'd64 && !window_length[0]);
+  end
+
   // run the top's sweep control
   logic [7:0] aln_arm;
   logic [7:0] aln_start;

@@ -19,6 +19,9 @@ formal-mutants:
 	python3 $(FORMAL_DIR)/mutate.py rtl/deskew_buffer.sv $(FORMAL_MUTANTS)/deskew_buffer_broken.sv \
 	  --module deskew_buffer --suffix _mutant --after "end else if (held_valid & held_upper) begin" \
 	  --line "held_valid <= 1'b0;" --to "held_valid <= 1'b1;"
+	python3 $(FORMAL_DIR)/mutate.py rtl/deskew_buffer.sv $(FORMAL_MUTANTS)/deskew_buffer_27.sv \
+	  --module deskew_buffer --suffix "" \
+	  --line "assign overflow_event = write_request & full & arm & ~skip;" --to "assign overflow_event = write_request & full & arm & 1'b1;"
 
 # Run every proof. sby exits non-zero on a failed, undecided or broken task,
 # and on an expected failure that did not show, which stops the target.
@@ -29,10 +32,24 @@ formal: formal-mutants formal-scan-flop
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/bank_pipeline bank_pipeline.sby
 	@echo "formal: every proof passed and every expected failure showed"
 
-# Run the deskew skip proof. Its task hold is not decided yet, so it is kept
-# out of formal, and this target fails until abc pdr proves it.
-formal-deskew-skip:
-	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/deskew_skip_overflow deskew_skip_overflow.sby
+# Reach the cycle that task hold of the deskew skip proof excludes. The
+# simulation runs sweep_control and two partitions with a start taken in the
+# cycle after the chains are disarmed, once with the RTL and once with mutant
+# 27, which must count an overflow there. Task hold is false and is not run.
+DESKEW_RESTART_SOURCES = rtl/rxss_pkg.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_cell.sv \
+  rtl/reset_sync.sv rtl/lockup_latch.sv rtl/lane_capture.sv rtl/elastic_buffer.sv \
+  rtl/chain_control.sv rtl/golay_correlator.sv rtl/energy_unit.sv rtl/rxss_chain.sv rtl/sweep_control.sv \
+  $(FORMAL_DIR)/deskew_skip_overflow_restart.sv
+
+formal-deskew-skip: formal-mutants
+	iverilog -g2012 -s deskew_skip_overflow_restart -o $(FORMAL_ROOT)/deskew_restart.vvp \
+	  $(DESKEW_RESTART_SOURCES) rtl/deskew_buffer.sv
+	vvp -n $(FORMAL_ROOT)/deskew_restart.vvp
+	iverilog -g2012 -s deskew_skip_overflow_restart -o $(FORMAL_ROOT)/deskew_restart_27.vvp \
+	  $(DESKEW_RESTART_SOURCES) $(FORMAL_MUTANTS)/deskew_buffer_27.sv
+	vvp -n $(FORMAL_ROOT)/deskew_restart_27.vvp +mutant
+	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/deskew_skip_overflow deskew_skip_overflow.sby \
+	  free_skip reach_overflow reach_skip_write
 
 # Prove from the kit's Liberty function that a scan flop ignores D while SE is 1, for each Vt flavor,
 # and show that the same proof fails with SE free. The shift constraints cut hold at the D pins of the

@@ -7,8 +7,9 @@ proof with SymbiYosys and stops at the first task whose result differs from
 the one expected. A task that times out or ends in an error counts as a
 failure. Every proof also has tasks that are expected to fail, so every run
 shows that the proof can fail and that the case it excludes can be reached.
-`deskew_skip_overflow.sby` is not decided yet and runs only with
-`make formal-deskew-skip`.
+The claim of `deskew_skip_overflow.sby` is false, so that proof stays out of
+`make formal`. `make formal-deskew-skip` runs its expected failures and a
+simulation that reaches the case it excludes.
 
 | proof | mutant | mutated line | input rule assumed | engine |
 |---|---|---|---|---|
@@ -18,7 +19,7 @@ shows that the proof can fail and that the case it excludes can be reached.
 | `bank_pipeline.sby` (`energy`) | top 7 | `rtl/bank_pipeline.sv:135`, bit 1 of the saturated energy `32'hffff_ffff` inverted | `PASS_COUNT` is at most 16 (the interface, Registers) | abc pdr |
 | `config_crossing.sby` | none | none | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
 | `scan_flop_shift_proof.sv` (`make formal-scan-flop`) | none | none | `scan_en` is 1 in mode `shift` (the specification, Test modes) | yosys sat, induction |
-| `deskew_skip_overflow.sby` (not decided) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0 | abc pdr, abc bmc3 |
+| `deskew_skip_overflow.sby` (false) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0, registers within their ranges (the interface, Registers) | abc bmc3, Icarus |
 
 ## Held word of the deskew buffer
 
@@ -83,33 +84,82 @@ is never selected. Task `extra_pass` allows 17 records and must fail.
 
 The mutant counts an overflow when a skip reaches a chain in the same cycle as
 a write into its full deskew buffer. The RTL flushes the buffer for the skip
-and counts nothing, so the two differ only in such a cycle. The proof claims
-that the cycle never occurs. It runs the top's `sweep_control` with partition
-0 on one core clock. The elastic buffer is replaced by
+and counts nothing, so the two differ only in such a cycle. Task `hold`
+claims that the cycle never occurs. It runs the top's `sweep_control` with
+partition 0 on one core clock. The elastic buffer is replaced by
 `model/elastic_buffer.sv`, whose read side the script drives from free inputs,
 so the deskew buffer sees any word with any start flag in any cycle. Chains 1
 to 7 are free inputs of `sweep_control`, but their markers are hidden while
 chain 0's field runs, because every partition begins its field at the same
-start or skip and counts the same advances. Commands, configuration and the
-core and lane resets are free, and both resets are held for at least 60 core
-cycles.
+start or skip and counts the same advances. Commands, `link_busy`,
+`ranker_done`, `field_written` and the core and lane resets are free. Both
+resets are held for at least 60 core cycles, and the registers stay within
+their ranges.
 
-The proof rests on this argument. A skip comes at the window close to a chain
-that shows no marker, or to an aligned chain whose credit count has been zero
-for `DROP_CYCLES` cycles. In both cases the chain's buffer was empty two to
-four cycles before the skip arrives, so it holds at most four entries, far
-from the 32 of a full buffer. A chain beyond the skew bounds (chain 0 in the
-`overflow` case) fills and overflows its buffer while its field runs, but it
-hides its marker only until that field ends, and then shows it together with
-the other chains.
+The claim is false, and the cycle is reached with legal lanes and register
+values. It rested on the argument that a skip comes at the window close to a
+chain that shows no marker, or to an aligned chain whose credit count has been
+zero for `DROP_CYCLES` cycles, so that the buffer was empty a few cycles
+before. Both cases hold only while the top's count equals the entries that
+the partition will read, and a start taken in the cycle after the chains are
+disarmed breaks that. The chains are then disarmed for two cycles only. The
+partition flushes its buffer, but if a field arrives as the sweep ends, the
+credits of its last two writes reach the top after the top has armed the
+chains again, so the top's count stays two above the buffer. In the next field the top advances the chain past its
+last entry. The partition drops the chain without a flush, while the top
+keeps it aligned and goes on counting credits and advances. The partition
+reads nothing more, so when the field ends its buffer still holds the rest of
+that field and shows no marker. The next window then closes on another
+chain's count and skips the chain in the cycle of a write into its full
+buffer.
 
-Task `hold` is not decided. abc pdr had not proved it after 24 minutes (frame
-29 at most), nor in 23 minutes of a trial run with `SLOT_LENGTH` held at 8 and
-only chains 0 and 1 enabled. It is therefore kept out of `make formal` and
-runs on its own with `make formal-deskew-skip`, which fails until the proof is
-found. Partition 27 stays a survivor.
+`deskew_skip_overflow_restart.sv` reaches that cycle in simulation. It runs
+`sweep_control` with partitions 0 and 1 and their RTL elastic buffers, with
+`SLOT_LENGTH` 1024, `WINDOW_START` 256 and `WINDOW_LENGTH` 64. Both lanes run
+at 440 MHz and send fields back to back. Lane 1 starts four words before
+lane 0, and its clock runs 1.2 ns behind lane 0's. Lane 0 idles for two
+single clocks, 10 and 6 words before the end of the second sweep's first
+field. The first sweep has one sector and gets `ranker_done` early, and the
+second sweep, of two sectors, is started in the cycle after the first one
+disarms the chains. `make formal-deskew-skip` runs
+it once with the RTL and once with mutant 27 in both partitions, and fails
+unless both reach the cycle and only the mutant sets chain 0's overflow flag.
+On the RTL of commit `1c30f99` it printed:
 
-The other tasks are expected to fail and do, each within a few seconds of abc
+```
+restart: cycle 4984, chains disarmed in cycle 4979 and armed again, chain 0 buffer 0 entries, top count 2
+restart: cycle 14263, partition drops chain 0 with an empty buffer, top aligned 1, top count 0
+restart: cycle 14299, window closes, markers 10, chain 0 buffer 31 entries
+restart: cycle 14301, skip of chain 0 with 32 entries, write request 1
+restart: deskew overflow flags 00, CHAIN_FLAGS 000001
+```
+
+With the mutant, chain 0's flag is 1 and `CHAIN_FLAGS` reads 010001, so the
+mutant is visible at the top in this case. Each run takes about 6 seconds.
+The cycle depends on the exact lane phases: with lane 1 0.9 ns behind lane 0
+instead of 1.2 ns, the skip came one cycle early, with 32 entries and no
+write.
+
+One question was not checked. The simulation drives `ranker_done` and
+`link_busy` of `sweep_control` directly, and no run of the top was made. In
+the top a sweep ends only after the beam report has been selected, and the
+record crossbar reports the last field written after its slot-7 records,
+which leave at the end of the window. With `SLOT_LENGTH` 1024 the window of
+slot 7 ends 352 advances before the field does, so the beam report can
+probably be sent before the chains are disarmed, and a start written at the
+right time would then be taken in the cycle after the disarm.
+
+The earlier attempts are explained by this. abc pdr did not prove `hold` in
+24 minutes (frame 29 at most), nor in 23 minutes with `SLOT_LENGTH` held at 8
+and only chains 0 and 1 enabled. abc bmc3 on `hold` with `SLOT_LENGTH` held
+at 8, 16 and 32 reached steps 226 to 240 in about 7 minutes without a
+failure, where the simulated case needs more than 28,000 steps of the proof's
+time base. With the register ranges and an assumed gap of at least four
+cycles between a disarm and the next start, abc pdr reached frame 27 in 8
+minutes and was stopped. That gap is no input rule, so such a proof would not
+count.
+
+The other tasks are expected to fail and do, each within 7 seconds of abc
 bmc3. Task `free_skip` lets a skip reach the partition in any cycle and fails
 at step 195. Task `reach_overflow` claims that no write ever meets a full
 buffer and fails at step 195, and task `reach_skip_write` claims that no skip
