@@ -210,3 +210,38 @@ review of concrete cases before its RTL was changed.
        one edge later, after the last bank write.
      - top sign-off slack; ``workload`` (report latency 47 cycles),
        ``passes``
+   * - DR-16
+     - The partition's views give scalar checks at the input pins, written
+       without an input slew, and no slew limit. The top read the path from
+       ``scan_in[6]`` at +53.0 ps where flat timing read -16.5 ps (a 193 ps
+       edge at the pin), and the ``ctl_*``, ``aln_*``, ``rst_core_n`` and
+       ``test_mode`` pins had edges of up to 653 ps at SS that neither
+       level checked.
+     - high
+     - The top's routed ECO buffers every partition input whose edge exceeds
+       250 ps (60 ps on ``scan_in[0]``) next to its pin, so the slow edge
+       falls on a top cell that the top repairs. Flat timing counts slew and
+       capacitance misses.
+     - flat timing at SS and FF; runs/037
+   * - DR-17
+     - A start taken in the cycle after the chains are disarmed leaves the
+       top's credit count two above the partition's buffer, so a later
+       field advances a chain past its last entry and a window can skip
+       the chain in the cycle of a write into its full deskew buffer.
+     - medium
+     - None yet. The case needs a start in one exact cycle after a sweep
+       whose last field is still arriving.
+     - ``make formal-deskew-skip`` (simulation of ``sweep_control`` and two
+       partitions)
+   * - DR-18
+     - A lane reset whose flush reaches the top in the cycle that the marker
+       window closes, while another chain shows no marker, starts the reset
+       chain with a count of zero and stalls the field for ``DROP_CYCLES``,
+       which overflows the deskew buffers of the early chains. The
+       specification drops the reset chain at once (Alignment, Skipping and
+       dropping).
+     - medium
+     - None yet. The case needs the reset in one exact core cycle.
+     - simulation of the top on commit ``1c30f99`` (``doc/verification.rst``,
+       partition mutant 6); no case in ``tests/cases``
+

@@ -210,6 +210,17 @@ file named in the last column.
      - 48,072 own, 36,545 partition
      - die 139,128
      - 036-closure-rebuild.rst
+   * - 37
+     - both levels from a clean clone, top ECO with partition input buffers
+     - ``make signoff``
+     - +9.9 (top), +34.4 (partition)
+     - 0
+     - +10.7 (top), +8.0 (partition)
+     - 0
+     - 0
+     - 48,341 own after the ECO, 36,545 partition
+     - die 139,128
+     - 037-flat-boundary.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

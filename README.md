@@ -17,52 +17,49 @@ the top's logic, the M8 and M9 supply mesh, and the PLL keep-out at the
 northeast corner. The routed partition is in
 `doc/images/rxss_chain_routed.png`.
 
-**Both levels give SIGNOFF PASS; the design is not signed off, because flat
-timing is open.** Run 36 (`runs/036-closure-rebuild.rst`) rebuilt both
-levels at commit `89a7f78` in this repository's build folder:
-`signoff run --record` gives SIGNOFF PASS for `rxss_chain` (27 checks) and
-for `rxss_top` (29 checks), and `runs/signoff.csv` holds their figures.
-These runs were started by hand with the command that `make signoff` runs
-plus `--record`; a clean `make signoff` has not been run on this commit. Of
-the own checks, reset (RTL and netlists of both levels), scan shift through
-every chain, floorplan, the Gray buses, core_clk and lane_rclk over both
-levels, SLVT share and channels pass. Flat timing fails: func setup
--16.5 ps at SS from `scan_in[6]`, and shift hold at FF on 17 endpoints, worst
--28.2 ps from `scan_in[0]`; the top's own sign-off passes these scan input
-paths on the partition's views (`signoff/pending`). Release 1.0 (`runs/035-release.rst`,
-`doc/release.rst`) is the earlier build from a clean clone at `c02df59`,
-with SIGNOFF FAIL at both levels.
+**A clean `make signoff` gives SIGNOFF PASS at both levels, and every own
+check passes.** Run 37 (`runs/037-flat-boundary.rst`) ran
+`make signoff` in a clean clone with an empty build folder on the flow and
+checks of commit `953c80b`: `rxss_chain` passes 27 checks and `rxss_top` 29,
+and the own checks (reset on the RTL and the netlists, scan shift through
+every chain, floorplan, the 16 Gray buses, core_clk and lane_rclk over both
+levels, SLVT share, channels, and flat timing with slews at SS and FF in
+both modes) pass. That is the project's definition of signed off. Two RTL
+faults in corner cases that the testbench does not reach stay open (DR-17
+and DR-18 in `doc/design_review.rst`, and the open items below).
 
 ## Targets and results
 
-Figures come from run 36 at commit `89a7f78` (`runs/036-closure-rebuild.rst`)
-unless the source says otherwise. The banks have a typical-only view, so
-every figure through them is an estimate.
+Figures come from run 37, the clean `make signoff` on the flow of commit
+`953c80b` (`runs/037-flat-boundary.rst`), unless the source says otherwise.
+The partition's routed database and views in run 37 are identical to run
+36's. The banks have a typical-only view, so every figure through them is an
+estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | partition +34.4 ps; top +4.1 ps | `signoff run`, run 36 |
-| hold at SS and FF, both modes | met | partition +8.0 ps; top +10.7 ps | `signoff run`, run 36 |
+| core clock, setup at SS | 1.0 GHz | partition +34.4 ps; top +9.9 ps | `make signoff`, run 37 |
+| hold at SS and FF, both modes | met | partition +8.0 ps; top +10.7 ps | `make signoff`, run 37 |
 | beam report latency | 2,200 cycles | 47 cycles | bench `workload` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench at `622dbcb`, specification |
-| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 113.1 ps, 11.9 ps; read 120.5 ps, 21.3 ps (flat) | `make check-gray`, `doc/gray_buses.rst` |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 478.8 to 551.4 ps, 72.6 ps | `make check-flat-clocks`, run 36 |
-| core_clk inside the partition | 250 ps | 157.6 to 215.9 ps, skew 58.3 ps (placement estimate) | `make check-clock-tree`, run 36 |
-| lane_rclk insertion, skew | 350 ps, 80 ps | 127.8 to 144.7 ps, at most 16.7 ps | `make check-flat-clocks`, run 36 |
-| core_clk port skew at the top's port registers | 50 ps | 7.9 ps at SS | `signoff run`, run 36 |
-| starting utilization, partition | 58% | 57.4% of the placed netlist | `make check-floorplan`, run 36 |
+| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 113.1 ps, 11.9 ps; read 120.5 ps, 21.3 ps (flat) | `make check-gray`, run 37, `doc/gray_buses.rst` |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 483.1 to 557.6 ps, 74.5 ps | `make check-flat-clocks`, run 37 |
+| core_clk inside the partition | 250 ps | 157.6 to 215.9 ps, skew 58.3 ps (placement estimate) | `make check-clock-tree`, run 37 |
+| lane_rclk insertion, skew | 350 ps, 80 ps | 127.8 to 144.7 ps, at most 16.7 ps | `make check-flat-clocks`, run 37 |
+| core_clk port skew at the top's port registers | 50 ps | 8.6 ps at SS | `make signoff`, run 37 |
+| starting utilization, partition | 58% | 57.4% of the placed netlist | `make check-floorplan`, run 37 |
 | outline | 10,400 um2 partition, 139,500 um2 top | 10,361 um2 (102.06 x 101.52 um); 139,128 um2 (518.4 x 268.38 um) | `signoff run` goals |
-| top channels | 12 um | 9.83 to 10.26 um | `make check-channels`, run 36 |
-| SLVT share | 32% | 12.0% over the whole design, 21.0% of the top's own cells | `make check-slvt`, run 36 |
-| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38%; top 1.92% VDD, 1.86% VSS | `signoff run`, run 36 |
-| slew at SS | 320 ps | no pin over at either level | `signoff run`, run 36 |
-| flat timing, SS and FF, both modes | met | func SS setup -16.5 ps (`scan_in[6]`), shift FF hold -28.2 ps (`scan_in[0]`); func FF and shift SS met | `make check-flat`, run 36 |
-| power, workload at TT | | partition 27.43 mW; top 290.0 mW, of which the banks 274.0 mW (estimate) | `signoff run`, run 36 |
+| top channels | 12 um | 9.83 to 10.26 um | `make check-channels`, run 37 |
+| SLVT share | 32% | 12.0% over the whole design, 20.9% of the top's own cells | `make check-slvt`, run 37 |
+| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38%; top 1.92% VDD, 1.86% VSS | `make signoff`, run 37 |
+| slew at SS | 320 ps | no pin over at either level, nor at the partition pins in flat timing | `make signoff`, run 37 |
+| flat timing, SS and FF, both modes | met | func setup +13.2 ps at SS, hold +8.0 ps at FF; shift hold +8.0 ps at FF, +20.3 ps at SS | `make check-flat`, run 37 |
+| power, workload at TT | | partition 27.43 mW; top 290.0 mW, of which the banks 274.0 mW (estimate) | `make signoff`, run 37 |
 | partition cells | about 26,000 | 32,563 synthesized, 36,545 placed | run 36 |
-| top cells of its own | about 16,000 | 42,890 synthesized, 48,072 placed | run 36 |
-| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 100% and 99.5% | `signoff run`, run 36 |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, two open | `signoff run`, run 36 |
+| top cells of its own | about 16,000 | 42,890 synthesized, 48,072 placed, 357 added by the routed ECO | runs 36 and 37 |
+| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 100% and 99.5% | `make signoff`, run 37 |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, two open | `make signoff`, run 37 |
 
 ## RTL freeze
 
@@ -88,9 +85,9 @@ Debian packages that the project uses on top of those tools.
 | `make place-chain`, `make place-top` | the flow of a level through global and detailed placement |
 | `make route-chain` | the partition's clock tree, routing, the routed ECO (`make eco-chain`: repair in func and shift on its own extraction, then the whole partition routed again) and GDS |
 | `make views-chain` | the partition's LEF and Liberty views, one corner a session |
-| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour, then repair in func and shift on its own extraction and an incremental route, up to three rounds while misses remain) and the merged GDS |
+| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour, a buffer beside every partition input pin with a slow edge, then repair in func and shift on its own extraction and an incremental route, up to three rounds while misses remain) and the merged GDS |
 | `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
-| `make own-checks` | the project's own checks: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
+| `make own-checks` | the project's own checks, four at a time: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with slews and both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest, each read back in OpenROAD, OpenSTA and KLayout |
 | `make formal` | the formal proofs in `tests/formal/` (the command crossing, the mutants that no legal input reaches, and the scan flop in shift that the shift constraints' crossing cuts rest on) |
 | `python3 model/make_cases.py` | regenerates every case in `tests/cases/` |
@@ -118,22 +115,26 @@ them: a run that reads both the old and the new files fails.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause. In short:
+`signoff/pending` is empty. What stays open:
 
-- Flat timing on the scan inputs: func setup -16.5 ps at SS from `scan_in[6]`
-  and -4.2 ps from `scan_in[7]`; shift hold at FF on 17 endpoints, -28.2 ps
-  from `scan_in[0]` into `u_chain_0`, -24.0 to -21.5 ps at the first scan
-  flops of three of the top's chains, and down to -12.6 ps at 12 D pins in
-  `u_link`. The top's own sign-off passes all of them. The port delays
-  count from the register nearest the mean clock arrival, which moves once
-  the partitions' registers are counted, and the top drives the partition's
-  `scan_in` pin through a BUFx2 whose slow edge the view reads better than
-  flat timing. The routed ECO's 15 ps setup margin on `scan_in` was short;
-  a transition limit at those pins and larger margins are the next step.
-- A clean `make signoff` on this commit has not been run; the figures come
-  from the hand-started `signoff run --record` of each level on the same
-  build.
-- Mutants: partition survivors 6 and 27 have no test or decided proof
-  (`doc/verification.rst`).
+- DR-17: a start taken in the cycle after the chains are disarmed leaves the
+  top's credit count two above a partition's deskew buffer, and a later
+  window can skip the chain in the cycle of a write into its full buffer.
+  `make formal-deskew-skip` reaches it in a simulation of `sweep_control`
+  and two partitions. Whether the full top can take a start in that cycle
+  was not checked, and no RTL fix has been made.
+- DR-18: a lane reset whose flush reaches the top in the cycle that the
+  marker window closes, while another chain shows no marker, stalls the
+  field and overflows the early chains' deskew buffers, where the
+  specification drops the reset chain at once. It was reached in a
+  simulation of the top on `1c30f99`; the reference model refuses a reset
+  before the window of slot 0, so there is no case in `tests/cases`.
+- Mutants: partition survivors 6 and 27 differ from the RTL only in those
+  two cases, so no case that follows the specification catches them and no
+  proof can exclude them (`doc/verification.rst`).
+- The partitions' Liberty views have no slew limit and scalar checks at
+  their input pins. The top's routed ECO buffers slow partition inputs at
+  their pins, and flat timing checks the result, but the top's earlier
+  stages do not see those edges.
 - The top's own cell count is three times the plan, mainly in the ranker,
   the bank pipelines and the crossbar (`runs/002-top-synthesis.rst`).
