@@ -246,6 +246,7 @@ newest_odb = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final
 CHAIN_ODB ?= $(call newest_odb,rxss_chain)
 TOP_ODB ?= $(call newest_odb,rxss_top)
 CHAIN_NETLIST ?= $(call results,rxss_chain)/1_2_yosys.v
+CHAIN_SIGNOFF_SPEF ?= build/signoff/rxss_chain_full/parasitics/SS.spef
 TOP_NETLIST ?= $(call results,rxss_top)/1_2_yosys.v
 openroad_check = $(NO_FLOW_SDC) openroad -no_init -exit -threads 4 $(1) 2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
 
@@ -277,7 +278,7 @@ check-gray:
 	$(call sta_check,scripts/gray_buses_flat.tcl) | tee build/flat/gray_buses.log
 
 check-clock-tree:
-	RXSS_LEVEL=rxss_chain RXSS_ODB=$(CHAIN_ODB) $(call openroad_check,scripts/clock_tree.tcl)
+	RXSS_LEVEL=rxss_chain RXSS_ODB=$(CHAIN_ODB) RXSS_SPEF=$(CHAIN_SIGNOFF_SPEF) $(call openroad_check,scripts/clock_tree.tcl)
 
 check-slvt:
 	RXSS_LEVEL=rxss_top RXSS_CHAIN=$(CHAIN_ODB) RXSS_TOP=$(TOP_ODB) $(call openroad_check,scripts/slvt_share.tcl)

@@ -232,5 +232,35 @@ From run 12 on, slack is taken from the sign-off runs where one exists
 (run 32), at the worst mode and corner; the flow's own extraction reads
 hold very differently (run 12).
 
-The RTL is frozen at commit ``aa377a4``. Every run from run 12 on is on
-that RTL.
+The RTL was frozen at commit ``aa377a4``. Runs 12 to 32 are on that RTL.
+The design changed three times after the freeze, each time for a reason
+that a sign-off report gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+     - Runs on it
+   * - ``7f1abb1``
+     - The bank read data is registered ahead of the energy add (RTL), and
+       the report latency goes from 46 to 47 cycles.
+     - Sign-off estimated a setup miss of 99.3 ps at SS on the bank read
+       path (DR-15, run 32).
+     - the partition rebuild (013-partition-rebuild.rst) and 33 on
+   * - ``ebbd6fc``
+     - Both reset synchronizer stages clear on reset and are read through
+       inverters (synthesis wrapper ``reset_sync``), and the top synthesis
+       keeps ``sweep_control``'s per-chain arrays one word a chain.
+     - The layout-to-RTL comparison read a set where the RTL has a reset,
+       and merged words hid the per-chain registers' names.
+     - 34 on
+   * - ``aea831b``
+     - Both stages of ``sync_cell`` are read through inverters (synthesis
+       wrapper).
+     - The second stage held the inverse of the RTL's ``stage2``, which the
+       layout-to-RTL comparison read as another next state.
+     - 36 on
+
+The last two change the mapped cells of wrappers whose RTL is unchanged.

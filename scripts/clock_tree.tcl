@@ -33,15 +33,15 @@ if {$level eq "rxss_chain"} {
   }
   read_db $::env(RXSS_ODB)
   read_sdc $root/constraints/rxss_chain_func.sdc
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  if {[info exists ::env(RXSS_SPEF)]} {
-    read_spef $::env(RXSS_SPEF)
-    set parasitics "extracted, [file tail $::env(RXSS_SPEF)]"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
+
+  # Read the sign-off run's extracted parasitics, as the check over both levels does
+  if {![info exists ::env(RXSS_SPEF)] || ![file exists $::env(RXSS_SPEF)]} {
+    fail_run "no sign-off parasitics of the partition, set RXSS_SPEF"
   }
-  puts "clock_tree: rxss_chain, [file tail $::env(RXSS_ODB)], SS corner, parasitics $parasitics"
+  if {[catch {read_spef $::env(RXSS_SPEF)} result]} {
+    fail_run "read_spef $::env(RXSS_SPEF): $result"
+  }
+  puts "clock_tree: rxss_chain, [file tail $::env(RXSS_ODB)], SS corner, parasitics $::env(RXSS_SPEF)"
 } else {
   # Flat top over both levels: the core tree from the top's port to every register, each lane tree to its partition
   set limits {core_clk {600 100}}
