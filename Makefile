@@ -232,7 +232,7 @@ signoff-top: gds-top
 .PHONY: help clean-flow
 
 help:
-	@echo "Flow targets: synth-chain place-chain abstract-chain ci-place synth-top place-top cts-top grt-top route-top gds-top signoff-top handoff clean-flow"
+	@echo "Flow targets: synth-chain place-chain abstract-chain ci-place synth-top place-top cts-top grt-top route-top gds-top signoff-top handoff pictures clean-flow"
 
 clean-flow:
 	rm -rf build/rxss_chain build/rxss_top
@@ -404,6 +404,18 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+# ---------------------------------------------------------------------------
+# Layout pictures
+# ---------------------------------------------------------------------------
+
+.PHONY: pictures
+
+pictures:
+	$(PYTHON_EXE) scripts/layout_picture.py $(call results,rxss_top)/6_final.odb $(call results,rxss_top)/6_final.gds \
+	  doc/images/rxss_top.png --keepout-name "PLL keep-out" --title "rxss_top, routed" --height 1100
+	$(PYTHON_EXE) scripts/layout_picture.py $(call results,rxss_chain)/6_final.odb $(call results,rxss_chain)/6_final.gds \
+	  doc/images/rxss_chain_routed.png --routing M3,M4,M5,M6 --title "rxss_chain, routed" --width 1000 --height 1250
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
