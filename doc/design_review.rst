@@ -221,18 +221,25 @@ review of concrete cases before its RTL was changed.
      - The top's routed ECO buffers every partition input whose edge exceeds
        250 ps (60 ps on ``scan_in[0]``) next to its pin, so the slow edge
        falls on a top cell that the top repairs. Flat timing counts slew and
-       capacitance misses.
-     - flat timing at SS and FF; runs/037
+       capacitance misses. The hand-off Liberty of both levels states a
+       320 ps slew limit on every input and a 5 fF load limit on every
+       output, and ``make handoff`` fails without them. The views that the
+       top's flow reads stay without limits, so that the released layouts
+       do not move, and the item stays open for them.
+     - flat timing at SS and FF; runs/037; ``make handoff``
    * - DR-17
      - A start taken in the cycle after the chains are disarmed leaves the
        top's credit count two above the partition's buffer, so a later
        field advances a chain past its last entry and a window can skip
        the chain in the cycle of a write into its full deskew buffer.
      - medium
-     - None yet. The case needs a start in one exact cycle after a sweep
-       whose last field is still arriving.
+     - None yet. A host that keeps the interface rules can reach it through
+       the register port alone: the start command's crossing waits for no
+       core state, so a write with the right phase is taken in the cycle
+       after the disarm. The report must have left the link by then.
      - ``make formal-deskew-skip`` (simulation of ``sweep_control`` and two
-       partitions)
+       partitions); ``eco/formal/deskew_skip_top_restart.sv`` (the whole
+       top driven at its ports)
    * - DR-18
      - A lane reset whose flush reaches the top in the cycle that the marker
        window closes, while another chain shows no marker, starts the reset

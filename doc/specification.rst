@@ -221,6 +221,11 @@ less those still in flight, and an advance never finds the buffer empty. The
 top clears a chain's count when the chain is disarmed, skipped or dropped,
 and when the partition reports a flush on ``aln_flush``.
 
+This holds from one sweep to the next. A start taken in any cycle after the
+chains are disarmed, the first such cycle included, leaves every chain's
+count equal to the entries in its deskew buffer less those in flight, and
+never above them.
+
 Marker window
 ~~~~~~~~~~~~~
 
@@ -268,6 +273,16 @@ credit, with the same effect as a skip: the remaining records of the
 field carry the chain error flag, and the chain searches again after half a
 field. The other chains go on without it, so one failed lane costs only its
 own chain's records.
+
+A lane can be reset at any time in a sweep, in the marker window and in the
+window of slot 0 included. A chain whose flush reaches the top in the cycle
+in which the marker window closes, or in any later cycle of the field, is
+dropped in that cycle. The top never starts it with a count of zero, so no
+stall of ``DROP_CYCLES`` is spent on its account and the other chains carry
+on unchanged. A chain whose flush arrives before the window closes no longer
+shows its marker and is skipped. Either way the chain loses the record of
+every slot whose window has not ended, which is all eight when the reset
+comes before the end of the window of slot 0.
 
 Deskew tolerance
 ~~~~~~~~~~~~~~~~
@@ -536,7 +551,8 @@ arrives there as a synchronous input.
    * - ``rst_lane_n[i]``
      - 60 ns
      - Flushes chain i's elastic buffer (both sides) and deskew buffer and
-       pulses ``aln_flush``. If chain i is aligned in a running field it is
+       pulses ``aln_flush``. If chain i is aligned in a running field, or is
+       being started in the cycle that the flush reaches the top, it is
        dropped, and its remaining records of that field carry the chain error
        flag. After the reset it searches for its next marker. Other chains go
        on.
