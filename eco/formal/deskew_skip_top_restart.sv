@@ -368,6 +368,17 @@ module deskew_skip_top_restart;
     end
     $display("restart top: second start taken in cycle %0d, the cycle after the chains were disarmed",
              second_take_cycle);
+
+    // With +fixed the credit count must keep chain 0 aligned in every field.
+    if ($test$plusargs("fixed")) begin
+      if (reached || flags[23:0] != 24'd0 || lost_entries != 0) begin
+        $display("restart top: FAIL, skip on a full buffer %0d, CHAIN_FLAGS %06h, %0d of chain 0's 16 entries not valid",
+                 reached, flags[23:0], lost_entries);
+        $fatal(1);
+      end
+      $display("restart top: chain 0 aligned in every field, CHAIN_FLAGS 000000, all 16 entries valid");
+      $finish;
+    end
     if (!reached) begin
       $display("restart top: FAIL, no skip met a write into a full buffer");
       $fatal(1);

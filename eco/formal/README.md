@@ -201,6 +201,26 @@ in that case the RTL itself departs from the specification, which expects
 000000. A case whose expected files follow the specification therefore fails
 on the RTL as well as on the mutant until DR-17 is corrected.
 
+## After the fix
+
+With `+fixed` the bench expects the corrected RTL of `eco/rtl.patch`
+instead. It then fails if a skip meets a write into a full buffer, if
+`CHAIN_FLAGS` is not 000000, or if any of chain 0's 16 entries is not valid.
+Runs with Icarus Verilog 13.0 printed:
+
+| RTL | run | second start taken | result |
+|---|---|---|---|
+| commit `3d841ae` | `+fixed` | cycle 5,548, the cycle after the disarm | `FAIL, skip on a full buffer 1, CHAIN_FLAGS 000001, 8 of chain 0's 16 entries not valid` |
+| commit `3d841ae` with `eco/rtl.patch` | `+fixed` | cycle 5,548 | `chain 0 aligned in every field, CHAIN_FLAGS 000000, all 16 entries valid` |
+| commit `3d841ae` with `eco/rtl.patch` | default | cycle 5,548 | `FAIL, no skip met a write into a full buffer` |
+
+`restart_case.py` is kept for the released model. With `eco/model.patch`
+the model takes a start marked for the end of a sweep itself, and the case
+`restart/disarm_plus_1` of `model/make_cases.py` replaces it. That case has
+the same streams and the same expected reports and dump, with both lane
+delays 10,272 ps longer and the start one line earlier, so that the
+testbench with seed 1 takes it in the cycle after the disarm.
+
 ## Not checked
 
 The top-level bench ran one lane phase and one cfg phase per take cycle, on
