@@ -9,20 +9,18 @@ and M9, so you connect it through its edge pins and its M9 straps. The
 ports and registers are described in the RXSS interface description, and
 the behaviour behind them in the RXSS specification.
 
-The block is not signed off. Every miss that is still open is listed at the
-end of this note with its figure.
+Both levels of the block are signed off by the ``make signoff`` run of
+release 1.1, whose release runs are still to be made. The items that stay
+open are listed at the end of this note, each with what it means for you.
 
 Figures and their runs
 ----------------------
 
-The figures in this note come from the release run, a ``make signoff`` in a
-clean clone of the repository. The partition was built there at commit
-``8bda23b`` and signed off with its constraints. The clone was then brought
-forward to ``9e265b2`` for the partition's release run, to ``c02df59`` for
-the top sign-off, and to ``2809443`` for the own checks and the hand-off
-views. The commits in between change only the top's flow files, the
-constraints, the run records and ``signoff/pending``. The folders below are
-those of the clone's ``build/``.
+The figures in this note come from the release run (run 38):
+``make signoff`` in a clean clone of commit ``89a0008`` with an empty build
+folder, and ``make handoff`` on the same databases. ``signoff run --record``
+and ``signoff run --release`` at each level are still to be run. The folders below are those of the clone's
+``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,47 +30,41 @@ those of the clone's ``build/``.
      - what it gives
    * - partition sign-off
      - ``signoff/rxss_chain_full``, ``signoff run`` on the partition in both
-       modes, with the constraints of ``8bda23b``
-     - the partition's timing, clocks, power and IR drop. SIGNOFF FAIL on
-       36 slews over the limit and on shift hold at three lane-core
-       crossings at TT and five at FF, which the shift constraints from
-       ``9e265b2`` on no longer time (see Exceptions in shift)
-   * - partition release run
-     - ``signoff/rxss_chain_release``, ``signoff run --release`` on the
-       partition with the constraints of ``9e265b2``
-     - SIGNOFF FAIL with 25 checks passed. Slack passes in both modes at
-       every corner (hold +4.2 ps at FF). Electrical fails on the 36 slews,
-       and the record check reads 21 exceptions and 276 excepted endpoints
-       against the 19 and 202 recorded in ``runs/signoff.csv``, because
-       the two shift cuts are newer than that record
+       modes inside ``make signoff``
+     - the partition's timing, clocks, power and IR drop. SIGNOFF PASS with
+       28 checks passed, the lock check included
    * - top sign-off
-     - ``signoff/rxss_top_full``, ``signoff run`` on the top in both
-       modes, with the constraints of ``c02df59``
+     - ``signoff/rxss_top_full``, ``signoff run`` on the top in both modes
+       inside ``make signoff``
      - the top's timing, port register clocks, power and IR drop. SIGNOFF
-       FAIL with 24 checks passed, among them slack in both modes (setup
-       +2.7 ps at SS, hold +10.4 ps at FF), routing, drc and lvs. Failed
-       are electrical (one slew), levels (the partition sign-off says
-       FAIL) and record, and open are rtl and clocks (see Open items)
+       PASS with 30 checks passed (the lock check included), among them slack in both modes (setup
+       +9.9 ps at SS, hold +10.7 ps at FF), electrical, levels, routing,
+       drc, lvs and rtl
+   * - release runs
+     - ``signoff run --release`` at each level on the same databases
+     - not run yet
    * - own checks
      - ``make -k own-checks`` inside ``make signoff``
-     - the reset checks on the RTL and on the partition's netlist passed.
-       The rest had not finished when this note was written
-   * - flat timing and floorplan
-     - ``scripts/flat_timing.tcl`` (the sessions of ``make check-flat``) on
-       both levels' sign-off netlists and SPEF, and
-       ``scripts/check_floorplan.tcl`` on the top's final database, run
-       apart from the own checks on the same data
+     - every own check passes: the reset checks on the RTL and the netlists,
+       scan shift, floorplan, Gray buses, clock trees, SLVT share, channels
+       and flat timing
+   * - flat timing
+     - ``make check-flat``, OpenSTA on both levels' sign-off netlists
+       (``layout/final.v``) and SPEF
      - timing across the partition pins in each mode at SS and FF, and the
-       scan chain trace of the routed top
+       slew and capacitance at every pin of both levels
    * - flat clocks
-     - OpenSTA sessions that read both levels' sign-off netlists
-       (``layout/final.v``) and SPEF as ``scripts/flat_design.tcl`` does,
-       with the derates removed, in each mode at SS and at FF
-     - the insertion from each clock port to every register
+     - ``make check-flat-clocks``, OpenSTA on the same flat design at SS in
+       ``func``
+     - the insertion from ``core_clk`` and each ``lane_rclk[i]`` to every
+       register of both levels
+   * - partition clock tree
+     - ``make check-clock-tree``, the partition's routed database with its
+       sign-off SPEF
+     - the insertion and skew inside the partition
    * - layout
-     - the top's final database (``rxss_top/results/asap7/rxss_top/base/6_final.odb``)
-       read back in OpenROAD, and the floorplan check of the release on
-       the placed top
+     - ``make check-floorplan`` on both levels' final databases
+       (``6_final.odb``), read back in OpenROAD
      - positions of the partitions, banks, pins, keep-out and supply straps,
        and the scan chains
 
@@ -88,9 +80,11 @@ Hand-off views
 sign-off parasitics of ``build/signoff/rxss_chain_full`` and
 ``build/signoff/rxss_top_full``, which must be newer than their database.
 It writes the views into ``build/handoff/`` and then reads every one of
-them back (``make handoff-check``): the checksums against the manifest, the
-abstracts, Liberty, netlist and SPEF of each level in OpenROAD and OpenSTA,
-and the GDS in KLayout.
+them back (``make handoff-check``). It compares the checksums with the
+manifest, reads the abstracts, Liberty, netlist and SPEF of each level in
+OpenROAD and OpenSTA, checks the pin limits of every Liberty view, times
+each stand-alone constraint file against the original constraints, and
+reads the GDS in KLayout.
 
 .. list-table::
    :header-rows: 1
@@ -113,10 +107,13 @@ and the GDS in KLayout.
      - abstract of the partition, supply pins on M6
      - ``read_lef``
    * - ``rxss_top_slow.lib``, ``rxss_top_fast.lib``
-     - timing models of the top at SS and FF (est. through the banks)
+     - timing models of the top at SS and FF (est. through the banks), with
+       ``max_transition`` 320 ps on every input pin and ``max_capacitance``
+       5 fF on every output pin
      - ``read_liberty``, one corner each
    * - ``rxss_chain_slow.lib``, ``rxss_chain_fast.lib``
-     - partition timing models
+     - timing models of the partition at SS and FF, with the same pin
+       limits
      - ``read_liberty``
    * - ``rxss_top.v``, ``rxss_chain.v``
      - final netlists without fill, tap and decap cells
@@ -127,42 +124,78 @@ and the GDS in KLayout.
      - ``read_spef`` on the linked netlist of the same level. When you time
        flat, read the partition's under each ``u_chain_*`` instance with
        ``read_spef -path``
+   * - ``rxss_*_func_slow.sdc``, ``rxss_*_func_fast.sdc``,
+       ``rxss_*_shift_slow.sdc``, ``rxss_*_shift_fast.sdc``
+     - stand-alone constraints of each level, mode and corner, with every
+       port reference written as a number
+     - ``read_sdc`` on the linked netlist with the Liberty and SPEF of the
+       same corner
    * - ``rxss_*_func.sdc``, ``rxss_*_shift.sdc``
-     - constraints of each level and mode
-     - ``read_sdc`` with ``RXSS_FLOW_SDC`` unset
+     - the sign-off constraints of each level and mode, as the block's
+       own runs read them
+     - ``read_sdc`` with ``RXSS_FLOW_SDC`` unset and the installed
+       sign-off command's ``sdc.tcl``
 
 ``MANIFEST.csv`` has one row for each file, with the level, the kind of
 view, the corner or mode, the file it was made from, the database of that
-level and its SHA-256, the commit, and the file's own SHA-256. ASAP7 has one
-set of extraction rules, so the three SPEF files of a level have the same
-checksum, and the corner comes from the Liberty that you read with them.
+level and its SHA-256, the commit, and the file's own SHA-256. The row of
+each Liberty view also names the pin limits that were added to it. ASAP7
+has one set of extraction rules, so the three SPEF files of a level have the
+same checksum, and the corner comes from the Liberty that you read with
+them.
 
-Use ``rxss_top_func.sdc`` for functional timing and ``rxss_top_shift.sdc``
-for scan shift. Both are in ps and fF, as the ASAP7 Liberty is. Read them
-with ``RXSS_FLOW_SDC`` unset. With it set, ``scan_en`` is left free in
-``func`` and the bounds on the synchronizer inputs are not applied, which
-is meant only for the flow. Both files source the sign-off command's
-``sdc.tcl`` (``/opt/signoff/sdc.tcl``), which provides ``at_mean_arrival``.
-The manifest lists that file with its checksum and does not copy it, so you
-need the installed command to read the SDC. Set the Tcl variable
-``clock_tree_built`` to 1 before you read an SDC on a routed netlist with
-propagated clocks, as ``scripts/flat_design.tcl`` does, so that the port
-delays count from the mean clock arrival at the registers. The top's SDC
-times each partition by its Liberty view and bounds no crossing inside it.
-When you time both levels flat, bound those crossings as
-``scripts/flat_design.tcl`` does (1.0 ns, and 0.8 ns on each Gray pointer
-bus), and in ``shift`` cut hold at the partitions' lane-core crossings as
-it does (see Exceptions in shift).
+The pin limits are the specification's slew limit and the load that the
+constraints put on every output. The views say what input edge the block
+was closed for and what load it was closed to drive, so your tool reports
+an input edge slower than 320 ps or an output load above 5 fF at the block's
+pins.
 
-The views of the release were made by ``make handoff`` in the release
-clone at commit ``2809443``, from both levels' final databases and the
-sign-off parasitics of the release run, and ``make handoff-check`` passed
-on them. The manifest names the commit ``2809443-dirty``, because the
-clone's ``runs/signoff.csv`` was rewritten during the release run, a
-record that no view is made from. The abstracts read 518.40 x 268.38 um
-with 685 signal pins for the top and 102.06 x 101.52 um with 188 for the
-partition, the netlists link 48,281 and 36,258 cells, and the top's GDS
-holds the partition eight times.
+For timing the block in your own flow, use the stand-alone constraints:
+``rxss_top_func_slow.sdc`` and ``rxss_top_func_fast.sdc`` for functional
+timing at SS and FF, and the ``shift`` files for scan shift. They are in ps
+and fF, as the ASAP7 Liberty is. The original constraints count the port
+delays of the result link, the register port and the scan ports from the
+mean clock arrival at the block's port registers (see Port budgets). In the
+stand-alone files that arrival is written as a number for the corner, the
+late arrival added to each ``-max`` delay and the early one to each
+``-min`` delay, timed on the final database with the sign-off parasitics.
+The header of each file names the reference pins and their arrivals. The
+files source nothing, so they need neither the installed sign-off command
+nor any Tcl variable. The partition's ``shift`` files hold the test enables
+of its clock gates at 0, because OpenSTA passes no rising edge through an
+ASAP7 clock gate whose test enable is held at 1. ``make handoff-check``
+times every stand-alone file against the original constraints on the same
+database and parasitics, and requires all 588 timing figures of the
+partition and all 2,574 of the top to agree within 0.05 ps.
+
+The original constraints ``rxss_top_func.sdc`` and ``rxss_top_shift.sdc``
+are those that sign-off reads. Read them with ``RXSS_FLOW_SDC`` unset. With
+it set, ``scan_en`` is left free in ``func`` and the bounds on the
+synchronizer inputs are not applied, which is meant only for the flow. Both
+files source the sign-off command's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``),
+which provides ``at_mean_arrival``. The manifest lists that file with its
+checksum and does not copy it, so you need the installed command to read
+them. Set the Tcl variable ``clock_tree_built`` to 1 before you read one on
+a routed netlist with propagated clocks, as ``scripts/flat_design.tcl``
+does, so that the port delays count from the mean clock arrival at the
+registers.
+
+The top's constraints time each partition by its Liberty view and bound no
+crossing inside it. When you time both levels flat, bound those crossings
+as ``scripts/flat_design.tcl`` does (1.0 ns, and 0.8 ns on each Gray pointer
+bus), and in ``shift`` cut hold at the partitions' lane-core crossings as it
+does (see Exceptions in shift).
+
+The views of release 1.1 were made by ``make handoff`` in the release clone
+at commit ``89a0008``, from both levels' final databases and the sign-off
+parasitics of the release run. ``make handoff-check`` gave
+``handoff-check: PASS`` on them. The manifest names the commit
+``89a0008-dirty``, because the own Gray bus check of ``make signoff`` rewrites
+``doc/gray_buses.rst`` in the tree, and has 30 rows, the 28 views and the
+installed ``sdc.tcl`` once for each level. The abstracts read
+518.40 x 268.38 um with 685 signal pins for the top and
+102.06 x 101.52 um with 188 for the partition, the netlists link 48,357
+and 36,545 cells, and the top's GDS holds the partition eight times.
 
 Outline
 -------
@@ -174,7 +207,7 @@ eight banks stand in one row along the spine, each with its pins toward its
 pipeline: banks 0 to 2 are mirrored (MY) with their pins on the east side,
 and banks 3 to 7 are unrotated with their pins on the west side. The
 coordinates below follow from ``flow/rxss_top/layout.tcl`` and were read
-back from the release's final database (layout).
+back from the top's final database of the release run (layout).
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +275,7 @@ y = 162.7 um to the north edge (72.1 x 105.7 um) is kept free for the node
 PLL and its supply filter. The block has no cells, no routing on any layer
 and no supply shape there. The layout script puts a placement blockage and
 a routing obstruction on every routing layer over it, and the floorplan
-check of the release found 0 cells and 0 supply shapes in it. The M9 straps
+check of the release run found 0 cells and 0 supply shapes in it. The M9 straps
 that run into it stop at y = 161.7 um, and the M8 straps north of its south
 edge stop 3 to 6 um west of it.
 
@@ -260,7 +293,7 @@ below (chains 4 to 7) the lane pins of partition i, so each lane crosses
 only the strip between the die edge and its partition. ``core_clk`` enters
 on the east edge just south of the PLL keep-out, and every other pin is on
 the west edge. The positions below follow from ``flow/rxss_top/layout.tcl``
-and the partition's abstract, and were read back from the release's final
+and the partition's abstract, and were read back from the release run's final
 database (layout), 685 signal pins in all.
 
 North edge (y = 268.38 um), M5, 68 pins a chain. Within a chain the pins of
@@ -417,27 +450,27 @@ the top sign-off and, for the lanes, of the partition sign-off.
    * - ``core_clk``
      - func
      - 64
-     - 507.1
-     - 332.2
-     - 52.8 ps, ``u_ranker/list_beam[403]``
+     - 511.5
+     - 335.2
+     - 8.6 ps, ``u_link/dump_address[0]``
    * - ``cfg_clk``
      - func
      - 88
-     - 1024.8
-     - 578.3
-     - 6.2 ps
+     - 1028.7
+     - 582.5
+     - 10.4 ps, ``u_registers/cfg_rdata[25]``
    * - ``scan_clk``
      - shift
      - 150
-     - 909.1
-     - 597.3
-     - 104.3 ps, ``u_registers/cfg_rdata[30]``
+     - 929.1
+     - 619.9
+     - 81.1 ps, ``u_registers/cfg_rdata[25]``
    * - ``lane_rclk[i]``
      - func
      - 66 in partition i
-     - 136.4
-     - 81.8
-     - 2.5 ps, not needed for balancing
+     - 135.4
+     - 81.5
+     - 2.3 ps, not needed for balancing
 
 The ``cfg_clk`` tree is about as long as the core tree, because a delay
 chain balances it to the core tree for ``shift``, where both carry
@@ -445,88 +478,54 @@ chain balances it to the core tree for ``shift``, where both carry
 ``func``.
 
 The insertion from each clock port to every register of both levels is
-below, from the flat clocks sessions without on-chip variation. The banks
-are listed apart (est.), since they are not in the skew.
+below, from the flat clocks check at SS in ``func``. The banks are listed
+apart (est.), since they are not in the skew.
 
 .. list-table::
    :header-rows: 1
 
    * - clock port
-     - mode
      - registers
-     - SS (ps)
-     - FF (ps)
+     - insertion at SS (ps)
    * - ``core_clk``
-     - func
      - the top's own, 6,673
-     - 474.2 to 572.2
-     - 307.8 to 386.3
+     - 485.7 to 557.6
    * - ``core_clk``
-     - func
      - ``u_chain_0`` to ``u_chain_3`` (north), 9,958 each
-     - 460.8 to 538.4
-     - 316.1 to 381.5
+     - 485.6 to 553.3
    * - ``core_clk``
-     - func
      - ``u_chain_4`` to ``u_chain_7`` (south), 9,958 each
-     - 460.6 to 538.3
-     - 316.0 to 381.3
+     - 483.1 to 551.6
    * - ``core_clk``
-     - func
      - all of the above, skew
-     - 460.6 to 572.2, 111.6
-     - 307.8 to 386.3, 78.5
+     - 483.1 to 557.6, 74.5
    * - ``core_clk``
-     - func
      - bank clock pins, 8 (est.)
-     - 498.5 to 556.2
-     - 326.4 to 374.4
+     - 509.1 to 569.2
    * - ``lane_rclk[i]``
-     - func
      - lane registers of partition i, 605 each
-     - 129.5 to 145.4, skew at most 15.9
-     - 77.5 to 87.8, skew at most 10.2
-   * - ``cfg_clk``
-     - func
-     - the top's register file, crossing and cfg reset synchronizer, 163
-     - 1001.1 to 1052.0, skew 50.9
-     - 566.3 to 595.8, skew 29.5
-   * - ``scan_clk``
-     - shift
-     - the top's registers on the cfg tree, 163
-     - 982.8 to 1035.2
-     - 553.1 to 583.2
-   * - ``scan_clk``
-     - shift
-     - the top's other registers, 6,673
-     - 862.1 to 968.8
-     - 566.9 to 652.0
-   * - ``scan_clk``
-     - shift
-     - core registers of the partitions, 9,958 each
-     - 848.5 to 935.1
-     - 575.2 to 647.2
-   * - ``scan_clk``
-     - shift
-     - lane registers of the partitions, through their ``scan_clk`` pins,
-       605 each
-     - 215.0 to 536.6
-     - 134.8 to 355.6
+     - 127.8 to 144.7, skew at most 16.7
 
 The specification's limits are 600 ps of insertion and 100 ps of skew for
 ``core_clk`` over both levels, and 350 ps and 80 ps for each lane clock.
-The lane clocks meet theirs. ``core_clk`` meets the insertion limit and
-misses the skew limit by 11.6 ps at SS, because the latest of the top's own
-registers sees the edge at 572.2 ps, 33.8 ps after the latest partition
-register. It meets both limits at FF. In ``shift`` the lane registers of
-each partition get ``scan_clk`` 0.3 to 0.7 ns ahead of its core registers,
-which the lockup latches in the scan chains absorb (see Scan).
+Both are met. The latest register is one of the top's own
+(``u_ranker/list_valid[4]``, 557.6 ps) and the earliest lies in the deskew
+buffer of ``u_chain_7`` (483.1 ps). The release run measures the trees over
+both levels at SS in ``func`` only. It does not measure them at FF, nor the
+``cfg_clk`` and ``scan_clk`` trees over both levels, whose means at the port
+registers are in the table above. In ``shift`` the lane registers of each
+partition get ``scan_clk`` through the partition's ``scan_clk`` pin, ahead
+of its core registers, and the lockup latches in the scan chains absorb the
+difference (see Scan). Flat timing in ``shift`` passes at SS and FF.
 
 The partition's own tree, from its pins to its registers, is that of the
 partition sign-off (mean at the port registers, SS and FF): ``core_clk``
-218.9 and 137.8 ps, ``lane_rclk`` 136.4 and 81.8 ps, and ``scan_clk`` in
-``shift`` 216.3 and 135.8 ps, with 58.1 ps of skew over its core registers
-at SS. The top balances its trunk to these.
+222.0 and 138.2 ps, ``lane_rclk`` 135.4 and 81.5 ps, and ``scan_clk`` in
+``shift`` 218.7 and 135.9 ps. The partition clock tree check reads
+``core_clk`` at 196.0 to 249.7 ps over the partition's core registers at SS
+(53.7 ps of skew, against the specification's 250 ps inside a partition)
+and ``lane_rclk`` at 127.3 to 143.5 ps (16.1 ps). The top balances its trunk
+to these.
 
 Port budgets
 ------------
@@ -643,8 +642,8 @@ nothing. The ASAP7 Liberty conditions the D hold check on SE being low,
 which OpenSTA does not read, and ``make formal-scan-flop`` proves from the
 Liberty function that the scan flop ignores D while SE is 1. If you time the
 block in ``shift`` with constraints of your own, make the same cuts, or you
-will see hold misses on those D pins. Without the cut the partition
-sign-off read down to -13.0 ps at FF on five of them.
+will see hold misses on those D pins. Without the cut, the partition
+sign-off of release 1.0 read down to -13.0 ps at FF on five of them.
 
 Resets
 ------
@@ -743,14 +742,14 @@ the analysis, so its total is an estimate.
      - run
    * - ``rxss_top``
      - func
-     - 289.1 (est.), of which 218.5 for the eight partitions at 27.32
+     - 290.0 (est.), of which 219.5 for the eight partitions at 27.43
        each, 54.6 for the banks (est.) and 16.0 for the top's own cells
-     - 1.91% and 1.85% against 2.5% (est.)
+     - 1.92% and 1.86% against 2.5% (est.)
      - top sign-off, power and ir
    * - ``rxss_chain``
      - func
-     - 27.32, of which 7.97 in the clock tree
-     - 0.326% and 0.334% against 0.5%
+     - 27.43, of which 8.08 in the clock tree
+     - 0.378% and 0.369% against 0.5%
      - partition sign-off, power and ir
    * - either level
      - shift
@@ -759,8 +758,8 @@ the analysis, so its total is an estimate.
      - no run gives shift activity
 
 The worst top drops lie inside ``u_chain_3`` on VDD and ``u_chain_4`` on
-VSS. Added to the partition's own, they give at most 2.23% on VDD and
-2.18% on VSS over both levels (est.), within the 3% rail budget.
+VSS. Added to the partition's own, they give at most 2.29% on VDD and
+2.23% on VSS over both levels (est.), within the 3% rail budget.
 
 Scan
 ----
@@ -803,10 +802,12 @@ chain, because the kit has no scan flop with an asynchronous reset.
      - 1,706
      - 0
 
-The partition's chain lengths come from its placement in the release run
-(``rxss_chain/flow.log``), and the top's from the floorplan check of the
-release at placement, which found all 6,830 of the top's scan flops in
-chains 8 to 11, each ending on a core register. ``flow/scan.tcl`` stitches
+The chain lengths come from the floorplan check of the release run on both
+levels' final databases, which found all 10,557 of the partition's scan
+flops in its chains 0 to 3 and all 6,830 of the top's in chains 8 to 11,
+each chain ending on a core register. The scan shift check of the release
+run shifts zeros, ones and random bits through every chain of both levels'
+final netlists. ``flow/scan.tcl`` stitches
 the chains, and ``flow/rxss_top/place.tcl`` stitches chains 8 to 11 after
 global placement.
 
@@ -830,82 +831,62 @@ and ``scan_en`` low), because the modes are ``func`` and ``shift``.
 Open items
 ----------
 
-The open items below are those of ``signoff/pending`` at commit
-``2809443``, with the figures of the release run. Each row says what it
+``signoff/pending`` is empty at commit ``89a0008``, and both levels are
+signed off. The items below stay open in release 1.1. Each row says what it
 means for you.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure
+     - cause
      - what it means for you
-   * - ``rxss_top:electrical:slew/*``
-     - one pin over 320 ps at SS in both modes, ``place6861/Y`` at
-       330.1 ps, a buffer on the static ``ctl_slot_length`` bus into
-       ``u_chain_5`` to ``u_chain_7`` (top sign-off)
-     - none at the ports. The bus is static during a sweep, and the top's
-       timing counts with this slew
-   * - ``rxss_top:clocks``
-     - ``core_clk`` port skew 52.8 ps at SS against 50 ps, on
-       ``u_ranker/list_beam[403]``, one of the 64 port registers
-       (559.8 ps against a mean of 507.1 ps). It is 48.3 ps at TT and
-       45.6 ps at FF (top sign-off)
-     - the top's own timing of the port paths counts with this arrival and
-       passes, so the port budgets stand
-   * - ``rxss_top:rtl``
-     - every output and every register's reset is proved equal to the
-       RTL, but 164 of 6,975 register next states (the second stages of
-       the status synchronizers in ``u_crossing`` among them) and 23 of
-       1,520 partition and bank inputs (``aln_advance`` of every
-       partition among them) read as different. The synchronizer cell's
-       second stage holds the inverse of the RTL's ``stage2`` under that
-       name (top sign-off)
-     - the final netlist passes equivalence with the synthesized one and
-       the netlist simulation, so nothing at the ports is known to differ
-   * - ``core_clk_two_level``
-     - 460.6 to 572.2 ps at SS, skew 111.6 ps, against 600 ps and
-       100 ps. The eight partitions lie within 460.6 to 538.4 ps and the
-       top's own registers reach 572.2 ps. At FF it is 307.8 to 386.3 ps,
-       skew 78.5 ps (flat clocks, read as ``make check-flat-clocks`` reads
-       it)
-     - none at the ports. Your tree balances to the port register means
-       under Clocks
-   * - ``flat_timing``
-     - ``func`` at SS misses setup by 7.2 ps and 2.4 ps on two paths from
-       ``scan_in[7]`` and ``scan_in[5]`` to the first scan flop of
-       ``u_chain_7`` and ``u_chain_5``, with hold +7.5 ps. ``func`` at FF
-       passes (hold +2.9 ps). ``shift`` misses hold by 21.9 ps at SS on 22
-       endpoints, none of them across a partition pin, and by 8.7 ps at
-       FF on 4, the worst from ``scan_in[0]`` to the first scan flop of
-       ``u_chain_0`` (flat timing)
-     - in ``func`` those two scan inputs have up to 7.2 ps less than their
-       0.45 ns budget. In ``shift`` hold ``scan_in`` at least 8.7 ps past
-       the edge instead of 0, and note that shift hold inside the block is
-       not yet met flat
-   * - ``floorplan_check``
-     - on the routed top every layout item passes, but the chain trace
-       finds 0 flops in chains 8 to 10, because a hold buffer
-       (``HB4xp67``) now follows ``scan_in[8]`` and the trace looks
-       through ``BUF`` cells only. Chain 11 reads 1,706 flops with core
-       ends. On the placed top every chain passed (flat timing and
-       floorplan)
-     - none at the ports. The scan chains are as listed under Scan
-   * - ``rxss_chain:electrical:slew/*``
-     - 36 pins over 320 ps at SS (worst ``u_deskew/_6464_/A``, 335.3 ps),
-       33 at TT and 40 at FF (partition sign-off and partition release
-       run)
-     - none at the ports. Every one lies inside the deskew buffer, at most
-       15.3 ps over, and the partition's timing counts with these slews
+   * - DR-17, a start right after the disarm
+     - A start taken in the cycle after the chains are disarmed leaves the
+       top's credit count two above a partition's deskew buffer, and a
+       later window can skip the chain in the cycle of a write into its
+       full buffer. The start command's crossing waits for no core state,
+       so a write of ``COMMAND`` with the right phase of ``cfg_clk`` is
+       taken in that cycle. A simulation of the whole top driven only at
+       its ports shows chain 0 losing a field (``CHAIN_FLAGS`` 000001 where
+       the specification expects 000000)
+     - A host that writes a start without waiting for ``SWEEP_RUNNING`` to
+       read 0 can, with one exact phase, lose a chain for a field. A host
+       that reads ``SWEEP_RUNNING`` as 0 in ``STATUS`` before it writes the
+       start cannot hit the cycle, because the status synchronizer, the
+       read and the command crossing take about seven ``cfg_clk`` cycles
+   * - DR-18, a lane reset in the window's closing cycle
+     - A lane reset whose flush reaches the top in the cycle that the
+       marker window closes, while another chain shows no marker, starts
+       the reset chain with a count of zero and stalls the field, which
+       overflows the deskew buffers of the early chains. The specification
+       drops the reset chain at once (the specification, Skipping and
+       dropping)
+     - A lane reset during a sweep can, in one exact core cycle, cost other
+       chains their records of that field, with their deskew overflow
+       flags set in ``CHAIN_FLAGS``. No workaround at the ports has been
+       checked
+   * - partition mutants 6 and 27
+     - Each differs from the RTL only in the case of DR-18 (mutant 6) or
+       DR-17 (mutant 27), where the RTL departs from the specification, so
+       no case that follows the specification catches them
+     - none beyond DR-17 and DR-18
+   * - DR-16, for the views that the top's flow reads
+     - The partition's Liberty views that the top was built on give scalar
+       checks at the input pins, written without an input slew, and no slew
+       or load limit. They stay as released, so that the released layouts
+       do not move. The top's routed ECO buffers every slow partition input
+       at its pin, and flat timing checks both levels together with no slew
+       or capacitance miss
+     - In the top, 170 of the 742 partition output nets load the partition
+       above 5 fF (largest 25.4 fF, ``u_chain_7/rec_data[46]``, SS
+       parasitics of the release run). If you time the top on the
+       partition's hand-off view, your tool reports these as capacitance
+       misses at the partition pins. Flat timing with the partition's
+       netlist and SPEF times them at their real loads
+   * - the top's own cell count
+     - 42,890 synthesized cells of its own, about three times the planned
+       16,000, mainly in the ranker, the bank pipelines and the crossbar
+     - none at the ports
 
-The release run also failed two checks that ``signoff/pending`` does not
-list. The top's levels check fails because the partition sign-off says
-FAIL, and the record check of both levels fails because ``runs/signoff.csv``
-still holds the figures of earlier layouts (the top's setup slack, for
-example, is recorded as -99.3 ps). Neither changes what you see at the
-ports.
-
-Two more items do not change what you see at the ports either. Mutants 6
-and 27 of the partition have no test that catches them yet, and the top's
-own cell count (48,265 placed cells in the top sign-off) is about three
-times the planned 16,000.
+DR-17 and DR-18 are to be fixed by a functional ECO in a later release.

@@ -221,6 +221,17 @@ file named in the last column.
      - 48,341 own after the ECO, 36,545 partition
      - die 139,128
      - 037-flat-boundary.rst
+   * - 38
+     - both levels, release 1.1 from a clean clone of ``89a0008``
+     - ``make signoff``, ``make handoff``, ``signoff run --record``
+     - +9.9 (top), +34.4 (partition)
+     - 0
+     - +10.7 (top), +8.0 (partition)
+     - 0
+     - 0
+     - 48,341 own after the ECO, 36,545 partition
+     - die 139,128
+     - 038-release-1.1.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

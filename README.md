@@ -11,65 +11,82 @@ hardened once and placed eight times in the top `rxss_top`.
 
 ![rxss_top routed](doc/images/rxss_top.png)
 
-The picture shows the routed top on M2 to M9 (`scripts/layout_picture.py`):
-the eight partitions in two rows, the spine between them with the banks and
-the top's logic, the M8 and M9 supply mesh, and the PLL keep-out at the
-northeast corner. The routed partition is in
+The picture shows the routed top as `make pictures` draws it
+(`scripts/layout_picture.py`). The eight partitions and the eight banks are
+outlined with their instance names and orientations, the top's own cells in
+the spine are coloured by module, the placement blockages are hatched, the
+PLL keep-out at the northeast corner is marked, and the pins are labelled on
+their edges. Routing on M3 to M7 is drawn faintly, and the M8 and M9 supply
+mesh is left out. The routed partition is in
 `doc/images/rxss_chain_routed.png`.
 
-**A clean `make signoff` gives SIGNOFF PASS at both levels, and every own
-check passes.** Run 37 (`runs/037-flat-boundary.rst`) ran
-`make signoff` in a clean clone with an empty build folder on the flow and
-checks of commit `953c80b`: `rxss_chain` passes 27 checks and `rxss_top` 29,
-and the own checks (reset on the RTL and the netlists, scan shift through
-every chain, floorplan, the 16 Gray buses, core_clk and lane_rclk over both
-levels, SLVT share, channels, and flat timing with slews at SS and FF in
-both modes) pass. That is the project's definition of signed off. Two RTL
-faults in corner cases that the testbench does not reach stay open (DR-17
-and DR-18 in `doc/design_review.rst`, and the open items below).
+**Both levels are signed off, and release 1.1 is being cut from commit
+`89a0008`.** Its release run (run 38, `runs/038-release-1.1.rst`) ran
+`make signoff` in a clean clone of that commit with an empty build folder,
+placed beside the locked limits: `rxss_chain` gives SIGNOFF PASS with 28
+checks passed and `rxss_top` SIGNOFF PASS with 30, the lock check included,
+and every own check passes (reset on the RTL and the netlists, scan shift
+through every chain, floorplan, the 16 Gray buses, the partition's clock
+tree, core_clk and lane_rclk over both levels, SLVT share, channels, and
+flat timing with slews at SS and FF in both modes). `make handoff` on the
+same databases passes its read-back (`handoff-check: PASS`). The
+record and release runs on the same databases (`signoff run --record`, then
+`signoff run --release`, at each level) have not been made yet, so 1.1 is
+not released, and the last release verdict on file is still that of 1.0
+(`doc/release.rst`). Two RTL faults in corner cases that the testbench does
+not reach stay open, and so do the other items listed under Open items
+below. The integration notes tell you how to place the block in a chip.
 
 ## Targets and results
 
-Figures come from run 37, the clean `make signoff` on the flow of commit
-`953c80b` (`runs/037-flat-boundary.rst`), unless the source says otherwise.
-The partition's routed database and views in run 37 are identical to run
-36's. The banks have a typical-only view, so every figure through them is an
-estimate.
+Every figure below comes from the release run (run 38) unless the source
+says otherwise. The banks have a typical-only view, so every figure through
+them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | partition +34.4 ps; top +9.9 ps | `make signoff`, run 37 |
-| hold at SS and FF, both modes | met | partition +8.0 ps; top +10.7 ps | `make signoff`, run 37 |
-| beam report latency | 2,200 cycles | 47 cycles | bench `workload` |
-| sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` |
-| deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench at `622dbcb`, specification |
-| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 113.1 ps, 11.9 ps; read 120.5 ps, 21.3 ps (flat) | `make check-gray`, run 37, `doc/gray_buses.rst` |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 483.1 to 557.6 ps, 74.5 ps | `make check-flat-clocks`, run 37 |
-| core_clk inside the partition | 250 ps | 157.6 to 215.9 ps, skew 58.3 ps (placement estimate) | `make check-clock-tree`, run 37 |
-| lane_rclk insertion, skew | 350 ps, 80 ps | 127.8 to 144.7 ps, at most 16.7 ps | `make check-flat-clocks`, run 37 |
-| core_clk port skew at the top's port registers | 50 ps | 8.6 ps at SS | `make signoff`, run 37 |
-| starting utilization, partition | 58% | 57.4% of the placed netlist | `make check-floorplan`, run 37 |
-| outline | 10,400 um2 partition, 139,500 um2 top | 10,361 um2 (102.06 x 101.52 um); 139,128 um2 (518.4 x 268.38 um) | `signoff run` goals |
-| top channels | 12 um | 9.83 to 10.26 um | `make check-channels`, run 37 |
-| SLVT share | 32% | 12.0% over the whole design, 20.9% of the top's own cells | `make check-slvt`, run 37 |
-| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38%; top 1.92% VDD, 1.86% VSS | `make signoff`, run 37 |
-| slew at SS | 320 ps | no pin over at either level, nor at the partition pins in flat timing | `make signoff`, run 37 |
-| flat timing, SS and FF, both modes | met | func setup +13.2 ps at SS, hold +8.0 ps at FF; shift hold +8.0 ps at FF, +20.3 ps at SS | `make check-flat`, run 37 |
-| power, workload at TT | | partition 27.43 mW; top 290.0 mW, of which the banks 274.0 mW (estimate) | `make signoff`, run 37 |
-| partition cells | about 26,000 | 32,563 synthesized, 36,545 placed | run 36 |
-| top cells of its own | about 16,000 | 42,890 synthesized, 48,072 placed, 357 added by the routed ECO | runs 36 and 37 |
-| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 100% and 99.5% | `make signoff`, run 37 |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, two open | `make signoff`, run 37 |
+| core clock, setup at SS | 1.0 GHz | partition +34.4 ps; top +9.9 ps | `make signoff` |
+| hold at SS and FF, both modes | met | partition +8.0 ps; top +10.7 ps | `make signoff` |
+| beam report latency | 2,200 cycles | 47 cycles | bench `workload` in `make signoff` |
+| sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` in `make signoff` |
+| deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench in `make signoff`; the 16 and 17 entry runs are the bench's at `622dbcb` |
+| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 113.1 ps, 11.9 ps; read 120.5 ps, 21.3 ps (flat) | `make check-gray`, the Gray bus report |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 483.1 to 557.6 ps, 74.5 ps | `make check-flat-clocks` |
+| core_clk inside the partition | 250 ps | 196.0 to 249.7 ps, skew 53.7 ps, on the sign-off parasitics | `make check-clock-tree` |
+| lane_rclk insertion, skew | 350 ps, 80 ps | 127.8 to 144.7 ps, at most 16.7 ps | `make check-flat-clocks` |
+| core_clk port skew at the top's port registers | 50 ps | 8.6 ps at SS | `make signoff` |
+| starting utilization, partition | 58% | 57.4% of the placed netlist | `make check-floorplan` |
+| outline | 10,400 um2 partition, 139,500 um2 top | 10,361 um2 (102.06 x 101.52 um); 139,128 um2 (518.4 x 268.38 um) | `make signoff`, goals |
+| top channels | 12 um | 9.83 to 10.26 um | `make check-channels` |
+| SLVT share | 32% | 12.0% over the whole design, 20.9% of the top's own cells | `make check-slvt` |
+| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38% VDD, 0.37% VSS; top 1.92% VDD, 1.86% VSS (estimate) | `make signoff` |
+| slew at SS | 320 ps | no pin over at either level, nor at the partition pins in flat timing | `make signoff`, `make check-flat` |
+| flat timing, SS and FF, both modes | met | func setup +13.2 ps at SS, hold +8.0 ps at FF; shift hold +20.3 ps at SS, +8.0 ps at FF | `make check-flat` |
+| power, workload at TT | | partition 27.43 mW; top 290.0 mW (estimate), of which 219.5 mW in the eight partitions, 54.6 mW in the banks and 16.0 mW in the top's own cells | `make signoff` |
+| partition cells | about 26,000 | 32,563 synthesized, 36,545 in the routed layout | `make signoff` |
+| top cells of its own | about 16,000 | 42,890 synthesized, 48,341 in the routed layout | `make signoff` |
+| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 100% and 99.5% | `make signoff` |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, two open | `make signoff` |
+
+The partition's clock tree check reads the sign-off parasitics from release
+1.1 on. Before, it read the routed database with placement estimates, and
+the figure of 157.6 to 215.9 ps (run 37) was not a routed figure.
 
 ## RTL freeze
 
-The RTL was frozen at commit `aa377a4`. It was changed once after the
-freeze, at commit `7f1abb1`: the bank read data is registered ahead of the
-energy add, because sign-off estimated a setup miss of 99.3 ps at SS on
-that path (DR-15 in the design review, runs/032). The record path takes
-seven cycles, the budget's limit, and the bench's report latency went from
-46 to 47 cycles. Coverage is checked in CI (`make ci`). An RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit `aa377a4`. The design changed three times after
+the freeze, each time for a reason that a sign-off report gave (the table of
+runs gives the runs on each):
+
+| commit | change | reason |
+|---|---|---|
+| `7f1abb1` | The bank read data is registered ahead of the energy add (RTL). The record path takes seven cycles, the budget's limit, and the report latency goes from 46 to 47 cycles. | Sign-off estimated a setup miss of 99.3 ps at SS on the bank read path (the design review, DR-15). |
+| `ebbd6fc` | Both stages of the reset synchronizer clear on reset and are read through inverters (synthesis wrapper of `reset_sync`). | The layout-to-RTL comparison read a set where the RTL has a reset. |
+| `aea831b` | Both stages of `sync_cell` are read through inverters (synthesis wrapper). | The second stage held the inverse of the RTL's `stage2`. |
+
+The last two change only the cells that the wrappers map to, not the RTL.
+Coverage is checked in CI (`make ci`). An RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
 ## Using the repository
 
@@ -88,7 +105,8 @@ Debian packages that the project uses on top of those tools.
 | `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour, a buffer beside every partition input pin with a slow edge, then repair in func and shift on its own extraction and an incremental route, up to three rounds while misses remain) and the merged GDS |
 | `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
 | `make own-checks` | the project's own checks, four at a time: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with slews and both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest, each read back in OpenROAD, OpenSTA and KLayout |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest: GDS, LEF, netlists, sign-off SPEF, Liberty at SS and FF with a 320 ps slew limit on every input and a 5 fF load limit on every output, the sign-off constraints, and stand-alone constraints for each mode and corner with their port references as numbers. Each view is read back in OpenROAD, OpenSTA and KLayout, and each stand-alone constraint file is timed against the original |
+| `make pictures` | the layout pictures in `doc/images/` from both levels' final databases and GDS |
 | `make formal` | the formal proofs in `tests/formal/` (the command crossing, the mutants that no legal input reaches, and the scan flop in shift that the shift constraints' crossing cuts rest on) |
 | `python3 model/make_cases.py` | regenerates every case in `tests/cases/` |
 | `python3 model/test_model.py` | the reference model's self-test |
@@ -110,31 +128,46 @@ them: a run that reads both the old and the new files fails.
 | `flow/` | ORFS configuration and the Tcl of each level, and the hand-off views |
 | `scripts/` | the own checks, the CI steps, the bump table and the layout pictures |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification, interface, verification plan, design review, integration notes, Gray bus report |
+| `doc/` | specification, interface, verification plan, design review, integration notes, release notes, Gray bus report, layout pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-`signoff/pending` is empty. What stays open:
+`signoff/pending` is empty, and both levels are signed off. What stays open
+in release 1.1:
 
 - DR-17: a start taken in the cycle after the chains are disarmed leaves the
-  top's credit count two above a partition's deskew buffer, and a later
-  window can skip the chain in the cycle of a write into its full buffer.
-  `make formal-deskew-skip` reaches it in a simulation of `sweep_control`
-  and two partitions. Whether the full top can take a start in that cycle
-  was not checked, and no RTL fix has been made.
+  top's credit count two above a partition's deskew buffer. A later field
+  then advances the chain past its last entry, and a window can skip the
+  chain in the cycle of a write into its full buffer. A host that keeps the
+  interface rules can reach it through the register port alone, because the
+  start command's crossing waits for no core state. A simulation of the
+  whole top driven only at its ports shows it (chain 0 loses a field). It is
+  not fixed in 1.1.
 - DR-18: a lane reset whose flush reaches the top in the cycle that the
   marker window closes, while another chain shows no marker, stalls the
   field and overflows the early chains' deskew buffers, where the
   specification drops the reset chain at once. It was reached in a
-  simulation of the top on `1c30f99`; the reference model refuses a reset
-  before the window of slot 0, so there is no case in `tests/cases`.
-- Mutants: partition survivors 6 and 27 differ from the RTL only in those
-  two cases, so no case that follows the specification catches them and no
-  proof can exclude them (`doc/verification.rst`).
-- The partitions' Liberty views have no slew limit and scalar checks at
-  their input pins. The top's routed ECO buffers slow partition inputs at
-  their pins, and flat timing checks the result, but the top's earlier
-  stages do not see those edges.
+  simulation of the top on `1c30f99`. The reference model refuses a reset
+  before the window of slot 0, so there is no case in `tests/cases`. It is
+  not fixed in 1.1.
+- Mutants: partition survivors 6 and 27 each differ from the RTL only in one
+  of those two cases, where the RTL departs from the specification and the
+  mutant does not. No case that follows the specification catches them, and
+  no proof can exclude them (the verification plan, Mutation runs and
+  formal proofs).
+- DR-16, for the views that the top's flow reads: the partition's Liberty
+  views give scalar checks at the input pins, written without an input slew,
+  and no slew or load limit. The top's routed ECO buffers slow partition
+  inputs at their pins, and flat timing checks the result, but the top's
+  earlier stages do not see those edges. The hand-off Liberty of both levels
+  does state the limits (320 ps on every input, 5 fF on every output). In
+  the top, 170 of the 742 partition output nets load the partition above
+  5 fF (largest 25.4 fF, `u_chain_7/rec_data[46]`, SS parasitics of the
+  release run). Flat timing checks them at their real loads and finds no
+  slew or capacitance miss, but a tool that times the top on the
+  partition's hand-off view will report them.
 - The top's own cell count is three times the plan, mainly in the ranker,
-  the bank pipelines and the crossbar (`runs/002-top-synthesis.rst`).
+  the bank pipelines and the crossbar (the record of run 2).
+
+DR-17 and DR-18 are to be fixed in a later release by a functional ECO.
