@@ -18,8 +18,8 @@ Figures and their runs
 
 The figures in this note come from the release run (run 38):
 ``make signoff`` in a clean clone of commit ``89a0008`` with an empty build
-folder, and ``make handoff`` on the same databases. ``signoff run --record``
-and ``signoff run --release`` at each level are still to be run. The folders below are those of the clone's
+folder, ``make handoff`` and ``signoff run --record`` at each level on the
+same databases. ``signoff run --release`` at each level is still to be run. The folders below are those of the clone's
 ``build/``.
 
 .. list-table::

@@ -7,8 +7,8 @@ Release 1.1
 Release 1.1 is the receive sector-sweep engine as built by ``make signoff``
 from commit ``89a0008``. Its ``make signoff`` run gives SIGNOFF PASS at both
 levels, the partition ``rxss_chain`` and the top ``rxss_top``, and every own
-check passes. The record and release runs on the same databases are still to
-be made, and 1.1 is released only when ``signoff run --release`` gives
+check passes. The record runs have been made, the release runs on the same
+databases are still to be made, and 1.1 is released only when ``signoff run --release`` gives
 SIGNOFF PASS at both levels. It contains the RTL frozen at ``aa377a4`` with the three
 changes after the freeze that the README lists, the constraints of both
 levels and modes, the flow of both levels through GDS with their routed
@@ -64,9 +64,10 @@ commit ``89a0008`` with an empty build folder.
    the own checks. It took 260 minutes and exited 0.
 #. ``make handoff`` wrote the views for chip integration from the same
    databases and read them back.
-#. ``signoff run --record``, to renew the record of each level's figures in
-   ``runs/signoff.csv``, and then ``signoff run --release`` at each level on
-   the same databases are still to be run.
+#. ``signoff run --record`` renewed the record of each level's figures in
+   ``runs/signoff.csv`` (the partition's were unchanged).
+#. ``signoff run --release`` at each level on the same databases is still
+   to be run.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,10 @@ commit ``89a0008`` with an empty build folder.
      - SIGNOFF PASS, 30 passed (lock included); not applicable: frozen,
        antenna, rebuilt, faults
    * - ``signoff run --record``
-     - not run yet
-     - not run yet
+     - SIGNOFF PASS, 27 passed; not applicable: frozen, macros, antenna,
+       rebuilt, levels, faults, record
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       faults, record
    * - ``signoff run --release``
      - not run yet
      - not run yet

@@ -14,8 +14,12 @@ Steps
 #. ``make signoff`` in the clone, started at 21:21 and ended with exit 0 after
    260 minutes (``real 260m29s``).
 #. ``make handoff`` on the same databases.
-#. ``signoff run --record`` and then ``signoff run --release`` at both levels
-   on the same databases: still to be run when this record was written.
+#. ``signoff run --record`` at both levels on the same databases, side by
+   side (``-j 4`` and ``-j 8``), from 01:43 to 02:19. The top's record moved
+   from run 36's figures to this run's (setup 9.851 ps, wire length
+   485,382 um, cell area 6,495.8 um2); the partition's did not change.
+#. ``signoff run --release`` at both levels: still to be run when this
+   record was written.
 
 Verdicts
 --------
@@ -24,6 +28,11 @@ From ``make signoff``::
 
     SIGNOFF PASS rxss_chain: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS rxss_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+From ``signoff run --record``::
+
+    SIGNOFF PASS rxss_chain: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rxss_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The lock check passes at both levels (2 of 2 files equal the locked ones),
 which is the one check more than in run 37, where the clone had no locked

@@ -29,11 +29,11 @@ and every own check passes (reset on the RTL and the netlists, scan shift
 through every chain, floorplan, the 16 Gray buses, the partition's clock
 tree, core_clk and lane_rclk over both levels, SLVT share, channels, and
 flat timing with slews at SS and FF in both modes). `make handoff` on the
-same databases passes its read-back (`handoff-check: PASS`). The
-record and release runs on the same databases (`signoff run --record`, then
-`signoff run --release`, at each level) have not been made yet, so 1.1 is
-not released, and the last release verdict on file is still that of 1.0
-(`doc/release.rst`). Two RTL faults in corner cases that the testbench does
+same databases passes its read-back (`handoff-check: PASS`), and
+`signoff run --record` at each level gave SIGNOFF PASS (27 and 29 passed)
+and wrote `runs/signoff.csv`. `signoff run --release` on the same databases
+has not been run yet, so 1.1 is not released, and the last release verdict
+on file is still that of 1.0 (`doc/release.rst`). Two RTL faults in corner cases that the testbench does
 not reach stay open, and so do the other items listed under Open items
 below. The integration notes tell you how to place the block in a chip.
 
