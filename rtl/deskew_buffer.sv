@@ -1,7 +1,7 @@
 // Word unpacker and deskew buffer
 
 module deskew_buffer #(
-  parameter int BUFFER_DEPTH = 32
+  parameter int BUFFER_DEPTH = 34
 ) (
   input  logic        clk,
   input  logic        rst,

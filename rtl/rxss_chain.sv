@@ -33,7 +33,8 @@ module rxss_chain #(
   output logic        sts_lane_reset
 );
 
-  localparam int BUFFER_DEPTH = DESKEW_DEPTH + 16;
+  // As rxss_pkg::BUFFER_DEPTH, at this partition's DESKEW_DEPTH
+  localparam int BUFFER_DEPTH = DESKEW_DEPTH + 18;
 
   logic lane_clk;
   logic lane_rst_n;

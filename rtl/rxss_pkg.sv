@@ -24,7 +24,10 @@ package rxss_pkg;
   localparam int DESKEW_DEPTH = 16;
   localparam int WINDOW_MARGIN = 4;
   localparam int DROP_CYCLES = 8;
-  localparam int BUFFER_DEPTH = DESKEW_DEPTH + 16;
+  // Marker entry, DESKEW_DEPTH + WINDOW_MARGIN behind it, 6 entries of the
+  // start round trip and DROP_CYCLES - 1 of a lane stopping right after a
+  // start on the window's count (specification, Sizes and margins).
+  localparam int BUFFER_DEPTH = DESKEW_DEPTH + 18;
   /* verilator lint_on UNUSEDPARAM */
 
   // metric banks
