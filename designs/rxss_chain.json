@@ -70,11 +70,11 @@
       "+test=workload",
       "+test=passes +stall=25 +pause=97 +seed=2",
       "+test=skew +pause=89 +seed=3",
-      "+test=tolerance +seed=4",
+      "+tests=tolerance,reset_window/close_early_3,reset_window/close_early_2,reset_window/close_early_1,reset_window/close_exact,reset_window/close_late_1,reset_window/close_late_2,reset_window/close_late_3,reset_window/window_slot_0,reset_window/window_slot_4 +seed=4",
       "+test=faults +stall=25 +pause=53 +seed=5",
       "+test=rearm +pause=71 +seed=6",
       "+test=resets +stall=10 +seed=7",
-      "+test=reset_all +verilator+rand+reset+2 +seed=8",
+      "+tests=reset_all,restart/disarm_minus_1,restart/disarm,restart/disarm_plus_1,restart/disarm_plus_2,restart/disarm_plus_3 +verilator+rand+reset+2 +seed=8",
       "+test=conflicts +stall=50 +seed=9",
       "+test=fullscale +pause=61 +seed=10",
       "+test=overflow +fast_lane=7 +seed=11",

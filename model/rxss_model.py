@@ -9,6 +9,7 @@ DESKEW_DEPTH = 16
 WINDOW_MARGIN = 4
 SKIP_ENTRIES = DESKEW_DEPTH + WINDOW_MARGIN + 4
 STOP_LINES = 8
+RESET_MARGIN = 16
 CHAINS = 8
 SLOTS = 8
 BANK_WORDS = 256
@@ -32,6 +33,8 @@ LINE_PS = 2272
 ENTRY_PS = LINE_PS // 2
 CORE_PS = 1000
 REPORT_BOUND_PS = 2200 * CORE_PS
+RESTART_LEAD_PS = 60 * CORE_PS
+REPORT_TAIL_PS = 300 * CORE_PS
 ARM_LINES = 128
 RESET_SEARCH_LINES = 100
 
@@ -60,6 +63,11 @@ EVENT_CORE_RESET = 5
 EVENT_CFG_RESET = 6
 EVENT_HOLD = 7
 EVENT_STATUS = 8
+
+# Arguments of a start written as the running sweep ends: the case expects
+# it taken in a cycle after the chains are disarmed, or refused before that
+START_TAKEN_AT_END = 1
+START_REFUSED_AT_END = 2
 
 
 class ModelError(Exception):
@@ -587,17 +595,32 @@ class Alignment:
 
         # compare each marker with the first one
         first = min(catching.values())
+        late = self.late_chains(catching, first)
+
+        # A chain whose lane is reset before the window closes can be the
+        # reference, and the window then opens again at the next marker, so
+        # refuse a case in which that later reference changes an outcome.
+        close_time = first + (1 + DESKEW_DEPTH + WINDOW_MARGIN) * ENTRY_PS
+        early_resets = {}
+        for reset_chain, begin, end in self.lane_resets:
+            if reset_chain in catching and catching[reset_chain] <= begin < close_time + WINDOW_MARGIN * ENTRY_PS:
+                early_resets[reset_chain] = end
+        others = {c: t for c, t in catching.items() if c not in early_resets}
+        if early_resets and others:
+            moved = self.late_chains(others, min(others.values()))
+            if moved != tuple({c for c in group if c in others} for group in late):
+                raise ModelError("field %d: a lane reset in the marker window moves the window" % field_index)
+
+        skipped, between = late
         for chain, arrival in sorted(catching.items()):
-            lateness = (arrival - first) / ENTRY_PS
-            if lateness >= SKIP_ENTRIES:
-                result.notes.append((chain, "late by %.1f entries" % lateness))
+            if chain in skipped:
+                result.notes.append((chain, "late by %.1f entries" % ((arrival - first) / ENTRY_PS)))
                 continue
-            if lateness > DESKEW_DEPTH:
+            if chain in between:
                 result.uncertain.append(chain)
             result.aligned[chain] = True
 
         # a skipped chain discards half a field from the window's close
-        close_time = first + (1 + DESKEW_DEPTH + WINDOW_MARGIN) * ENTRY_PS
         for chain in range(CHAINS):
             if enabled[chain] and not result.aligned[chain]:
                 skip_line = case.chain_line_at(chain, close_time)
@@ -639,12 +662,31 @@ class Alignment:
                 result.notes.append((chain, "lane reset near field sample %d" % high))
                 kept[chain] = min(kept[chain], int(np.floor(own)))
 
+                # The flush may reach the top before the window closes, which
+                # skips the chain, so count its discard from the later of the
+                # close and the reset's end.
+                if chain in early_resets:
+                    resume = max(close_time, early_resets[chain])
+                    self.blocked_until[chain] = self.discard_end(chain, case.chain_line_at(chain, resume), slot_length)
+
         # Idle clocks inside the field delay a chain against the others, and
         # the skew they add counts against the deskew depth like marker skew.
         marker_skew, largest = self.word_skew(markers, kept, slot_length)
         if largest > max(marker_skew, DESKEW_DEPTH * ENTRY_PS):
             raise ModelError("field %d: idle clocks take the chain skew to %.1f entries" % (field_index, largest / ENTRY_PS))
         return result
+
+    def late_chains(self, catching, first):
+        # Return the chains skipped as late and those between the bounds.
+        skipped = set()
+        between = set()
+        for chain, arrival in catching.items():
+            lateness = (arrival - first) / ENTRY_PS
+            if lateness >= SKIP_ENTRIES:
+                skipped.add(chain)
+            elif lateness > DESKEW_DEPTH:
+                between.add(chain)
+        return skipped, between
 
     def discard_end(self, chain, from_line, slot_length):
         # Count half a field of valid words on the chain's lane.
@@ -660,6 +702,24 @@ class Alignment:
     def lost_slot(self, chain, low, high, config, what):
         slot_length = config["slot_length"]
         window_end = config["window_start"] + config["window_length"]
+
+        # A reset drops the chain at once, in the marker window too, so every
+        # slot whose window has not ended by then is lost.
+        if what == "reset":
+            def slots_done(position):
+                if position < window_end:
+                    return 0
+                return min(SLOTS, int((position - window_end) // slot_length) + 1)
+            lost = slots_done(low - 8)
+            if slots_done(high + RESET_MARGIN) != lost:
+                raise ModelError("chain %d reset at samples %d to %d meets the end of a window" % (chain, low, high))
+
+            # After the last window the drop loses no record, but it still
+            # sets the chain's flag if it comes before the field's last advance.
+            if lost == SLOTS:
+                raise ModelError("chain %d reset at samples %d to %d comes after the last window" % (chain, low, high))
+            return lost
+
         slot = int(low // slot_length)
         if low < slot * slot_length + window_end + 8 or high > (slot + 1) * slot_length:
             raise ModelError("chain %d %s at samples %d to %d is not between a window's end and its slot's end" % (chain, what, low, high))
@@ -792,12 +852,48 @@ class RunModel:
         self.next_field = self.sweep_fields[0]
         self.sweep = None
 
+    def restart(self, time, outcome):
+        """Return the take time of a start written as the sweep ends, or None.
+
+        The case states whether the start is taken in a cycle after the
+        chains are disarmed or refused before that. The model cannot place
+        the disarm to a cycle, so it checks only that the start is written
+        near the end and, for a take, that the report has left and no marker
+        arrives near the take. The testbench shows whether the case is right.
+        """
+        if self.sweep is None:
+            raise ModelError("start at %d ps is marked for the end of a sweep, but no sweep runs" % time)
+        end = self.sweep_end_time()
+        if not end - RESTART_LEAD_PS <= time < end:
+            raise ModelError("start at %d ps is not written as the sweep ends" % time)
+        if outcome == START_REFUSED_AT_END:
+            return None
+
+        # The report must have left before the last field ends.
+        config = self.sweep.config
+        tail = config["slot_length"] - config["window_start"] - config["window_length"]
+        window_end = end - tail // 4 * LINE_PS
+        if end - window_end < REPORT_TAIL_PS or self.report_held(window_end, end):
+            raise ModelError("start at %d ps may find the report still leaving" % time)
+        self.finish_sweep()
+
+        # The take comes after the last line, so a marker on that line is
+        # flushed with the disarm.
+        return end + 1
+
     # commands
-    def command(self, code, time):
+    def command(self, code, time, outcome=0):
         if self.core_reset_end is not None and time < self.core_reset_end:
             time = self.core_reset_end
         if code == 1:
             config = latch_config(self.registers)
+            if outcome in (START_TAKEN_AT_END, START_REFUSED_AT_END):
+                time = self.restart(time, outcome)
+                if time is None:
+                    self.sticky |= START_REFUSED
+                    return
+            elif self.sweep is not None and self.sweep_end_time() - RESTART_LEAD_PS <= time < self.sweep_end_time():
+                raise ModelError("start at %d ps meets the end of a sweep" % time)
             busy = self.state(time) == "busy"
             bad = config["enable"] == 0 or config["window_start"] + config["window_length"] > config["slot_length"]
             if busy or bad:
@@ -853,7 +949,7 @@ class RunModel:
         for event in self.case.events:
             time = self.case.event_time(event)
             if event.kind == EVENT_START:
-                self.command(1, time)
+                self.command(1, time, event.argument)
             elif event.kind == EVENT_DUMP:
                 self.command(2, time)
             elif event.kind == EVENT_WRITE:

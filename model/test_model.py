@@ -92,6 +92,43 @@ def insert_idle(case, chain, field_index, words, run=1):
     del lane[end:end + len(words) * run]
 
 
+def reset_lane(case, chain, offset):
+    case.events.append(m.Event(m.EVENT_LANE_RESET, chain, 0, offset, 60))
+
+
+def restart_case(slot_length, gap, before_end, argument, status=False):
+    # Build two one-field sweeps whose second start is written before_end
+    # lines before the first sweep's field ends, with gap lines between fields.
+    samples = training_field(20, 10, slot_length)
+    words = m.pack_words(samples, samples)
+    lanes = []
+    fields = [[0] * m.CHAINS for _ in range(3)]
+    for chain in range(m.CHAINS):
+        lane = [m.lane_line(1, 0, 0)] * 300
+        for index in range(3):
+            lane += [m.lane_line(1, 0, 0)] * (gap if index else 16)
+            fields[index][chain] = len(lane)
+            lane += [m.lane_line(1, 1 if k == 0 else 0, int(w)) for k, w in enumerate(words)]
+        lane += [m.lane_line(1, 0, 0)] * 300
+        lanes.append(lane)
+    setup = [0xFF, 1, 1, slot_length, 256, 64] + [0] * 8 + [len(lanes[0]), 2, 1, 0, 0] + [0] * 13
+    events = [
+        m.Event(m.EVENT_START, field=0, offset=-200),
+        m.Event(m.EVENT_START, field=1, offset=-gap - before_end, argument=argument),
+    ]
+    if status:
+        events.append(m.Event(m.EVENT_STATUS, field=2, offset=100))
+    return m.Case(setup=setup, lanes=lanes, fields=fields, events=events)
+
+
+def run_or_none(case):
+    try:
+        return m.run_case(case)
+    except m.ModelError as error:
+        print("     model refused: %s" % error)
+        return None
+
+
 def refused(case):
     try:
         m.run_case(case)
@@ -313,6 +350,64 @@ def main():
     for chain in (0, 2, 3, 4, 5, 6, 7):
         insert_idle(case, chain, 0, [9])
     check("idle clocks on every chain keep the skew", not refused(case))
+
+    # lane resets at any point of a field
+    print("lane resets", flush=True)
+    case, _ = lane_case([0] * 8, {})
+    reset_lane(case, 3, 5)
+    result = run_or_none(case)
+    check("reset in the marker window is accepted", result is not None)
+    if result is not None:
+        fields = result.sweeps[0].fields
+        lost = fields[0].lost_from
+        check("reset in the marker window loses the whole field", lost[3] == 0 and all(lost[c] == m.SLOTS for c in range(8) if c != 3), str(lost))
+        check("chain reset in the marker window is flagged", result.reports[0][0] & 0xFF == 0x08, "%08x" % result.reports[0][0])
+        check("chain reset in the marker window is back in the next field", fields[1].aligned[3] and fields[1].lost_from[3] == m.SLOTS)
+    for offset, lost, name in [
+        (70, 0, "reset in the window of slot 0 loses the whole field"),
+        (3 * 96 + 70, 3, "reset in the window of slot 3 keeps slots 0 to 2"),
+        (2 * 96 + 90, 3, "reset after the window of slot 2 keeps slots 0 to 2"),
+    ]:
+        case, _ = lane_case([0] * 8, {})
+        reset_lane(case, 3, offset)
+        result = run_or_none(case)
+        found = None if result is None else result.sweeps[0].fields[0].lost_from[3]
+        check(name, found == lost, "first lost slot %s" % found)
+    case, _ = lane_case([0] * 8, {})
+    reset_lane(case, 3, 2 * 96 + 80)
+    check("reset at the end of a window is refused", refused(case))
+    case, _ = lane_case([0] * 8, {})
+    reset_lane(case, 3, 7 * 96 + 90)
+    check("reset after the last window is refused", refused(case))
+    late = 25 * m.ENTRY_PS
+    case, _ = lane_case([0] + [3 * m.ENTRY_PS] * 4 + [late] + [3 * m.ENTRY_PS] * 2, {})
+    result = run_or_none(case)
+    check("late chain skipped with the reference kept", result is not None and not result.sweeps[0].fields[0].aligned[5])
+    reset_lane(case, 0, 5)
+    check("reset of the reference that moves the window is refused", refused(case))
+
+    # starts written as a sweep ends
+    print("starts at the end of a sweep", flush=True)
+    taken = m.START_TAKEN_AT_END
+    result = run_or_none(restart_case(1024, 0, 12, taken))
+    check("start taken at the disarm is accepted", result is not None and len(result.reports) == 2)
+    if result is not None and len(result.sweeps) == 2:
+        check("field whose marker meets the disarm is missed", result.sweeps[1].fields[0].index == 2)
+        later = restart_case(1024, 0, 0, 0)
+        later.events[1] = m.Event(m.EVENT_START, field=1, offset=1000)
+        check("start taken at the disarm sweeps as a later start", m.run_case(later).reports == result.reports)
+    result = run_or_none(restart_case(1024, 300, 12, taken))
+    check("start taken at the disarm takes the next field", result is not None and len(result.sweeps) == 2 and result.sweeps[1].fields[0].index == 1)
+    check("start taken at the disarm with a marker near the take is refused", refused(restart_case(1024, 60, 12, taken)))
+    check("start marked for the disarm but written early is refused", refused(restart_case(1024, 0, 40, taken)))
+    check("start taken at the disarm with the report still leaving is refused", refused(restart_case(384, 0, 12, taken)))
+    check("unmarked start at the end of a sweep is refused", refused(restart_case(1024, 0, 12, 0)))
+    result = run_or_none(restart_case(1024, 0, 12, m.START_REFUSED_AT_END, status=True))
+    check("start refused at the disarm leaves one sweep", result is not None and len(result.reports) == 1)
+    check("start refused at the disarm sets START_REFUSED", result is not None and result.status_reads == [m.START_REFUSED])
+    case = restart_case(1024, 0, 12, taken)
+    case.events[0].argument = taken
+    check("start marked for the disarm with no sweep running is refused", refused(case))
 
     passed = sum(results)
     failed = len(results) - passed

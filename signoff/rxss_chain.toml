@@ -84,3 +84,11 @@ reason = "DLLx1 lockup latches that the scan stitch puts where a chain passes be
 what = "constant_output"
 names = ["rec_data[63]", "rec_data[62]", "rec_data[61]", "rec_data[60]", "rec_data[15]", "rec_data[14]", "rec_data[4]", "rec_data[3]"]
 reason = "zero by the record format: the scaled window energy has 28 bits, the peak delay 6 bits, and bits 4:3 are reserved zero"
+
+# The top's bench cannot see the partition's own ports, so a second bench
+# drives rxss_chain alone and checks that every lane reset gives exactly one
+# aln_flush pulse (the interface, Partition ports).
+[[extra_bench]]
+top = "chain_flush_tb"
+files = ["tests/chain_flush_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -5,16 +5,25 @@ module deskew_skip_overflow_proof #(
   parameter int LANE_RESET_CYCLES = 60,
   parameter bit FREE_SKIP = 0,
   parameter bit REACH_OVERFLOW = 0,
-  parameter bit REACH_SKIP_WRITE = 0
+  parameter bit REACH_SKIP_WRITE = 0,
+  parameter bit COUNT_ONLY = 0,
+  parameter bit ONE_CLOCK = 0
+) (
+  input logic clock
 );
 
-  // run the core clock on the global time step
+  // Run the core clock on the global time step. With ONE_CLOCK the core
+  // clock is the input clock and every time step is a core cycle, for a
+  // script that leaves no gated clock or latch in the model.
   (* gclk *) logic step;
-  logic core_clk = 1'b0;
+  logic core_clk;
+  logic core_clk_divided = 1'b0;
 
   always @(posedge step) begin
-    core_clk <= !core_clk;
+    core_clk_divided <= !core_clk_divided;
   end
+
+  assign core_clk = ONE_CLOCK ? clock : core_clk_divided;
 
   // free spine and command inputs
   (* anyseq *) logic core_reset_next;
@@ -210,6 +219,71 @@ module deskew_skip_overflow_proof #(
   logic write_request_probe;
   logic full_probe;
 
+  // The script connects these to the top's credit count of chain 0 (read
+  // back from its decrement), its registered credit and flush, its take and
+  // clear, and to the partition's pop and deskew buffer count.
+  logic [5:0] top_count_down_probe;
+  logic credit_in_probe;
+  logic flush_in_probe;
+  logic take_probe;
+  logic clear_probe;
+  logic pop_probe;
+  logic [5:0] buffer_count_probe;
+
+  // delay the take and the flush by the pipeline to the partition
+  logic [1:0] take_delayed = 2'b00;
+  logic [1:0] clear_delayed = 2'b00;
+  logic [1:0] flush_delayed = 2'b00;
+
+  always @(posedge core_clk) begin
+    take_delayed <= {take_delayed[0], take_probe};
+    clear_delayed <= {clear_delayed[0], clear_probe};
+    flush_delayed <= {flush_delayed[0], flush_in_probe};
+  end
+
+  // The top never counts more entries than the partition holds. Its side
+  // adds the credits in flight, unless the count is being cleared, and the
+  // takes that the partition has not popped yet. A flush empties the buffer
+  // first and is excused until the top has cleared its count.
+  logic [5:0] top_count;
+  logic [7:0] top_total;
+  logic flush_pending;
+
+  assign top_count = top_count_down_probe + 6'd1;
+  assign top_total = {2'b00, top_count} + {7'd0, credit_in_probe & !clear_probe}
+                   + {7'd0, chain_credit & !clear_probe} + {7'd0, take_delayed[0]} + {7'd0, take_delayed[1]};
+  assign flush_pending = chain_flush | flush_in_probe | (flush_delayed != 2'b00);
+
+  // With ONE_CLOCK the script cuts the deskew buffer's head marker from its
+  // clock-gated storage rows, and it follows this model of their marker bits
+  // instead. A row is written in the cycle in which its clock gate opens, and
+  // holds its bit otherwise.
+  logic write_enable_probe;
+  logic [4:0] write_pointer_probe;
+  logic [4:0] read_pointer_probe;
+  logic entry_marker_probe;
+  logic [1:0] write_state_probe;
+  logic [31:0] marker_rows = '0;
+  logic [31:0] row_written;
+  logic head_marker_model;
+  logic head_marker_probe;
+
+  // Select the row with a mask rather than an if, because the script
+  // connects the probes only after proc, which leaves an if on a probe
+  // without its condition.
+  assign row_written = {31'd0, write_enable_probe} << write_pointer_probe;
+
+  always @(posedge core_clk) begin
+    marker_rows <= (marker_rows & ~row_written)
+                 | (row_written & {32{entry_marker_probe && write_state_probe == 2'd1}});
+  end
+
+  assign head_marker_model = marker_rows[read_pointer_probe];
+
+  always @* begin
+    if (ONE_CLOCK) assume (head_marker_probe == head_marker_model);
+  end
+
   // The mutant counts an overflow where the RTL does not only in a cycle
   // with a skip, a write request, a full buffer and the chain armed.
   always @* begin
@@ -217,6 +291,12 @@ module deskew_skip_overflow_proof #(
       assert (!(write_request_probe && full_probe && arm_probe));
     end else if (REACH_SKIP_WRITE) begin
       assert (!(skip_probe && write_request_probe && arm_probe));
+    end else if (!FREE_SKIP) begin
+      // Besides the count, every entry that the partition pops was taken by
+      // the top two cycles before, in a cycle that did not clear its count.
+      if (!top_reset && !flush_pending) assert (top_total <= {2'b00, buffer_count_probe});
+      assert (!pop_probe || (take_delayed[1] && !clear_delayed[1]));
+      if (!COUNT_ONLY) assert (!(skip_probe && write_request_probe && full_probe && arm_probe));
     end else begin
       assert (!(skip_probe && write_request_probe && full_probe && arm_probe));
     end

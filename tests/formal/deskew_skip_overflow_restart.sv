@@ -202,6 +202,7 @@ module deskew_skip_overflow_restart;
   // watch chain 0 in the partition and the top
   logic aligned_previous = 1'b0;
   logic reached = 1'b0;
+  int excess = 0;
 
   always @(posedge core_clk) begin
     aligned_previous <= partition[0].u_chain.u_control.aligned;
@@ -227,11 +228,16 @@ module deskew_skip_overflow_restart;
         && partition[0].u_chain.u_deskew.full && partition[0].u_chain.u_deskew.arm) begin
       reached <= 1'b1;
     end
+    if (int'(top_count) - int'(buffer_count) > excess) begin
+      excess <= int'(top_count) - int'(buffer_count);
+      $display("restart: cycle %0d, top count %0d above the buffer's %0d entries", cycle, top_count, buffer_count);
+    end
   end
 
-  // run a sweep of one sector, then one of two sectors started in the cycle
-  // after the first ends
+  // run a sweep of one sector, then one of two sectors started as the first
+  // ends, and expect every field of both chains aligned
   int disarm_cycle;
+  int take_after = 1;
 
   initial begin
     repeat (80) @(negedge core_clk);
@@ -254,16 +260,17 @@ module deskew_skip_overflow_restart;
     repeat (AHEAD_WORDS) @(negedge lane_clk[1]);
     lane_enable[0] = 1'b1;
 
-    // take the second start as soon as the sweep ends
+    // take the second start take_after cycles after the first disarmed cycle
+    void'($value$plusargs("take_after=%d", take_after));
     while (u_sweep.sweep_armed) @(negedge core_clk);
     disarm_cycle = cycle;
     sector_count = 6'd2;
-    @(negedge core_clk);
+    repeat (take_after) @(negedge core_clk);
     core_command_take = 1'b1;
     @(negedge core_clk);
     core_command_take = 1'b0;
     if (!u_sweep.sweep_armed) begin
-      $display("restart: FAIL, the second start was not taken in cycle %0d", disarm_cycle + 1);
+      $display("restart: FAIL, the second start was not taken in cycle %0d", disarm_cycle + take_after);
       $fatal(1);
     end
     repeat (3) @(negedge core_clk);
@@ -271,17 +278,23 @@ module deskew_skip_overflow_restart;
              cycle, disarm_cycle, buffer_count, top_count);
 
     repeat (7 * FIELD_WORDS) @(negedge core_clk);
-    $display("restart: deskew overflow flags %b, CHAIN_FLAGS %06h", chain_deskew_overflow, chain_flags);
-    if (!reached) begin
-      $display("restart: FAIL, no skip met a write into a full buffer");
+    $display("restart: deskew overflow flags %b, CHAIN_FLAGS %06h, top count at most %0d above the buffer",
+             chain_deskew_overflow, chain_flags, excess);
+
+    // check the credit count, the skip and the flags
+    if (excess > 0) begin
+      $display("restart: FAIL, the top's count of chain 0 rose %0d above its buffer", excess);
       $fatal(1);
     end
-    if ($test$plusargs("mutant") != chain_deskew_overflow[0]) begin
-      $display("restart: FAIL, the deskew overflow flag of chain 0 is %0d", chain_deskew_overflow[0]);
+    if (reached) begin
+      $display("restart: FAIL, a skip met a write into a full buffer");
       $fatal(1);
     end
-    $display("restart: a skip met a write into a full buffer, and the overflow flag is %0d as expected",
-             chain_deskew_overflow[0]);
+    if (chain_flags[7:0] != 8'd0 || chain_deskew_overflow != 2'b00) begin
+      $display("restart: FAIL, a chain was skipped or dropped, or a deskew buffer overflowed");
+      $fatal(1);
+    end
+    $display("restart: the count never rose above the buffer, no skip met a full buffer, and both chains stayed aligned");
     $finish;
   end
 

@@ -22,6 +22,10 @@ formal-mutants:
 	python3 $(FORMAL_DIR)/mutate.py rtl/deskew_buffer.sv $(FORMAL_MUTANTS)/deskew_buffer_27.sv \
 	  --module deskew_buffer --suffix "" \
 	  --line "assign overflow_event = write_request & full & arm & ~skip;" --to "assign overflow_event = write_request & full & arm & 1'b1;"
+	python3 $(FORMAL_DIR)/mutate.py rtl/sweep_control.sv $(FORMAL_MUTANTS)/sweep_control_flush_counted.sv \
+	  --module sweep_control --suffix "" \
+	  --line "assign clear = ~armed[chain] | flush_in[chain] | skip_now[chain] | (guard[chain] != '0);" \
+	  --to "assign clear = ~armed[chain] | skip_now[chain] | (guard[chain] != '0);"
 
 # Run every proof. sby exits non-zero on a failed, undecided or broken task,
 # and on an expected failure that did not show, which stops the target.
@@ -32,10 +36,14 @@ formal: formal-mutants formal-scan-flop
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/bank_pipeline bank_pipeline.sby
 	@echo "formal: every proof passed and every expected failure showed"
 
-# Reach the cycle that task hold of the deskew skip proof excludes. The
-# simulation runs sweep_control and two partitions with a start taken in the
-# cycle after the chains are disarmed, once with the RTL and once with mutant
-# 27, which must count an overflow there. Task hold is false and is not run.
+# Show that a skip can still meet a write and that a write can still meet a
+# full deskew buffer. Tasks hold and count are left out because abc pdr has
+# not decided them. Task count_bounded checks the top's credit count against
+# the buffer for 230 steps, and count_flush_counted must fail once a flush no
+# longer clears the count. The simulation runs sweep_control and two
+# partitions with a start taken in the cycle after the chains are disarmed,
+# with the RTL and with mutant 27, and once more one cycle later. Every run
+# must keep the top's count at or below the buffer.
 DESKEW_RESTART_SOURCES = rtl/rxss_pkg.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_cell.sv \
   rtl/reset_sync.sv rtl/lockup_latch.sv rtl/lane_capture.sv rtl/elastic_buffer.sv \
   rtl/chain_control.sv rtl/golay_correlator.sv rtl/energy_unit.sv rtl/rxss_chain.sv rtl/sweep_control.sv \
@@ -45,11 +53,12 @@ formal-deskew-skip: formal-mutants
 	iverilog -g2012 -s deskew_skip_overflow_restart -o $(FORMAL_ROOT)/deskew_restart.vvp \
 	  $(DESKEW_RESTART_SOURCES) rtl/deskew_buffer.sv
 	vvp -n $(FORMAL_ROOT)/deskew_restart.vvp
+	vvp -n $(FORMAL_ROOT)/deskew_restart.vvp +take_after=2
 	iverilog -g2012 -s deskew_skip_overflow_restart -o $(FORMAL_ROOT)/deskew_restart_27.vvp \
 	  $(DESKEW_RESTART_SOURCES) $(FORMAL_MUTANTS)/deskew_buffer_27.sv
-	vvp -n $(FORMAL_ROOT)/deskew_restart_27.vvp +mutant
+	vvp -n $(FORMAL_ROOT)/deskew_restart_27.vvp
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/deskew_skip_overflow deskew_skip_overflow.sby \
-	  free_skip reach_overflow reach_skip_write
+	  free_skip reach_overflow reach_skip_write count_bounded count_flush_counted
 
 # Prove from the kit's Liberty function that a scan flop ignores D while SE is 1, for each Vt flavor,
 # and show that the same proof fails with SE free. The shift constraints cut hold at the D pins of the

@@ -7,9 +7,12 @@ proof with SymbiYosys and stops at the first task whose result differs from
 the one expected. A task that times out or ends in an error counts as a
 failure. Every proof also has tasks that are expected to fail, so every run
 shows that the proof can fail and that the case it excludes can be reached.
-The claim of `deskew_skip_overflow.sby` is false, so that proof stays out of
-`make formal`. `make formal-deskew-skip` runs its expected failures and a
-simulation that reaches the case it excludes.
+The claim of `deskew_skip_overflow.sby` was false before the credit guard
+on a start was added to `sweep_control`. It is expected to hold now, but abc
+pdr has not decided it, nor the claim on the top's credit count beneath it,
+so neither is in `make formal`. `make formal-deskew-skip` runs the expected
+failures, the credit count claim for a bounded number of steps, and a
+simulation of the case that used to reach the cycle it excludes.
 
 | proof | mutant | mutated line | input rule assumed | engine |
 |---|---|---|---|---|
@@ -19,7 +22,7 @@ simulation that reaches the case it excludes.
 | `bank_pipeline.sby` (`energy`) | top 7 | `rtl/bank_pipeline.sv:135`, bit 1 of the saturated energy `32'hffff_ffff` inverted | `PASS_COUNT` is at most 16 (the interface, Registers) | abc pdr |
 | `config_crossing.sby` | none | none | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
 | `scan_flop_shift_proof.sv` (`make formal-scan-flop`) | none | none | `scan_en` is 1 in mode `shift` (the specification, Test modes) | yosys sat, induction |
-| `deskew_skip_overflow.sby` (false) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0, registers within their ranges (the interface, Registers) | abc bmc3, Icarus |
+| `deskew_skip_overflow.sby` (undecided) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0, registers within their ranges (the interface, Registers) | abc pdr (undecided), abc bmc3, Icarus |
 
 ## Held word of the deskew buffer
 
@@ -96,8 +99,8 @@ start or skip and counts the same advances. Commands, `link_busy`,
 resets are held for at least 60 core cycles, and the registers stay within
 their ranges.
 
-The claim is false, and the cycle is reached with legal lanes and register
-values. It rested on the argument that a skip comes at the window close to a
+Without the credit guard on a start the claim is false, and the cycle is
+reached with legal lanes and register values. It rested on the argument that a skip comes at the window close to a
 chain that shows no marker, or to an aligned chain whose credit count has been
 zero for `DROP_CYCLES` cycles, so that the buffer was empty a few cycles
 before. Both cases hold only while the top's count equals the entries that
@@ -113,18 +116,17 @@ that field and shows no marker. The next window then closes on another
 chain's count and skips the chain in the cycle of a write into its full
 buffer.
 
-`deskew_skip_overflow_restart.sv` reaches that cycle in simulation. It runs
+`deskew_skip_overflow_restart.sv` reached that cycle in simulation. It runs
 `sweep_control` with partitions 0 and 1 and their RTL elastic buffers, with
 `SLOT_LENGTH` 1024, `WINDOW_START` 256 and `WINDOW_LENGTH` 64. Both lanes run
 at 440 MHz and send fields back to back. Lane 1 starts four words before
 lane 0, and its clock runs 1.2 ns behind lane 0's. Lane 0 idles for two
 single clocks, 10 and 6 words before the end of the second sweep's first
 field. The first sweep has one sector and gets `ranker_done` early, and the
-second sweep, of two sectors, is started in the cycle after the first one
-disarms the chains. `make formal-deskew-skip` runs
-it once with the RTL and once with mutant 27 in both partitions, and fails
-unless both reach the cycle and only the mutant sets chain 0's overflow flag.
-On the RTL of commit `1c30f99` it printed:
+second sweep, of two sectors, is started `+take_after=N` cycles after the
+first disarmed cycle (1 by default). On the RTL of commit `1c30f99` the top's
+count of chain 0 stayed two above the buffer, and a skip met a write into
+the full buffer:
 
 ```
 restart: cycle 4984, chains disarmed in cycle 4979 and armed again, chain 0 buffer 0 entries, top count 2
@@ -134,22 +136,75 @@ restart: cycle 14301, skip of chain 0 with 32 entries, write request 1
 restart: deskew overflow flags 00, CHAIN_FLAGS 000001
 ```
 
-With the mutant, chain 0's flag is 1 and `CHAIN_FLAGS` reads 010001, so the
-mutant is visible at the top in this case. Each run takes about 6 seconds.
-The cycle depends on the exact lane phases: with lane 1 0.9 ns behind lane 0
+With mutant 27, chain 0's flag was 1 and `CHAIN_FLAGS` read 010001. The
+cycle depends on the exact lane phases: with lane 1 0.9 ns behind lane 0
 instead of 1.2 ns, the skip came one cycle early, with 32 entries and no
 write.
 
-One question was not checked. The simulation drives `ranker_done` and
-`link_busy` of `sweep_control` directly, and no run of the top was made. In
-the top a sweep ends only after the beam report has been selected, and the
-record crossbar reports the last field written after its slot-7 records,
-which leave at the end of the window. With `SLOT_LENGTH` 1024 the window of
-slot 7 ends 352 advances before the field does, so the beam report can
-probably be sent before the chains are disarmed, and a start written at the
-right time would then be taken in the cycle after the disarm.
+`sweep_control` now loads each chain's credit guard with two cycles on a
+start, so the credits of writes that the partition flushes on the disarm
+are not counted. `make formal-deskew-skip` runs the simulation with the RTL,
+with the start one cycle later and with mutant 27, and each run fails if the
+top's count of chain 0 ever rises above the entries in its buffer, if a skip
+meets a write into a full buffer, or if a chain is skipped or dropped. Each
+run takes about 6 seconds. With the guard every run passed and printed:
 
-The earlier attempts are explained by this. abc pdr did not prove `hold` in
+```
+restart: cycle 4984, chains disarmed in cycle 4979 and armed again, chain 0 buffer 0 entries, top count 0
+restart: deskew overflow flags 00, CHAIN_FLAGS 000000, top count at most 0 above the buffer
+```
+
+Without the guard the same simulation fails with the count two above the
+buffer (one above with `+take_after=2`).
+
+Task `count` states that invariant for every input: the top never counts
+more entries of chain 0 than the partition's deskew buffer holds. The top's
+side adds the credits still on their way, unless the count is being
+cleared, and the takes of the last two cycles, whose pops have not reached
+the buffer yet. A lane reset or an overflow empties the buffer before the top
+hears of it, so the claim is not checked from the partition's `aln_flush`
+until two cycles after the top's registered flush. The task also claims
+that every entry that the partition pops was taken by the top two cycles
+before, in a cycle that did not clear its count. Task `hold` checks both
+claims together with its own. Task `count_bounded` checks them for 230
+steps, of which the resets take the first 120, and passes. Task
+`count_flush_counted` runs them on a copy of `sweep_control` whose count a
+flush does not clear, and fails at step 141.
+
+Tasks `hold_one_clock` and `count_one_clock` state the same claims on a
+model with one clock, where every time step is a core cycle. The script cuts
+the deskew buffer's head marker from its clock-gated storage rows, and the
+proof keeps it equal to a model of their marker bits, which leaves no gated
+clock or latch in the model and halves its flip-flops. On that model abc
+bmc3 reaches the failures of `free_skip`, `reach_overflow`,
+`reach_skip_write` and `count_flush_counted` in cycles 98, 98, 81 and 71,
+the same cycles as the steps 195, 195, 161 and 141 of the model with two
+time steps per cycle.
+
+abc pdr decided none of the four unbounded tasks in runs of 25 to 30
+minutes. The frames of `count` and `hold` count time steps, two to a core
+cycle, and those of the one-clock tasks count core cycles:
+
+| task | frames reached |
+|---|---|
+| `count` | 67 |
+| `hold` | 82 |
+| `count_one_clock` | 37 |
+| `hold_one_clock` | 36 |
+
+The script maps the arrays of `sweep_control` to flip-flops before the
+clocks are converted. Without that, yosys `sim` replays a trace with the
+credit counts stepping on both clock edges, although abc bmc3 finds no such
+failure in 230 steps.
+
+The simulation drives `ranker_done` and `link_busy` of `sweep_control`
+directly. The testbench case `restart/disarm_plus_1` runs the whole top
+through its ports, and there a start written 13 lines before the marker of
+the field that arrives as the first sweep ends is taken in the cycle after
+the disarm with seed 1.
+
+Before the arrays were mapped, abc pdr did not prove `hold` in 60 minutes
+with the guard (frame 34 at most). Without the guard it did not prove it in
 24 minutes (frame 29 at most), nor in 23 minutes with `SLOT_LENGTH` held at 8
 and only chains 0 and 1 enabled. abc bmc3 on `hold` with `SLOT_LENGTH` held
 at 8, 16 and 32 reached steps 226 to 240 in about 7 minutes without a
