@@ -99,9 +99,7 @@ module sweep_control
   logic [7:0] armed;
   logic [7:0] marker_armed;
   logic window_open;
-  logic [7:0] reference;
   logic open_now;
-  logic reference_lost;
   logic all_marked;
   logic timeout;
   logic close_now;
@@ -257,22 +255,20 @@ module sweep_control
   assign armed = enable_mask & {8{sweep_armed}};
   assign marker_armed = marker_in & armed;
   assign open_now = more_fields & ~field_running & ~window_open & (marker_armed != 8'd0);
-  assign reference_lost = (reference & marker_armed) == 8'd0;
   assign all_marked = (marker_armed | ~armed) == 8'hff;
-  assign timeout = (reference & count_full) != 8'd0;
-  assign close_now = window_open & ~reference_lost & (all_marked | timeout);
 
-  // A reference chain that loses its marker (lane reset) would hold the
-  // window open for good, so the window is given up and opens again at the
-  // next marker with a new reference.
+  // The limit is taken on every chain that shows its marker, so the window
+  // closes on the chain that holds the most entries, whichever chain's
+  // marker came first and whichever chain was reset inside the window.
+  assign timeout = (marker_armed & count_full) != 8'd0;
+  assign close_now = window_open & (all_marked | timeout);
+
   always_ff @(posedge clk) begin
     if (rst | ~sweep_armed) begin
       window_open <= 1'b0;
-      reference <= '0;
     end else if (open_now) begin
       window_open <= 1'b1;
-      reference <= marker_armed & (~marker_armed + 8'd1);
-    end else if (close_now | reference_lost) begin
+    end else if (close_now) begin
       window_open <= 1'b0;
     end
   end
