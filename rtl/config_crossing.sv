@@ -22,7 +22,8 @@ module config_crossing (
     LINK_LOAD,
     LINK_HOLD,
     LINK_FLIGHT,
-    LINK_ANSWER
+    LINK_ANSWER,
+    LINK_RESEND
   } link_state_t;
 
   link_state_t state;
@@ -32,9 +33,12 @@ module config_crossing (
   logic send_pending;
   logic answer_toggle;
   logic answer_refused;
+  logic answer_aborted;
 
   logic answer_seen;
   logic refused_seen;
+  logic aborted_seen;
+  logic answer_void;
   logic core_reset_seen;
   logic request_seen;
   logic cfg_reset_seen;
@@ -50,6 +54,12 @@ module config_crossing (
     .clk      (cfg_clk),
     .data_in  (answer_refused),
     .data_out (refused_seen)
+  );
+
+  sync_cell u_aborted_sync (
+    .clk      (cfg_clk),
+    .data_in  (answer_aborted),
+    .data_out (aborted_seen)
   );
 
   sync_cell u_core_reset_sync (
@@ -106,6 +116,14 @@ module config_crossing (
             state <= LINK_ANSWER;
           end
         end
+        LINK_ANSWER: begin
+          state <= answer_void ? LINK_RESEND : LINK_IDLE;
+        end
+        LINK_RESEND: begin
+          if (~core_reset_seen) begin
+            state <= LINK_HOLD;
+          end
+        end
         default: begin
           state <= LINK_IDLE;
         end
@@ -114,9 +132,13 @@ module config_crossing (
   end
 
   // report the answer
-  // The refusal bit changes in the same core cycle as the answer toggle, so
-  // it is read one cfg cycle after the toggle to cover synchronizer spread.
-  assign command_done = (state == LINK_ANSWER);
+  // The refusal and abort bits change in the same core cycle as the answer
+  // toggle, so they are read one cfg cycle after the toggle to cover
+  // synchronizer spread. An answer seen with the core in reset, or followed
+  // by a core reset before the answer was read, may belong to a command that
+  // the reset aborted, so the command is sent again once the reset has ended.
+  assign answer_void = aborted_seen | core_reset_seen;
+  assign command_done = (state == LINK_ANSWER) & ~answer_void;
   assign command_refused = refused_seen;
 
   // take the command in the core
@@ -130,6 +152,7 @@ module config_crossing (
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
+      answer_aborted <= 1'b1;
       if (cfg_reset_seen) begin
         answer_toggle <= request_seen;
         answer_refused <= 1'b0;
@@ -137,6 +160,7 @@ module config_crossing (
     end else if (command_waiting) begin
       answer_toggle <= request_seen;
       answer_refused <= core_command_take & core_command_refused;
+      answer_aborted <= 1'b0;
     end
   end
 

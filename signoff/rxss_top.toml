@@ -95,7 +95,7 @@ output_ns = [0.0, 0.45]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.request_toggle", "u_crossing.answer_toggle", "u_crossing.answer_refused",
+from = ["u_crossing.request_toggle", "u_crossing.answer_toggle", "u_crossing.answer_refused", "u_crossing.answer_aborted",
         "u_core_reset.stage2", "u_cfg_reset.stage2",
         "u_crossbar.record_order_error", "u_link.dump_leaving", "u_link.report_leaving",
         "u_sweep.chain_flags", "u_sweep.deskew_overflow_previous", "u_sweep.sweep_running"]
