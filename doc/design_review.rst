@@ -22,7 +22,7 @@ verification plan.
        for a fresh level halves the rate and overflows the earliest chain.
      - medium
      - Credit count per chain at the top, one credit per entry written, one
-       taken per advance. Deskew buffer of ``DESKEW_DEPTH`` + 16 entries,
+       taken per advance. Deskew buffer of ``BUFFER_DEPTH`` entries,
        derived in the specification.
      - ``workload``, ``skew``; buffer overflow flags read after every sweep
    * - DR-2
@@ -154,13 +154,13 @@ verification plan.
        (``aln_flush``), a skip, a drop and at disarm.
      - ``faults``
 
-Findings of the first full pass
--------------------------------
+Findings after the review
+-------------------------
 
-These faults were shown by the routed layouts of both levels and their
-sign-off runs, not by the review. The architecture is unchanged but for the
-outline and the bank's read data register, which went through the same
-review of concrete cases before its RTL was changed.
+These faults were found after the review, DR-12 to DR-16 in the routed
+layouts of both levels and their sign-off runs, and DR-17 to DR-21 in the
+RTL. The fix column gives the change made in the RTL or the flow, and the
+last column names the run, case group or proof that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -231,24 +231,58 @@ review of concrete cases before its RTL was changed.
      - A start taken in the cycle after the chains are disarmed leaves the
        top's credit count two above the partition's buffer, so a later
        field advances a chain past its last entry and a window can skip
-       the chain in the cycle of a write into its full deskew buffer.
+       the chain in the cycle of a write into its full deskew buffer. The
+       start command's crossing waits for no core state, so a write through
+       the register port with the right phase is taken in that cycle.
      - medium
-     - None yet. A host that keeps the interface rules can reach it through
-       the register port alone: the start command's crossing waits for no
-       core state, so a write with the right phase is taken in the cycle
-       after the disarm. The report must have left the link by then.
-     - ``make formal-deskew-skip`` (simulation of ``sweep_control`` and two
-       partitions); ``eco/formal/deskew_skip_top_restart.sv`` (the whole
-       top driven at its ports)
+     - ``sweep_control`` holds a chain's credit count clear for two cycles
+       after a start, which covers the credits of the writes before the
+       disarm (Alignment, Credits).
+     - ``restart`` cases; ``make formal-deskew-skip``
    * - DR-18
      - A lane reset whose flush reaches the top in the cycle that the marker
        window closes, while another chain shows no marker, starts the reset
        chain with a count of zero and stalls the field for ``DROP_CYCLES``,
-       which overflows the deskew buffers of the early chains. The
-       specification drops the reset chain at once (Alignment, Skipping and
-       dropping).
+       which overflows the deskew buffers of the early chains.
      - medium
-     - None yet. The case needs the reset in one exact core cycle.
-     - simulation of the top on commit ``1c30f99`` (``doc/verification.rst``,
-       partition mutant 6); no case in ``tests/cases``
+     - A chain whose flush reaches the top in the closing cycle is dropped
+       with the start (Alignment, Skipping and dropping).
+     - ``reset_window`` cases
+   * - DR-19
+     - The marker window counts its limit on a reference chain, the
+       lowest-numbered chain that shows its marker when the window opens.
+       That chain does not hold the most entries when several markers wait
+       at the opening (fields back to back with one marker missing), after
+       its lane reset inside the window, or when its lane stops. An early
+       chain then overflows its deskew buffer before the window closes, or
+       the window stays open and every healthy chain loses the field.
+     - high
+     - The window closes when any chain that shows its marker has a credit
+       count of 1 + ``DESKEW_DEPTH`` + ``WINDOW_MARGIN``, so the limit is
+       counted on the chain that holds the most entries. A lane reset
+       inside the window leaves it open (Alignment, Marker window).
+     - ``window_limit`` cases
+   * - DR-20
+     - The core answers a command when it takes it. A core reset in the
+       next cycles aborts the sweep or drops the dump frame, and the cfg
+       side gives ``cfg_ack`` during the reset for a command that is not
+       carried out.
+     - medium
+     - The core marks its answer aborted while in reset. The cfg side
+       withholds ``cfg_ack`` for an answer that it reads with the core in
+       reset or marked aborted, and sends the command again once the reset
+       has ended (Configuration crossing). A ``cfg_ack`` in the first 30 ns
+       of a core reset can still belong to an aborted command (Resets).
+     - ``core_reset_command`` cases; ``config_crossing.sby``
+   * - DR-21
+     - A lane that stops in the first advances after a start on the
+       window's count holds the field for ``DROP_CYCLES`` - 1 cycles, while
+       the fullest chain already holds 27 entries. It reaches 34 against a
+       deskew buffer of ``DESKEW_DEPTH`` + 16 = 32 entries, so healthy
+       chains overflow and lose the field.
+     - medium
+     - Deskew buffer of ``DESKEW_DEPTH`` + 18 = 34 entries, derived for
+       one stopped lane or one lane reset in a field (Sizes and margins,
+       Deskew buffer).
+     - ``stop_after_count`` cases
 

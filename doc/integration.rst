@@ -107,14 +107,16 @@ reads the GDS in KLayout.
      - abstract of the partition, supply pins on M6
      - ``read_lef``
    * - ``rxss_top_slow.lib``, ``rxss_top_fast.lib``
-     - timing models of the top at SS and FF (est. through the banks), with
-       ``max_transition`` 320 ps on every input pin and ``max_capacitance``
-       5 fF on every output pin
-     - ``read_liberty``, one corner each
+     - timing models of the top at SS and FF (est. through the banks), of
+       mode ``func`` only, because they are written from the functional
+       constraints, with ``max_transition`` 320 ps on every input pin and
+       ``max_capacitance`` 5 fF on every output pin
+     - ``read_liberty``, one corner each. Time mode ``shift`` flat, from
+       the netlists, the SPEF and the ``shift`` constraints
    * - ``rxss_chain_slow.lib``, ``rxss_chain_fast.lib``
-     - timing models of the partition at SS and FF, with the same pin
-       limits
-     - ``read_liberty``
+     - timing models of the partition at SS and FF, of mode ``func`` only
+       for the same reason, with the same pin limits
+     - ``read_liberty``. Time mode ``shift`` flat, as for the top
    * - ``rxss_top.v``, ``rxss_chain.v``
      - final netlists without fill, tap and decap cells
      - ``read_verilog``, ``link_design`` against ASAP7,
@@ -678,8 +680,11 @@ every clock running, because the command toggles of the configuration
 crossing are cleared only while the core and cfg domains are in reset
 together. After that, each reset can be used alone. No port accepts or
 acknowledges a transfer while the logic behind it is in reset. ``cfg_ack``
-stays low during a cfg reset, and during a core reset for commands, and
-``res_valid`` stays low during a core reset.
+stays low during a cfg reset, and for commands during a core reset from
+30 ns after it begins, and ``res_valid`` stays low during a core reset. A
+command that the core took just before a core reset is executed after it,
+and a ``cfg_ack`` in the first 30 ns of a core reset can still belong to a
+command that the reset aborted.
 
 In ``shift`` the reset synchronizers pass their reset input straight
 through, so the resets are controlled from their ports. Hold every reset
@@ -845,32 +850,53 @@ means for you.
      - A start taken in the cycle after the chains are disarmed leaves the
        top's credit count two above a partition's deskew buffer, and a
        later window can skip the chain in the cycle of a write into its
-       full buffer. The start command's crossing waits for no core state,
-       so a write of ``COMMAND`` with the right phase of ``cfg_clk`` is
-       taken in that cycle. A simulation of the whole top driven only at
-       its ports shows chain 0 losing a field (``CHAIN_FLAGS`` 000001 where
-       the specification expects 000000)
-     - A host that writes a start without waiting for ``SWEEP_RUNNING`` to
-       read 0 can, with one exact phase, lose a chain for a field. A host
-       that reads ``SWEEP_RUNNING`` as 0 in ``STATUS`` before it writes the
-       start cannot hit the cycle, because the status synchronizer, the
-       read and the command crossing take about seven ``cfg_clk`` cycles
+       full buffer. A write of ``COMMAND`` with the right phase of
+       ``cfg_clk`` is taken in that cycle
+     - None with the RTL, which holds the count clear for two cycles after
+       a start (the design review, DR-17). With the views of run 38, a
+       host that writes a start without waiting for ``SWEEP_RUNNING`` to
+       read 0 can, with one exact phase, lose a chain for a field
    * - DR-18, a lane reset in the window's closing cycle
      - A lane reset whose flush reaches the top in the cycle that the
        marker window closes, while another chain shows no marker, starts
        the reset chain with a count of zero and stalls the field, which
-       overflows the deskew buffers of the early chains. The specification
-       drops the reset chain at once (the specification, Skipping and
-       dropping)
-     - A lane reset during a sweep can, in one exact core cycle, cost other
-       chains their records of that field, with their deskew overflow
-       flags set in ``CHAIN_FLAGS``. No workaround at the ports has been
-       checked
+       overflows the deskew buffers of the early chains
+     - None with the RTL, which drops the reset chain with the start (the
+       design review, DR-18). With the views of run 38, a lane reset in one
+       exact core cycle can cost other chains their records of that field
+   * - DR-19, the marker window's limit on the wrong chain
+     - A window whose limit is counted on the lowest-numbered chain that
+       shows its marker when the window opens closes too late when another
+       chain holds more entries (fields back to back with a marker missing,
+       a lane reset or a stopped lane inside the window)
+     - None with the RTL, which counts the limit on every chain that shows
+       its marker (the design review, DR-19). With the views of run 38,
+       such fields can cost healthy chains their records, with their
+       deskew overflow flags set
+   * - DR-20, a command taken just before a core reset
+     - The core answers a command when it takes it. A core reset in the
+       next cycles aborts the sweep or drops the dump frame, and
+       ``cfg_ack`` follows in the reset for a command that is not carried
+       out
+     - None with the RTL, which sends the command again after the reset
+       (the design review, DR-20). A ``cfg_ack`` in the first 30 ns of a
+       core reset can still belong to an aborted command. With the views
+       of run 38, a ``cfg_ack`` later in a core reset can also belong to a
+       start or dump that the reset aborted
+   * - DR-21, a lane that stops after a start on the window's count
+     - A deskew buffer of ``DESKEW_DEPTH`` + 16 entries is too small for a
+       lane that stops in the first advances after a start on the window's
+       count
+     - None with the RTL, whose buffer holds ``DESKEW_DEPTH`` + 18 entries
+       (the design review, DR-21). With the views of run 38, such a stop
+       can cost healthy chains their records of the field
    * - partition mutants 6 and 27
-     - Each differs from the RTL only in the case of DR-18 (mutant 6) or
-       DR-17 (mutant 27), where the RTL departs from the specification, so
-       no case that follows the specification catches them
-     - none beyond DR-17 and DR-18
+     - Mutant 6 (``aln_flush`` one cycle late and held through the lane
+       reset) is caught by the partition's flush bench. Mutant 27 (a write
+       into a full deskew buffer counted as an overflow in the cycle of a
+       skip) survives the bench, and the proof that the RTL never reaches
+       that cycle has not been decided
+     - none
    * - DR-16, for the views that the top's flow reads
      - The partition's Liberty views that the top was built on give scalar
        checks at the input pins, written without an input slew, and no slew
@@ -889,4 +915,5 @@ means for you.
        16,000, mainly in the ranker, the bank pipelines and the crossbar
      - none at the ports
 
-DR-17 and DR-18 are to be fixed by a functional ECO in a later release.
+The layout figures and views in this note are those of run 38, made from
+the RTL before the fixes of DR-17 to DR-21.

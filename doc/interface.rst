@@ -300,7 +300,8 @@ Registers
 ---------
 
 Addresses are word addresses. An address not listed reads 0 and ignores
-writes, and the transfer completes normally.
+writes, and the transfer completes normally. Writes to ``ID`` and
+``CHAIN_FLAGS`` are ignored in the same way, without ``VALUE_REFUSED``.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +364,12 @@ writes, and the transfer completes normally.
 
 A write of a value outside a register's range, or of an odd value where the
 register must be even, is refused: the register keeps its value and
-``VALUE_REFUSED`` is set. A write of any other value than 1 or 2 to
-``COMMAND`` is refused with ``COMMAND_REFUSED`` set, and nothing is sent to
-the core.
+``VALUE_REFUSED`` is set. The value is the whole 32-bit write data, so a
+write with a bit set above the register's field is refused in the same way.
+This holds for ``CHAIN_ENABLE`` too, which has no range of its own, so a
+write with any of bits 31:8 set is refused. A write of any other value than
+1 or 2 to ``COMMAND`` is refused with ``COMMAND_REFUSED`` set, and nothing
+is sent to the core.
 
 ``STATUS``:
 
@@ -438,7 +442,8 @@ Seventeen words, sent once at the end of every sweep:
      - contents
    * - 0
      - header: bits 31:24 = 0x52, bits 15:12 = number of beams (0 to 8), bits
-       7:0 = ``CHAIN_FLAGS`` bits 7:0 at the end of the sweep, other bits zero
+       7:0 = ``CHAIN_FLAGS`` bits 7:0 when the report is copied, other bits
+       zero
    * - 1 + 2b
      - beam b energy (bank energy, 32 bits)
    * - 2 + 2b
@@ -447,7 +452,9 @@ Seventeen words, sent once at the end of every sweep:
        12:8 sector, bits 6:4 weight vector, bits 2:0 chain, other bits zero
 
 Beams are sent best first. Words of beams that were not found are zero.
-``res_last`` is high with word 16.
+``res_last`` is high with word 16. A chain that is dropped after the copy, in
+the last field's advances after the last slot's window, keeps every record
+valid and shows only in ``CHAIN_FLAGS``.
 
 Metric dump
 ~~~~~~~~~~~
@@ -494,8 +501,10 @@ Requests that meet
      - the frame is dropped; ``res_valid`` falls with the reset and the link
        is idle after it
    * - core reset while a command is in the crossing
-     - the command is executed after the core reset ends, and ``cfg_ack``
-       follows then
+     - the command is executed after the core reset ends, also when the
+       core took it just before the reset, and ``cfg_ack`` follows then. A
+       ``cfg_ack`` in the first 30 ns of the core reset can still belong to
+       a command that the core took before the reset and the reset aborted
    * - cfg reset during a transfer
      - no ``cfg_ack``; a command that had reached the core completes there
    * - lane reset of chain i during a sweep

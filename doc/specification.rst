@@ -149,6 +149,9 @@ accumulated entry whose count is at least one is also passed to the ranker.
 When the last field's records have been written, the ranker selects up to
 eight disjoint beams and the result link sends the beam report.
 
+A sweep waits for its fields without a time-out, so only a core reset ends a
+sweep whose fields stop coming.
+
 Start conditions
 ~~~~~~~~~~~~~~~~
 
@@ -203,12 +206,13 @@ is in one of four states:
        field have been written
      - search, after the field's last entry
    * - discard
-     - discarded, markers too, until 2 x ``SLOT_LENGTH`` entries (half a
-       field) have been seen
+     - after a skip or a deskew buffer overflow, discarded, markers too,
+       until 2 x ``SLOT_LENGTH`` entries (half a field) have arrived
      - search
 
 Losing ``aln_arm`` returns the write side to idle and empties the buffer. A
-skip returns it to discard (see Skipping and dropping).
+skip or a deskew buffer overflow empties the buffer and returns the write
+side to discard (see Skipping and dropping).
 
 Credits
 ~~~~~~~
@@ -231,14 +235,21 @@ Marker window
 
 ``aln_marker`` is high while the head of the deskew buffer is a marker entry
 and the chain waits for a start. When no field is running, the first
-``aln_marker`` of an armed chain opens the marker window. The lowest-numbered
-chain whose marker opened the window is its reference. The window closes when
-every enabled chain shows ``aln_marker``, or when the reference chain's
-credit count reaches 1 + ``DESKEW_DEPTH`` + ``WINDOW_MARGIN`` (the marker
-entry, the depth, and the margin derived below). In the cycle the window
-closes the top sends ``aln_start`` to every chain that shows its marker and
+``aln_marker`` of an armed chain opens the marker window. The window closes
+when every enabled chain shows ``aln_marker``, or when the credit count of
+any chain that shows ``aln_marker`` reaches 1 + ``DESKEW_DEPTH`` +
+``WINDOW_MARGIN`` (the marker entry, the depth, and the margin derived
+below). The limit is therefore counted on the chain that holds the most
+entries, whichever chain's marker came first. In the cycle the window closes
+the top sends ``aln_start`` to every chain that shows its marker and
 ``aln_skip`` to every other chain, enabled or not, and pushes the field
 descriptor.
+
+A lane reset inside the window flushes its chain, which loses its marker and
+its count. The window stays open and closes on the other chains. The reset
+chain is skipped at the close unless its marker comes back before then. A
+flush that reaches the top in the closing cycle drops the chain (see
+Skipping and dropping).
 
 Lockstep advance
 ~~~~~~~~~~~~~~~~
@@ -259,9 +270,13 @@ Skipping and dropping
 A chain without its marker when the window closes is skipped for that field.
 It runs the field without data and its eight records carry the chain error
 flag (for an enabled chain). Its write side empties the buffer and discards
-half a field of entries, markers included, before it searches again. The late
-marker of the skipped field is therefore ignored, and the next field's marker
-is taken.
+half a field of entries, markers included, before it searches again. The
+discard counts entries as they arrive. When 2 x ``SLOT_LENGTH`` entries or
+more arrive between the skip and the next field's marker, the late marker of
+the skipped field is ignored and the next field's marker is taken. When fewer
+arrive, as from a lane that sent nothing for the skipped field, the next
+field's marker is discarded as well, and the chain is skipped for the next
+field too.
 
 A started chain is dropped from the running field when it blocks an advance
 with a credit count of zero for ``DROP_CYCLES`` consecutive cycles (its lane
@@ -280,9 +295,10 @@ in which the marker window closes, or in any later cycle of the field, is
 dropped in that cycle. The top never starts it with a count of zero, so no
 stall of ``DROP_CYCLES`` is spent on its account and the other chains carry
 on unchanged. A chain whose flush arrives before the window closes no longer
-shows its marker and is skipped. Either way the chain loses the record of
-every slot whose window has not ended, which is all eight when the reset
-comes before the end of the window of slot 0.
+shows its marker and is skipped, unless its marker comes back in the window.
+Either way the chain loses the record of every slot whose window has not
+ended, which is all eight when the reset comes before the end of the window
+of slot 0.
 
 Deskew tolerance
 ~~~~~~~~~~~~~~~~
@@ -476,7 +492,9 @@ The result link carries one 32-bit word per cycle in which ``res_valid`` and
 ``res_ready`` are both high. ``res_last`` marks the last word of a frame.
 There are two frames: the beam report, sent at the end of every sweep, and
 the metric dump, sent on the dump command. Their words are given in the
-interface description.
+interface description. Once ``res_valid`` is high, ``res_valid``,
+``res_last`` and ``res_data`` hold until the word is taken, except in a core
+reset.
 
 When the ranker has selected, the report is copied into a 17-word buffer.
 The sweep ends when the report has been copied and the last field's last
@@ -513,6 +531,14 @@ so. Configuration registers cross as static data: the core samples them only
 when it takes a start, and they cannot change then, because the command write
 holds the register port until its ``cfg_ack``.
 
+The core marks its answer aborted while it is in reset. When the cfg side
+reads an answer while it sees the core in reset, or an answer marked aborted,
+it withholds ``cfg_ack`` and sends the command again once the core reset has
+ended. The core then executes or refuses the command, and ``cfg_ack``
+follows. The cfg side sees a core reset up to 30 ns after it begins, so a
+``cfg_ack`` in the first 30 ns of a core reset can still belong to a command
+that the core took before the reset and the reset then aborted.
+
 Status crosses from the core as single bits, each through its own
 synchronizer. Every such bit is a level that changes at most once per sweep
 or is a live state, so a reader sees either the old or the new value.
@@ -539,15 +565,20 @@ arrives there as a synchronous input.
        credit counts, the descriptor queue, the ranker and the chain flags.
        The banks keep their contents, which the next sweep's first pass
        overwrites. The registers keep their values. A command that the cfg
-       side sends during the reset waits and is executed after it, so
-       ``cfg_ack`` for it is withheld while the core is in reset.
+       side sends during the reset, or that the core took just before it,
+       is executed after the reset, and its ``cfg_ack`` follows then. A
+       ``cfg_ack`` in the first 30 ns of the reset can still belong to a
+       command that the core took before the reset and the reset aborted
+       (see Configuration crossing).
    * - ``rst_cfg_n``
      - 60 ns
      - Returns every register to its default and clears the sticky refusal
        bits. A register transfer in progress is abandoned without
-       ``cfg_ack``. A command already sent to the core is completed there, and
-       a running sweep keeps its latched configuration. Neither toggle is
-       cleared, so no command is replayed or invented.
+       ``cfg_ack``. A command already sent to the core is completed there
+       with the configuration programmed before the reset, because the core
+       takes the command before the registers can reset. A running sweep
+       keeps its latched configuration. Neither toggle is cleared, so no
+       command is replayed or invented.
    * - ``rst_lane_n[i]``
      - 60 ns
      - Flushes chain i's elastic buffer (both sides) and deskew buffer and
@@ -568,9 +599,9 @@ side sees the other's reset through a synchronizer, so the resets must
 overlap for at least 60 ns for that. At power-up you must therefore assert
 every reset together for at least 60 ns with every clock running. No port
 acknowledges or accepts a transfer while the logic behind it is in reset:
-``cfg_ack`` stays low during a cfg reset, and during a core reset for
-commands, ``res_valid`` stays low during a core reset, and lane words are
-discarded during the lane's own reset.
+``cfg_ack`` stays low during a cfg reset, and for commands during a core
+reset from 30 ns after it begins, ``res_valid`` stays low during a core
+reset, and lane words are discarded during the lane's own reset.
 
 Test modes
 ----------
@@ -586,10 +617,10 @@ In ``shift`` the lane registers are clocked through the partition's
 ``scan_clk`` pin and the core registers through the top's core mux and trunk,
 whose insertion delays differ by several hundred picoseconds. Every scan chain
 therefore begins and ends on core registers, and a lockup latch
-(``lockup_latch``) sits at every step between lane and core registers. The
-partition has four chains. At the top, scan chain i (0 to 7) runs through the
-four chains of partition i in series, and chains 8 to 11 hold the top's own
-registers.
+(``lockup_latch``, transparent while its clock is low) sits at every step
+between lane and core registers. The partition has four chains. At the top,
+scan chain i (0 to 7) runs through the four chains of partition i in series,
+and chains 8 to 11 hold the top's own registers.
 
 Sizes and margins
 -----------------
@@ -607,16 +638,24 @@ alignment must absorb. ``WINDOW_MARGIN`` is 4 entries:
   core one cycle earlier or later depending on phase, which moves a word's
   arrival by up to one word against another chain's.
 
-The buffer holds ``BUFFER_DEPTH`` = ``DESKEW_DEPTH`` + 16 entries (32 at the
-planned depth). At the start the reference chain holds its marker entry,
+The buffer holds ``BUFFER_DEPTH`` = ``DESKEW_DEPTH`` + 18 entries (34 at the
+planned depth). A buffer is fullest just after a start that the window's
+count triggers. The fullest chain then holds its marker entry,
 ``DESKEW_DEPTH`` + ``WINDOW_MARGIN`` entries behind it, and what arrives
 during the start round trip (credit register, top decision, start and advance
-registers, about 6 cycles at 0.88 entries a cycle, so 6 entries). During a
-field the earliest chain holds the skew and the credits in flight, and while
-a stopped lane is detected it gains at most ``DROP_CYCLES`` - 1 more. With
-``DROP_CYCLES`` = 8 the worst case is 1 + 16 + 4 + 7 + 2 = 30 entries at the
-planned depth. A write into a full buffer drops the entry, sets the sticky
-overflow flag and drops the chain from the field.
+registers, about 6 cycles at 0.88 entries a cycle, so 6 entries), which is
+1 + 16 + 4 + 6 = 27 entries at the planned depth. A lane that stops in the
+first advances after such a start holds the field for up to
+``DROP_CYCLES`` - 1 = 7 cycles before its chain is dropped, and in that time
+the fullest chain gains up to 7 more entries, 34 in all. Later in the field
+the advances have drained the entries of the round trip, and the earliest
+chain holds the skew and the credits in flight, at most
+1 + 16 + 4 + 2 + 7 = 30 entries with a stopped lane.
+
+The sizing covers one fault in a field, either one stopped lane or one lane
+reset. Two stopped lanes in one field are beyond it and can overflow the
+buffer of a healthy chain. A write into a full buffer drops the entry, sets
+the sticky overflow flag and drops the chain from the field.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -639,9 +678,11 @@ shift of 10 bits keeps 16 full-scale records within the 32-bit bank energy
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The lane ports go straight from the top's pins to the partition's pins, which
-lie about 2 um apart on the same layer as the lane clock, so the partition
-keeps the top's budget of 60 ps to 900 ps against its ``lane_rclk`` pin.
+The top's lane pins lie about 2 um from the partition's lane pins, and the
+top places its lane port buffers in a strip of rows between the two. The
+partition keeps the top's budget of 60 ps to 900 ps against its
+``lane_rclk`` pin, and the top's own timing covers the buffers and wires in
+front of it.
 
 Every ``core_clk`` signal at the spine edge is registered at both ends. Of a
 cycle, 970 ps are left after the 30 ps setup uncertainty. The top's share is
@@ -671,14 +712,14 @@ north row is placed as R0 and the south row as MX, so every partition faces
 the spine with its spine edge. The node PLL and its supply filter take a
 keep-out at the northeast corner with no cells and no routing, which
 displaces one north partition; the south row is flush east and the north row
-flush west. The spine between the rows holds the eight banks in one row,
-unrotated, with their pins facing the crossbar, and the crossbar, bank
-pipelines and sweep control. The register file, configuration crossing,
-ranker, result link and reset logic sit in the southwest, next to the west
-ports.
+flush west. The spine between the rows holds the eight banks in one row, each
+with its pins toward its bank pipeline (banks 0 to 2 placed MY, banks 3 to 7
+R0), and the crossbar, bank pipelines and sweep control. The register file,
+configuration crossing, ranker, result link and reset logic sit in the
+southwest, next to the west ports.
 
-The sizes follow from the trial synthesis (32,541 cells in a partition,
-4,914 um2 before scan) at the planned 58% utilization:
+The partition's outline follows from its placed netlist, scan flops, clock
+gates and port buffers included (about 5,720 um2), at 58% utilization:
 
 .. list-table::
    :header-rows: 1
@@ -688,27 +729,27 @@ The sizes follow from the trial synthesis (32,541 cells in a partition,
      - y (um)
      - contents
    * - die
-     - 0 to 487.0
-     - 0 to 253.8
+     - 0 to 518.4
+     - 0 to 268.38
      - the whole block
    * - partition
-     - 94.2 wide
-     - 94.2 high
-     - one ``rxss_chain``, core 91.9 x 91.9 um
+     - 102.06 wide
+     - 101.52 high
+     - one ``rxss_chain``, core 99.90 x 99.36 um
    * - north row
-     - from 2.0, channels of 10 um
+     - from 2.16, channels of 10 um
      - top of the die
      - P0 to P3, R0
    * - PLL keep-out
-     - 414.7 to 487.0
-     - 155.7 to 253.8
+     - 446.256 to 518.4
+     - 162.7 to 268.38
      - no cells, no routing on any layer
    * - south row
      - flush east, channels of 10 um
      - bottom of the die
      - P4 to P7, MX
    * - spine
-     - 0 to 487.0
+     - 0 to 518.4
      - between the rows
      - eight banks in one row, crossbar, bank pipelines, sweep control
 
