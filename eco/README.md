@@ -1,5 +1,12 @@
 # Functional ECO of release 1.1
 
+The fixes of DR-17 and DR-18 have since been taken into the RTL, with the
+model, cases and benches of these patches, and both levels are laid out
+again from the RTL. The new layout needs nothing in this folder, and neither
+`make signoff` nor CI reads it. The patches and the ECO scripts apply to
+commit `bfd7e42` and its routed databases of release 1.1, and run only
+there.
+
 The ECO corrects two faults of the top's sweep sequencing (`sweep_control`,
 instance `u_sweep`) on the routed databases of release 1.1. Both are items
 of the design review, DR-17 and DR-18, and the specification gives the
