@@ -113,14 +113,14 @@
     "plusargs": [
       "+test=workload",
       "+test=passes +stall=25 +pause=97 +seed=2",
-      "+test=skew +pause=89 +seed=3",
+      "+tests=skew,core_reset_command/reset_38,core_reset_command/reset_42,core_reset_command/reset_46,core_reset_command/reset_50 +pause=89 +seed=3",
       "+tests=tolerance,reset_window/close_early_3,reset_window/close_early_2,reset_window/close_early_1,reset_window/close_exact,reset_window/close_late_1,reset_window/close_late_2,reset_window/close_late_3,reset_window/window_slot_0,reset_window/window_slot_4 +seed=4",
       "+test=faults +stall=25 +pause=53 +seed=5",
-      "+test=rearm +pause=71 +seed=6",
-      "+test=resets +stall=10 +seed=7",
+      "+tests=rearm,window_limit/back_to_back_missing,window_limit/back_to_back_late +pause=71 +seed=6",
+      "+tests=resets,stop_after_count/late_384 +stall=10 +seed=7",
       "+tests=reset_all,restart/disarm_minus_1,restart/disarm,restart/disarm_plus_1,restart/disarm_plus_2,restart/disarm_plus_3 +verilator+rand+reset+2 +seed=8",
-      "+test=conflicts +stall=50 +seed=9",
-      "+test=fullscale +pause=61 +seed=10",
+      "+tests=conflicts,stop_after_count/unmarked_464,window_limit/first_stop +stall=50 +seed=9",
+      "+tests=fullscale,window_limit/first_reset +pause=61 +seed=10",
       "+test=overflow +fast_lane=7 +seed=11",
       "+test=workload +stall=30 +pause=113 +verilator+rand+reset+2 +seed=12"
     ]

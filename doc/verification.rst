@@ -13,9 +13,12 @@ the expected files. The partition is tested where it stands, inside the top.
 Case files
 ----------
 
-Each run of the testbench reads one folder ``tests/cases/NAME/``, where NAME
-is the run's ``+test=`` argument. Every file is read with ``$readmemh``, so
-values are hexadecimal and separated by white space.
+Each case is one folder ``tests/cases/NAME/``. A run of the testbench plays
+the case named by ``+test=NAME``, or the cases of ``+tests=A,B,C`` one after
+another, each from a full reset and checked as a run of its own. The run
+fails if any of its cases fails. ``+cases=PATH`` reads the folders from PATH
+instead of ``tests/cases``. Every file is read with ``$readmemh``, so values
+are hexadecimal and separated by white space.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +120,12 @@ the events in the order of the file.
        then clear them
      - unused
      - expected bits 11:8, in bits 3:0
+   * - 9
+     - write a command and assert ``rst_core_n`` for 60 ns, the argument's
+       time after ``cfg_req`` of that write rose; the model executes the
+       command after the reset
+     - command (1 start, 2 dump)
+     - time from the rise of ``cfg_req`` to the reset, in ps
 
 Events that the model needs for its expected output are in the streams
 themselves. A missing marker is a field whose marker word has ``lane_start``
@@ -141,9 +150,17 @@ whether the chain is aligned, from the rules of the specification:
   ``WINDOW_MARGIN`` + 4 entries or more after the first chain's (lane delay
   and stream position together). A skew in between is not used in a case
   whose records are compared exactly.
-- A chain whose lane stops, or is reset, during slot w of a field, between
-  the window's last tap and the slot's end, keeps its records of slots 0 to
-  w and loses those of slots w+1 to 7. Cases place such events only there.
+- A chain whose lane is reset in a field loses the record of every slot
+  whose window has not ended when the reset comes, which is all eight when
+  the reset comes in the marker window or in the window of slot 0. A chain
+  whose lane stops in slot w before the window's last tap loses slots w to
+  7, and one that stops after the window's last tap loses slots w+1 to 7.
+  The model refuses a reset or a stop near a window's end, and a reset
+  after the last window.
+- A chain whose lane is reset in the marker window loses its marker, and
+  the window then closes on the other chains. The model refuses a case in
+  which the earliest of the other chains would change which chains are
+  skipped as late.
 - A disabled chain's records are not valid and carry no chain error.
 
 Runs
@@ -232,7 +249,70 @@ Runs
 The bench also checks, in every run, that no deskew buffer is read empty and
 that no elastic or deskew buffer overflows except where ``setup.hex`` or the
 fast lane allows it, through the ``CHAIN_FLAGS`` register read after every
-sweep.
+sweep. It fails a run when ``cfg_ack`` for a command comes more than 30 ns
+into a core reset, the time in which the cfg side must see the reset.
+
+Case groups
+-----------
+
+A group is a folder of cases in ``tests/cases/``, one case to a subfolder,
+with a README that lists them. The bench plays each group's cases after the
+own case of the runs named below, with ``+tests=``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - run
+     - what it shows
+   * - ``reset_window``
+     - ``tolerance``
+     - Chain 1's lane is reset for 60 ns while chain 7 has no marker, so the
+       marker window closes on a count. The reset is moved in steps of one
+       core cycle so that chain 1's flush reaches the top from three cycles
+       before to three cycles after the window's close, and two more cases
+       reset it in the windows of slots 0 and 4. Chain 1 loses the slots
+       whose window has not ended, and no other chain loses a record (DR-18).
+   * - ``restart``
+     - ``reset_all``
+     - A start is written as a sweep of fields with ``SLOT_LENGTH`` 1024 ends,
+       so that the core takes it from one cycle before to three cycles after
+       the first cycle in which the chains are disarmed. In the cycle before
+       and in that first cycle the start is refused, because the sweep still
+       runs. Later it runs a sweep in which every field is aligned (DR-17).
+   * - ``window_limit``
+     - ``rearm``, ``conflicts``, ``fullscale``
+     - The marker window closes on the count of the fullest chain.
+       ``back_to_back_missing`` and ``back_to_back_late`` send four fields
+       with no lane word between them, with chain 7 four lane words ahead of
+       the others and chain 3's marker missing or 30 entries late. Chain 7
+       holds the most entries when each window opens and must stay aligned
+       in every field. In ``first_reset`` the lane of chain 4, whose marker
+       comes first, is reset in each field's marker window, and in
+       ``first_stop`` it stops after 1 to 6 words while another chain sends
+       nothing. Only chain 4 and the silent chain lose records (DR-19).
+   * - ``stop_after_count``
+     - ``resets``, ``conflicts``
+     - Twelve fields with ``SLOT_LENGTH`` 384 and 464, in which one chain is
+       30 entries late or has no ``lane_start``, so every window closes on
+       the count. In every field another lane stops for 40 to 60 lane clocks
+       after its first or second word. Only the stopped chain and the late
+       chain lose records, and no deskew buffer overflows. With a buffer of
+       ``DESKEW_DEPTH`` + 16 entries the healthy chains overflow (DR-21).
+   * - ``core_reset_command``
+     - ``skew``
+     - The core is reset 38, 42, 46 or 50 ns after ``cfg_req`` of a command
+       rose (event 9), after the core has taken the command and before its
+       ``cfg_ack``. Each case does this for a start with no sweep running,
+       a dump after the report, a start refused for its window, and a dump
+       written during a sweep, which the reset ends. Each command must be
+       carried out after the reset, with ``cfg_ack`` then: the sweep runs
+       and reports, each dump leaves whole, and the refused start sets
+       ``START_REFUSED`` (DR-20).
+
+The cases of ``first_stop`` and ``stop_after_count`` are not played with
+``+pause=``. A stopped or silent lane misses the bench's pauses, which would
+move it ahead of the other lanes by two entries for each pause missed.
 
 Mutation runs and formal proofs
 -------------------------------
@@ -245,8 +325,10 @@ README lists each proof with its mutated line and the input rule it assumes.
 
 The figures below come from ``signoff run signoff/rxss_chain.toml --only
 mutants`` and ``signoff run signoff/rxss_top.toml --only mutants`` on the
-working tree at commit ``d6dfe92``, before and after the case changes above
-(``overflow``, ``rearm`` and ``resets``).
+working tree at commit ``c96b104`` with the case groups above. The partition
+counts include the partition's flush bench (``tests/chain_flush_tb.sv``),
+which alone catches partition mutant 6. The top-level testbench alone, which
+binds at a release, catches 28 of the partition's 30.
 
 .. list-table::
    :header-rows: 1
@@ -254,16 +336,10 @@ working tree at commit ``d6dfe92``, before and after the case changes above
    * - level
      - all mutants caught
      - control mutants caught
-   * - partition, before
-     - 27 of 30
-     - 16 of 20
-   * - partition, after
-     - 28 of 30
-     - 18 of 20
-   * - top, before
-     - 28 of 30
-     - 20 of 20
-   * - top, after
+   * - partition
+     - 29 of 30
+     - 17 of 20
+   * - top
      - 28 of 30
      - 20 of 20
 
@@ -275,53 +351,21 @@ These mutants still survive the bench:
    * - mutant
      - change
      - reason
-   * - partition 6
-     - ``aln_flush`` rises one cycle after a lane reset is seen and stays
-       high while the reset lasts
-     - The mutant delays at most one advance by one cycle, except when the
-       marker window closes in the cycle in which the flush of a chain that
-       shows its marker reaches the top. The RTL then starts that chain
-       with a credit count of zero and stalls the field for
-       ``DROP_CYCLES`` before it skips the chain, while the mutant drops it
-       at once, as the specification describes (Alignment, Skipping and
-       dropping). If the window closes on the reference chain's credit
-       count because another chain has no marker, the reference chain
-       already holds about 27 entries (Sizes and margins, Deskew buffer),
-       and the stall overflows its deskew buffer. At the one point where
-       the two differ, the RTL departs from the specification and the
-       mutant does not, so no case whose expected files follow the
-       specification can catch it, and no proof can show it unreachable.
-       This was simulated on commit ``1c30f99`` with chain 7's marker
-       missing, chain 2 and lane 0 at delays of 0 and 1,200 ps, and chain
-       1's lane reset for 60 ns from 13 lines after lane 0's marker. With
-       seeds 2 to 5 the RTL dropped chains 2 and 5 on a deskew overflow
-       (``CHAIN_FLAGS`` 2400a6), while the mutant, in its own copy of the
-       partition and in the mutated RTL of the mutation run, matched every
-       expected word. With seeds 1 and 6 the reset was seen one cycle later
-       and all three passed. The expected files came from a copy of the
-       reference model that also lets a lane reset before the window of
-       slot 0 lose every slot. The model in ``model/`` refuses such a
-       reset, so the case is not among the runs. The partition's mutation
-       run on the same commit still counts 28 of 30 and 18 of 20, with
-       this mutant among the survivors.
    * - partition 27
      - a write into a full deskew buffer counts as an overflow in the cycle
        of a skip
-     - The bench has no case for it. If a start is taken in the cycle after
-       the chains are disarmed, the top's credit count stays two above the
-       buffer. In the next field the partition then drops the chain without
-       a flush, while the top keeps it aligned, and the unread entries hide
-       the chain's marker at the next window, which skips it in the cycle
-       of a write into the full buffer. ``make formal-deskew-skip`` reaches
-       this on commit ``1c30f99`` in a simulation of ``sweep_control`` and
-       two partitions with lanes that keep the lane rules and
-       ``SLOT_LENGTH`` 1024, where the mutant sets the deskew overflow flag
-       (``CHAIN_FLAGS`` 010001 against 000001). The simulation gives
-       ``ranker_done`` early, and whether the full top can take a start in
-       that cycle was not checked, so no bench case was written and
-       ``deskew_skip_overflow.sby``, whose claim is false, stays out of
-       ``make formal``. The partition's mutation run on the same commit
-       still lists the mutant as a survivor.
+     - The bench has no case in which a chain is skipped in the cycle of a
+       write into its full deskew buffer. The one path known to lead there,
+       a start taken in the cycle after the chains are disarmed (DR-17), is
+       closed by the two cycles in which the top holds the credit counts
+       clear after a start. No proof shows the mutant unreachable.
+   * - partition 97
+     - ``aln_credit`` is high while the partition is in core reset
+     - The partition leaves a core reset three cycles after the top, so only
+       a start taken in the first cycles after a core reset could count such
+       a credit. The ``resets`` case takes a start in the first cycle after
+       a core reset, and the mutant passes it, also with a metric dump of
+       that sweep compared. No proof has been written.
    * - partition 101
      - ``sts_elastic_overflow`` follows the flag during a core reset
      - Proved unobservable with the 60 ns minimum core reset

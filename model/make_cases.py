@@ -1030,6 +1030,243 @@ def restart_readme(rows):
         handle.write("\n".join(lines) + "\n")
 
 
+# Marker window limit
+# Slots of 400 samples with the window at 300 and 40 taps. In back_to_back
+# chain 7 runs 4 lane words ahead of chains 0 to 6 and each field follows the
+# last with no word between them, so chain 7's next marker already waits when
+# a field ends. In first_reset and first_stop chain 4's marker comes first,
+# chain 0's 14 entries later and the others' 1.5 to 6 entries later, with
+# 300 ns between fields.
+WINDOW_LIMIT = "window_limit"
+LIMIT_SLOT_LENGTH = 400
+FIELD_GAP = 132
+LATE_LINES = 15
+SPREAD_DELAYS = [entries(14), 1704, 3408, 6816, 0, 5112, 2272, 5680]
+
+# Lane 0 runs 15,904 ps behind lane 4, so these lines of lane 0 put the
+# start of each lane reset 13.6 to 22.7 ns after chain 4's marker.
+FIRST_RESET_LINES = [-1, 0, 1, 2, 3]
+
+# first_stop silences one chain for a whole field, and that chain's discard
+# after the skip takes the next field's marker as well.
+FIRST_STOP_SILENT = {0: 1, 2: 3, 4: 6}
+FIRST_SECTORS = 6
+
+# The model and the bench count a stopped lane's lost words into the lines
+# after its last field, so the dump waits until those lines have passed.
+STOP_DUMP_LINES = 100
+
+
+def limit_scene(seed, sectors):
+    scene = Scene(seed, sectors, 300, 40, slot_length=LIMIT_SLOT_LENGTH)
+    rng = np.random.default_rng([seed, 6])
+    for sector in range(sectors):
+        for chain in rng.choice(m.CHAINS, 3, replace=False):
+            scene.set(int(chain), sector, int(rng.integers(0, m.SLOTS)), float(rng.uniform(30.0, 60.0)))
+    return scene
+
+
+def back_to_back_case(name, late):
+    registers = [0xFF, 4, 1, LIMIT_SLOT_LENGTH, 300, 40]
+    delays = [entries(8)] * 7 + [0]
+    build = Builder("%s/%s" % (WINDOW_LIMIT, name), registers, delays, seed=51)
+    scene = limit_scene(51, 4)
+    for sector, slot in enumerate((2, 5, 1, 6)):
+        scene.set(7, sector, slot, 64.0)
+    if late:
+        what = ("Chain 3's marker comes %d lane words (%d entries) after those of chains 0 to 6 from field 1 on, "
+                "so chain 3 is skipped in fields 1 to 3" % (LATE_LINES, 2 * LATE_LINES))
+    else:
+        what = "Chain 3 sends fields 1 and 3 with lane_start low on the marker word, so it is skipped in both"
+    build.description = textwrap.wrap(
+        "Four fields of SLOT_LENGTH 400 (window 300, 40 taps) follow each other with no lane word between them. "
+        "Chain 7's lane runs 4 lane words (8 entries, 9,088 ps) ahead of chains 0 to 6, which are in step, so "
+        "chain 7's next marker and several entries behind it wait in its deskew buffer when a field ends. "
+        "%s, and the marker window closes on the count of the fullest chain. Chain 7 is aligned in every field "
+        "and carries the strongest beam of each sector." % what, 74)
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - GAP)
+    build.field(scene, 0)
+    for sector in range(1, 4):
+        if late:
+            build.field(scene, sector, shift={3: LATE_LINES}, gap=0)
+        else:
+            build.field(scene, sector, missing={3} if sector % 2 else (), gap=0)
+    build.event(m.EVENT_DUMP, build.field_end(3) + 40)
+    return build
+
+
+def spread_fields(build, scene, sectors):
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - FIELD_GAP)
+    for sector in range(sectors):
+        build.field(scene, sector, gap=FIELD_GAP)
+
+
+def first_reset_case():
+    registers = [0xFF, FIRST_SECTORS, 1, LIMIT_SLOT_LENGTH, 300, 40]
+    build = Builder("%s/first_reset" % WINDOW_LIMIT, registers, SPREAD_DELAYS, seed=52)
+    scene = limit_scene(52, FIRST_SECTORS)
+    build.description = textwrap.wrap(
+        "A sweep of 6 sectors, SLOT_LENGTH 400 (window 300, 40 taps) and 300 ns between fields. Chain 4's "
+        "marker reaches its lane port first, chain 0's 14 entries (15.9 ns) later and the other chains' 1.5 to "
+        "6 entries later. In every field chain 4's lane is reset for 60 ns, from 13.6 to 22.7 ns after its "
+        "marker, inside the marker window. Chain 4 loses every record of every field, and the other chains "
+        "are aligned in every field.", 74)
+    spread_fields(build, scene, FIRST_SECTORS)
+    for index in range(FIRST_SECTORS):
+        build.event(m.EVENT_LANE_RESET, build.marker(index) + FIRST_RESET_LINES[index % len(FIRST_RESET_LINES)], 4, 60)
+    build.event(m.EVENT_DUMP, build.field_end(FIRST_SECTORS - 1) + 40)
+    return build
+
+
+def first_stop_case():
+    registers = [0xFF, FIRST_SECTORS, 1, LIMIT_SLOT_LENGTH, 300, 40]
+    build = Builder("%s/first_stop" % WINDOW_LIMIT, registers, SPREAD_DELAYS, seed=53)
+    scene = limit_scene(53, FIRST_SECTORS)
+    build.description = textwrap.wrap(
+        "The fields and skews of first_reset without the lane resets. In every field chain 4's lane stops for "
+        "40 lane clocks after 1 to 6 words of the field, so chain 4 is dropped and loses the field. In fields "
+        "0, 2 and 4 one chain (1, 3 and 6 in turn) sends nothing, so the marker window "
+        "closes on a count. That chain is skipped there and in the next field, whose marker falls into its "
+        "discard. Every other chain is aligned.", 74)
+    spread_fields(build, scene, FIRST_SECTORS)
+    for index in range(FIRST_SECTORS):
+        build.stop(index, 4, 1 + index % 6, 40)
+    for index, chain in FIRST_STOP_SILENT.items():
+        lines = build.word_lines[index][chain]
+        build.stop(index, chain, 0, lines[-1] + 1 - lines[0])
+    build.event(m.EVENT_DUMP, build.field_end(FIRST_SECTORS - 1) + STOP_DUMP_LINES)
+    return build
+
+
+WINDOW_LIMIT_CASES = [
+    ("back_to_back_missing", lambda: back_to_back_case("back_to_back_missing", False)),
+    ("back_to_back_late", lambda: back_to_back_case("back_to_back_late", True)),
+    ("first_reset", first_reset_case),
+    ("first_stop", first_stop_case),
+]
+
+
+# Lane stop after a start on the count
+# Every marker comes within 3 entries of the first, except that of one late
+# chain, which is 30 entries late or carries no lane_start, so each window
+# closes on the count. In every field one other lane stops after its first
+# or second word. A seeded draw picks the lane, the word and the length.
+STOP_AFTER_COUNT = "stop_after_count"
+STOP_DELAYS = [1136, 0, 2272, 568, 3408, 1704, 2840, 1136]
+STOP_AFTER_COUNT_CASES = [
+    ("late_384", 384, 5, True, 71),
+    ("unmarked_464", 464, 2, False, 72),
+]
+
+
+def stop_after_count_case(name, slot_length, late_chain, late, seed):
+    registers = [0xFF, 12, 1, slot_length, 256, 64]
+    build = Builder("%s/%s" % (STOP_AFTER_COUNT, name), registers, STOP_DELAYS, seed=seed)
+    scene = Scene(seed, 12, 256, 64, slot_length=slot_length)
+    rng = np.random.default_rng([seed, 7])
+    for sector in range(12):
+        for chain in rng.choice(m.CHAINS, 3, replace=False):
+            scene.set(int(chain), sector, int(rng.integers(0, m.SLOTS)), float(rng.uniform(30.0, 60.0)))
+
+    build.event(m.EVENT_START, LEAD_LINES)
+    build.advance(LEAD_LINES + ARM_LEAD - FIELD_GAP)
+    stops = []
+    others = [c for c in range(m.CHAINS) if c != late_chain]
+    for sector in range(12):
+        if late:
+            index = build.field(scene, sector, shift={late_chain: LATE_LINES}, gap=FIELD_GAP)
+        else:
+            index = build.field(scene, sector, missing={late_chain}, gap=FIELD_GAP)
+        chain = int(rng.choice(others))
+        word = int(rng.integers(1, 3))
+        length = int(rng.integers(40, 61))
+        build.stop(index, chain, word, length)
+        stops.append("%d/%d/%d" % (chain, word, length))
+    if late:
+        what = ("Chain %d's marker comes %d lane words (%d entries) late in its stream, so it is always skipped"
+                % (late_chain, LATE_LINES, 2 * LATE_LINES))
+    else:
+        what = "Chain %d sends every marker word with lane_start low, so it is skipped in every field" % late_chain
+    build.description = textwrap.wrap(
+        "A sweep of 12 sectors with SLOT_LENGTH %d and 300 ns between fields. Every marker reaches its lane "
+        "port within 3 entries of the first. %s, and each marker window closes on the count of the fullest "
+        "chain. In every field one other lane stops after its first or second word for 40 to 60 lane clocks "
+        "(chain/words sent/lane clocks, field by field: %s). Only the stopped chain loses the field, and every "
+        "other chain is aligned." % (slot_length, what, ", ".join(stops)), 74)
+    build.event(m.EVENT_DUMP, build.field_end(11) + STOP_DUMP_LINES)
+    return build
+
+
+# Core reset between a command's take and its cfg_ack
+# Each case resets the core for 60 ns, a fixed time after cfg_req of a
+# command rose: a start, a dump, a start refused for its window, and a dump
+# written while a sweep runs, whose sweep the reset ends.
+CORE_RESET_COMMAND = "core_reset_command"
+COMMAND_RESET_DELAYS = [38, 42, 46, 50]
+
+
+def core_reset_command_case(delay):
+    registers = [0xFF, 2, 1, SLOT_LENGTH, 256, 64]
+    delays = [0, 1136, 2272, 568, 1704, 3408, 0, 1136]
+    build = Builder("%s/reset_%d" % (CORE_RESET_COMMAND, delay), registers, delays, seed=61)
+    scene = Scene(61, 2, 256, 64)
+    for chain, sector, slot, amplitude in [(2, 0, 3, 60), (5, 1, 6, 58), (0, 0, 1, 55), (7, 1, 4, 52)]:
+        scene.set(chain, sector, slot, amplitude)
+    argument = delay * 1000
+    build.description = textwrap.wrap(
+        "Four commands are written with the core reset for 60 ns from %d ns after cfg_req rose, which is "
+        "after the core has taken each command and before its cfg_ack. The cfg side sends each command "
+        "again after the reset and cfg_ack follows then. A start with no sweep running runs a sweep of 2 "
+        "sectors, whose report is compared. A dump after that report gives dump_0. A start with "
+        "WINDOW_START 330 is refused again after the reset, and STATUS shows START_REFUSED. A dump written "
+        "during the first field of a third sweep is refused by the core, the reset ends that sweep, and the "
+        "dump is taken after the reset (dump_1, in which sector 0 is undefined)." % delay, 74)
+
+    # start
+    build.event(m.EVENT_COMMAND_RESET, LEAD_LINES, 1, argument)
+    build.advance(LEAD_LINES + ARM_LEAD + 64 - GAP)
+    build.field(scene, 0)
+    build.field(scene, 1)
+
+    # dump once the report has left
+    line = build.field_end(1) + 1100
+    build.event(m.EVENT_COMMAND_RESET, line, 2, argument)
+
+    # start refused for its window
+    line += 2300
+    build.write(line, 0x07, 330)
+    build.event(m.EVENT_COMMAND_RESET, line + 2, 1, argument)
+    build.event(m.EVENT_STATUS, line + 4)
+    build.write(line + 6, 0x07, 256)
+    build.write(line + 8, 0x04, 1)
+
+    # dump during a sweep, which the reset ends
+    line += 200
+    build.event(m.EVENT_START, line)
+    build.base = line + ARM_LEAD - GAP
+    index = build.field(scene, 0, instance=1)
+    build.event(m.EVENT_COMMAND_RESET, build.marker(index) + 200, 2, argument)
+    return build
+
+
+def group_readme(group, title, text, header, rows):
+    lines = [
+        "# %s" % title,
+        "",
+        "Generated by `%s`. The next run overwrites every file here." % COMMAND,
+        "",
+    ]
+    lines += text
+    lines += ["", "| %s |" % " | ".join(header), "|%s" % ("---|" * len(header))]
+    for row in rows:
+        lines.append("| %s |" % " | ".join(str(value) for value in row))
+    with open(os.path.join(CASES, group, "README.md"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 # Checks of each run's intent
 def expect(name, result):
     fields = [d for sweep in result.sweeps for d in sweep.fields]
@@ -1067,6 +1304,32 @@ def expect(name, result):
         check(len(result.reports) == (2 if take > 0 else 1), "%s: %d reports" % (name, len(result.reports)))
         check(all(d.aligned[0] and d.aligned[1] for d in fields), "%s: chains 0 and 1 aligned in every field" % name)
         check(result.status_reads == [0 if take > 0 else m.START_REFUSED], "%s: START_REFUSED read as expected" % name)
+    if name.startswith(WINDOW_LIMIT + "/back_to_back"):
+        check(all(d.aligned[7] and d.lost_from[7] == m.SLOTS for d in fields), "%s: chain 7 aligned in every field" % name)
+        skipped = {1, 2, 3} if name.endswith("_late") else {1, 3}
+        check(all(d.aligned[3] == (d.index not in skipped) for d in fields), "%s: chain 3 skipped in fields %s" % (name, sorted(skipped)))
+    if name in (WINDOW_LIMIT + "/first_reset", WINDOW_LIMIT + "/first_stop"):
+        check(all(d.aligned[4] and d.lost_from[4] == 0 for d in fields), "%s: chain 4 loses every field" % name)
+        silent = {}
+        if name.endswith("first_stop"):
+            for index, chain in FIRST_STOP_SILENT.items():
+                silent[index] = silent[index + 1] = chain
+        for d in fields:
+            full = [c for c in range(m.CHAINS) if c not in (4, silent.get(d.index))]
+            check(all(d.aligned[c] and d.lost_from[c] == m.SLOTS for c in full), "%s: field %d aligned" % (name, d.index))
+            if d.index in silent:
+                check(not d.aligned[silent[d.index]], "%s: field %d skips chain %d" % (name, d.index, silent[d.index]))
+    if name.startswith(STOP_AFTER_COUNT + "/"):
+        late_chain = next(row[2] for row in STOP_AFTER_COUNT_CASES if name.endswith("/" + row[0]))
+        for d in fields:
+            check(not d.aligned[late_chain], "%s: chain %d skipped in field %d" % (name, late_chain, d.index))
+            lost = [c for c in range(m.CHAINS) if d.aligned[c] and d.lost_from[c] < m.SLOTS]
+            check(len(lost) == 1 and d.lost_from[lost[0]] == 0, "%s: one chain stopped in field %d" % (name, d.index))
+            check(sum(d.aligned) == m.CHAINS - 1, "%s: field %d aligned but for the late chain" % (name, d.index))
+    if name.startswith(CORE_RESET_COMMAND + "/"):
+        check(len(result.reports) == 1 and len(result.dumps) == 2, "%s: one report and two dumps" % name)
+        check(sum(s.aborted for s in result.sweeps) == 1, "%s: the reset ends the third sweep" % name)
+        check(result.status_reads == [m.START_REFUSED], "%s: START_REFUSED read after the refused start" % name)
     if name == "resets":
         check(len(result.reports) == 2 and sum(s.aborted for s in result.sweeps) == 2, "resets: two aborted sweeps")
         lost = {d.index: d.lost_from for d in fields}
@@ -1124,7 +1387,6 @@ def main():
         rows.append((build.name, lines, len(case.fields), len(result.reports), len(result.dumps)))
         print("%-10s %6d lines %3d fields %d reports %d dumps" % rows[-1], flush=True)
     print("%-10s %6d lines" % ("total", total_lines))
-    write_index(rows, total_lines)
 
     # write the lane reset group
     group = []
@@ -1149,12 +1411,61 @@ def main():
         restarts.append((name, shift, take, case.setup[14]))
         print("%s/%-14s %6d lines" % (RESTART, name, case.setup[14]), flush=True)
     restart_readme(restarts)
-    print("generated %d cases, %d in %s and %d in %s in %.1f s" % (
-        len(rows), len(group), RESET_WINDOW, len(restarts), RESTART, time.time() - began))
+
+    # write the groups of the marker window limit, the stop after a start
+    # on the count and the core reset during a command
+    groups = [
+        (WINDOW_LIMIT, WINDOW_LIMIT_CASES),
+        (STOP_AFTER_COUNT, [(row[0], lambda row=row: stop_after_count_case(*row)) for row in STOP_AFTER_COUNT_CASES]),
+        (CORE_RESET_COMMAND,
+         [("reset_%d" % delay, lambda delay=delay: core_reset_command_case(delay)) for delay in COMMAND_RESET_DELAYS]),
+    ]
+    counts = [len(rows), len(group), len(restarts)]
+    folders = [(RESET_WINDOW, len(group), sum(row[4] for row in group)),
+               (RESTART, len(restarts), sum(row[3] for row in restarts))]
+    for folder, runs in groups:
+        table = []
+        for name, run in runs:
+            build = run()
+            case, result = generate(build)
+            summary = "| lines | fields | reports | dumps |\n|---|---|---|---|\n| %d | %d | %d | %d |" % (
+                case.setup[14], len(case.fields), len(result.reports), len(result.dumps))
+            write_case(build, case, result, summary)
+            flags = " ".join("%02x" % (report[0] & 0xFF) for report in result.reports) or "none"
+            table.append((name, case.setup[14], len(case.fields), len(result.reports), len(result.dumps), flags))
+            print("%s/%-20s %6d lines" % (folder, name, case.setup[14]), flush=True)
+        group_readme(folder, GROUP_TITLES[folder], textwrap.wrap(GROUP_NOTES[folder] % folder, 74),
+                     ["case", "lines", "fields", "reports", "dumps", "chain flags"], table)
+        counts.append(len(table))
+        folders.append((folder, len(table), sum(row[1] for row in table)))
+    write_index(rows, total_lines, folders)
+    print("generated %d runs and %s cases in groups in %.1f s" % (
+        counts[0], " + ".join(str(count) for count in counts[1:]), time.time() - began))
     return 0
 
 
-def write_index(rows, total_lines):
+GROUP_TITLES = {
+    WINDOW_LIMIT: "Marker window limit",
+    STOP_AFTER_COUNT: "Lane stop after a start on the count",
+    CORE_RESET_COMMAND: "Core reset during a command",
+}
+GROUP_NOTES = {
+    WINDOW_LIMIT: "Each folder is one case, which you run with `+cases=tests/cases/%s +test=NAME`. "
+                  "The marker window must close on the count of the chain that holds the most entries, "
+                  "whichever chain's marker opened it and whichever chain lost its marker inside it. The "
+                  "chain flags are those of each report header.",
+    STOP_AFTER_COUNT: "Each folder is one case, which you run with `+cases=tests/cases/%s +test=NAME`. "
+                      "A lane that stops in the first words after a start on the count must cost only its "
+                      "own chain's records, with no deskew buffer overflow on a healthy chain. The chain "
+                      "flags are those of each report header.",
+    CORE_RESET_COMMAND: "Each folder is one case, which you run with `+cases=tests/cases/%s +test=NAME`. "
+                        "The case name gives the time from the rise of cfg_req to the core reset in ns. No "
+                        "cfg_ack may come while the cfg side sees the core in reset, and every command must "
+                        "be carried out after the reset. The chain flags are those of each report header.",
+}
+
+
+def write_index(rows, total_lines, folders):
     lines = [
         "# Test cases",
         "",
@@ -1186,6 +1497,17 @@ def write_index(rows, total_lines):
     for row in rows:
         lines.append("| %s | %d | %d | %d | %d |" % row)
     lines.append("| total | %d | | | |" % total_lines)
+    lines += [
+        "",
+        "The folders below hold groups of cases, one case to a subfolder, and",
+        "each has a README that lists its cases. The bench runs of `design.json`",
+        "play them after a run's own case, with `+tests=`.",
+        "",
+        "| group | cases | lines |",
+        "|---|---|---|",
+    ]
+    for folder in folders:
+        lines.append("| %s | %d | %d |" % folder)
     with open(os.path.join(CASES, "README.md"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -63,6 +63,10 @@ EVENT_CORE_RESET = 5
 EVENT_CFG_RESET = 6
 EVENT_HOLD = 7
 EVENT_STATUS = 8
+EVENT_COMMAND_RESET = 9
+
+# A core reset timed against a command lasts the minimum length
+COMMAND_RESET_PS = 60 * CORE_PS
 
 # Arguments of a start written as the running sweep ends: the case expects
 # it taken in a cycle after the chains are disarmed, or refused before that
@@ -597,9 +601,9 @@ class Alignment:
         first = min(catching.values())
         late = self.late_chains(catching, first)
 
-        # A chain whose lane is reset before the window closes can be the
-        # reference, and the window then opens again at the next marker, so
-        # refuse a case in which that later reference changes an outcome.
+        # A chain whose lane is reset before the window closes loses its
+        # marker and count, and the window then closes on the other chains,
+        # so refuse a case in which their later close changes an outcome.
         close_time = first + (1 + DESKEW_DEPTH + WINDOW_MARGIN) * ENTRY_PS
         early_resets = {}
         for reset_chain, begin, end in self.lane_resets:
@@ -720,7 +724,11 @@ class Alignment:
                 raise ModelError("chain %d reset at samples %d to %d comes after the last window" % (chain, low, high))
             return lost
 
+        # A stop before the window's last tap loses the slot itself, because
+        # the advances wait at the stop until the chain is dropped.
         slot = int(low // slot_length)
+        if high <= slot * slot_length + window_end - 8:
+            return slot
         if low < slot * slot_length + window_end + 8 or high > (slot + 1) * slot_length:
             raise ModelError("chain %d %s at samples %d to %d is not between a window's end and its slot's end" % (chain, what, low, high))
         return slot + 1
@@ -942,6 +950,18 @@ class RunModel:
         self.frames = []
         self.core_reset_end = time + length
 
+    def command_reset(self, code, time, delay):
+        """Write a command and reset the core delay ps after its request.
+
+        The reset comes after the core has taken the command and before its
+        cfg_ack, so the cfg side sends the command again after the reset and
+        the core executes it then, as if it had been written in the reset.
+        """
+        if code not in (1, 2):
+            raise ModelError("command %d cannot be timed against a core reset" % code)
+        self.core_reset(time + delay, COMMAND_RESET_PS)
+        self.command(code, time + delay)
+
     def run(self):
         lines = [self.case.event_line(e) for e in self.case.events]
         if lines != sorted(lines):
@@ -956,6 +976,8 @@ class RunModel:
                 self.write(event.target, event.argument, time)
             elif event.kind == EVENT_CORE_RESET:
                 self.core_reset(time, event.argument * 1000)
+            elif event.kind == EVENT_COMMAND_RESET:
+                self.command_reset(event.target, time, event.argument)
             elif event.kind == EVENT_CFG_RESET:
                 self.registers = dict(REGISTER_DEFAULTS)
                 self.sticky = 0

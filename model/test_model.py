@@ -382,9 +382,56 @@ def main():
     late = 25 * m.ENTRY_PS
     case, _ = lane_case([0] + [3 * m.ENTRY_PS] * 4 + [late] + [3 * m.ENTRY_PS] * 2, {})
     result = run_or_none(case)
-    check("late chain skipped with the reference kept", result is not None and not result.sweeps[0].fields[0].aligned[5])
+    check("late chain skipped with the first chain kept", result is not None and not result.sweeps[0].fields[0].aligned[5])
     reset_lane(case, 0, 5)
-    check("reset of the reference that moves the window is refused", refused(case))
+    check("reset of the first chain that moves the window is refused", refused(case))
+
+    # stops before a window ends
+    print("stops before a window ends", flush=True)
+    for word, lost, name in [
+        (1, 0, "stop after the marker word loses the whole field"),
+        (2 * 96 + 10, 2, "stop before the window of slot 2 keeps slots 0 and 1"),
+    ]:
+        case, _ = lane_case([0] * 8, {})
+        insert_idle(case, 5, 0, [word], run=m.STOP_LINES)
+        result = run_or_none(case)
+        found = None if result is None else result.sweeps[0].fields[0].lost_from[5]
+        check(name, found == lost, "first lost slot %s" % found)
+        if result is not None:
+            check(name.split(" loses")[0].split(" keeps")[0] + ": chain back in the next field",
+                  result.sweeps[0].fields[1].aligned[5] and result.sweeps[0].fields[1].lost_from[5] == m.SLOTS)
+    case, _ = lane_case([0] * 8, {})
+    insert_idle(case, 5, 0, [(2 * 384 + 320) // 4], run=m.STOP_LINES)
+    check("stop at the end of a window is refused", refused(case))
+
+    # commands with a core reset after their take
+    print("commands across a core reset", flush=True)
+    case, _ = lane_case([0] * 8, {})
+    case.events = [m.Event(m.EVENT_COMMAND_RESET, 1, 0, -200, 42000)]
+    result = run_or_none(case)
+    check("start across a core reset runs its sweep", result is not None and result.reports == plain.reports)
+    if result is not None:
+        check("start across a core reset is taken after the reset",
+              result.sweeps[0].take_time == case.event_time(case.events[0]) + 42000 + m.COMMAND_RESET_PS)
+    case, _ = lane_case([0] * 8, {})
+    case.events.append(m.Event(m.EVENT_COMMAND_RESET, 2, 0, 100, 42000))
+    result = run_or_none(case)
+    check("dump across a core reset ends the running sweep", result is not None and not result.reports
+          and len(result.sweeps) == 1 and result.sweeps[0].aborted)
+    check("dump across a core reset is taken after the reset", result is not None and len(result.dumps) == 1
+          and set(result.dumps[0]) == {m.UNKNOWN_WORD})
+    case, _ = lane_case([0] * 8, {})
+    case.events = [
+        m.Event(m.EVENT_WRITE, 0x07, 0, -220, 330),
+        m.Event(m.EVENT_COMMAND_RESET, 1, 0, -200, 42000),
+        m.Event(m.EVENT_STATUS, 0, 0, -100),
+    ]
+    result = run_or_none(case)
+    check("start across a core reset is refused for its window", result is not None and not result.sweeps
+          and result.status_reads == [m.START_REFUSED])
+    case, _ = lane_case([0] * 8, {})
+    case.events = [m.Event(m.EVENT_COMMAND_RESET, 3, 0, -200, 42000)]
+    check("unknown command across a core reset is refused", refused(case))
 
     # starts written as a sweep ends
     print("starts at the end of a sweep", flush=True)

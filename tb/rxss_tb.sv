@@ -21,6 +21,7 @@ module rxss_tb;
   // resets and time-outs
   localparam real POWER_UP_RESET_NS = 100.0;
   localparam real MIN_RESET_NS = 60.0;
+  localparam real CORE_RESET_SEEN_NS = 30.0;
   localparam int ACCESS_TIMEOUT_CYCLES = 200;
   localparam real QUIET_NS = 2000.0;
   localparam real STREAM_ORIGIN_NS = 1500.0;
@@ -63,6 +64,7 @@ module rxss_tb;
   localparam int EVENT_CFG_RESET = 6;
   localparam int EVENT_HOLD_READY = 7;
   localparam int EVENT_CHECK_STATUS = 8;
+  localparam int EVENT_COMMAND_RESET = 9;
 
   // register port outcomes
   localparam int ACCESS_DONE = 0;
@@ -183,6 +185,7 @@ module rxss_tb;
   // bookkeeping
   int error_count = 0;
   int core_cycle = 0;
+  real core_reset_fell_ns = 0.0;
   bit monitors_on = 1'b0;
   bit ready_held = 1'b0;
   int commands_sent = 0;
@@ -392,7 +395,7 @@ module rxss_tb;
         event_count = index;
         break;
       end
-      if (kind > EVENT_CHECK_STATUS) begin
+      if (kind > EVENT_COMMAND_RESET) begin
         give_up($sformatf("event %0d has unknown kind %0d", index, kind));
       end
       if (kind == EVENT_CHECK_STATUS) begin
@@ -504,7 +507,8 @@ module rxss_tb;
     OP_CHAIN_FLAGS,
     OP_REGISTER_CHECK,
     OP_OVERFLOW_POLL,
-    OP_BACK_TO_BACK
+    OP_BACK_TO_BACK,
+    OP_COMMAND_RESET
   } op_kind_t;
 
   typedef struct {
@@ -697,6 +701,12 @@ module rxss_tb;
         if (command && core_reset_since_request) begin
           fail($sformatf("cfg_ack for command %0d while the core has been in reset since the request", data));
         end
+
+        // The cfg side sees a core reset within 30 ns, and cfg_ack was raised half a cycle ago.
+        if (command && !rst_core_n && $realtime - CFG_PERIOD_NS / 2.0 - core_reset_fell_ns > CORE_RESET_SEEN_NS) begin
+          fail($sformatf("cfg_ack for command %0d %0.1f ns into a core reset", data,
+                         $realtime - CFG_PERIOD_NS / 2.0 - core_reset_fell_ns));
+        end
         break;
       end
       if (!rst_cfg_n) begin
@@ -863,6 +873,22 @@ module rxss_tb;
 
       OP_BACK_TO_BACK: begin
         back_to_back();
+      end
+
+      // cfg_req rises in this time step, so the reset is timed from now
+      OP_COMMAND_RESET: begin
+        fork
+          begin
+            automatic real delay_ns = real'(op.tag) / 1000.0;
+            #(delay_ns);
+            note($sformatf("core reset %0.1f ns after the request of command %0d", delay_ns, op.value));
+            pulse_core_reset(MIN_RESET_NS);
+          end
+        join_none
+        write_register(REG_COMMAND, op.value, outcome);
+        if (outcome == ACCESS_DONE) begin
+          note($sformatf("%s taken", op.label));
+        end
       end
 
       default: begin
@@ -1036,6 +1062,12 @@ module rxss_tb;
         EVENT_CHECK_STATUS: begin
           note($sformatf("event %0d: STATUS check, line %0d", index, at_line));
           queue_op(OP_STATUS_CHECK, REG_STATUS, argument, '0, 0, "");
+        end
+        EVENT_COMMAND_RESET: begin
+          note($sformatf("event %0d: command %0d with a core reset %0d ps after its request, line %0d", index, target,
+                         argument, at_line));
+          queue_op(OP_COMMAND_RESET, REG_COMMAND, 32'(target), '0, int'(argument),
+                   $sformatf("command %0d across a core reset", target));
         end
         default: begin
           fail($sformatf("event %0d has kind %0d", index, kind));
@@ -1310,6 +1342,7 @@ module rxss_tb;
   end
 
   always @(negedge rst_core_n) begin
+    core_reset_fell_ns = $realtime;
     #(0.2);
     if (monitors_on && res_valid && !rst_core_n) begin
       fail("res_valid still high 0.2 ns into the core reset");

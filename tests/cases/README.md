@@ -37,3 +37,15 @@ streams end until every expected frame has arrived.
 | overflow | 2414 | 2 | 1 | 0 |
 | beyond | 3457 | 4 | 1 | 1 |
 | total | 88314 | | | |
+
+The folders below hold groups of cases, one case to a subfolder, and
+each has a README that lists its cases. The bench runs of `design.json`
+play them after a run's own case, with `+tests=`.
+
+| group | cases | lines |
+|---|---|---|
+| reset_window | 9 | 17145 |
+| restart | 5 | 45575 |
+| window_limit | 4 | 18839 |
+| stop_after_count | 2 | 24113 |
+| core_reset_command | 4 | 25824 |
