@@ -5,29 +5,48 @@ reach_done reach
 reach_core_reset reach
 reach_abandoned_taken reach
 reach_abandoned_dropped reach
+reach_resend reach
+reach_done_unseen_reset reach
+released_ack_in_reset released
+released_ack_aborted released
 
 [options]
 proof: mode prove
 reach: mode bmc
 reach: depth 300
 reach: expect fail
+released: mode bmc
+released: depth 300
+released: expect fail
 multiclock on
 
 [engines]
 proof: abc pdr
 reach: abc bmc3
+released: abc bmc3
 
 [script]
 read -formal sync_cell.sv config_crossing.sv config_crossing_proof.sv
+~proof: chparam -set LIVENESS 0 config_crossing_proof
 safety: chparam -set LIVENESS 0 config_crossing_proof
-reach: chparam -set LIVENESS 0 config_crossing_proof
 reach_done: chparam -set REACH 1 config_crossing_proof
 reach_core_reset: chparam -set REACH 2 config_crossing_proof
 reach_abandoned_taken: chparam -set REACH 3 config_crossing_proof
 reach_abandoned_dropped: chparam -set REACH 4 config_crossing_proof
+reach_resend: chparam -set REACH 5 config_crossing_proof
+reach_done_unseen_reset: chparam -set REACH 6 config_crossing_proof
+released_ack_in_reset: chparam -set CLAIM 1 config_crossing_proof
+released_ack_aborted: chparam -set CLAIM 2 config_crossing_proof
+hierarchy -top config_crossing_proof
+proc
+flatten
+cd config_crossing_proof
+connect -set core_reset_seen_probe u_crossing.core_reset_seen
+cd ..
 prep -top config_crossing_proof
 
 [files]
 model/sync_cell.sv
-../../rtl/config_crossing.sv
+~released: ../../rtl/config_crossing.sv
+released: config_crossing.sv $FORMAL_MUTANTS/config_crossing_released.sv
 config_crossing_proof.sv

@@ -3,7 +3,8 @@
 module config_crossing_proof #(
   parameter bit LIVENESS = 1,
   parameter int DONE_BOUND = 24,
-  parameter int REACH = 0
+  parameter int REACH = 0,
+  parameter int CLAIM = 0
 );
 
   (* anyseq *) logic cfg_clk;
@@ -24,6 +25,9 @@ module config_crossing_proof #(
   logic core_command_refused;
 
   assign core_command_refused = core_refuses;
+
+  // core_reset_seen of the crossing, connected by the script
+  logic core_reset_seen_probe;
 
   config_crossing u_crossing (
     .cfg_clk              (cfg_clk),
@@ -152,17 +156,49 @@ module config_crossing_proof #(
   end
 
   // follow the watched command
+  logic watched_take;
   logic [1:0] watched_takes = 0;
   logic watched_refused = 0;
+  logic watched_taken_in_run = 0;
+  logic watched_take_toggle = 0;
   logic watched_abandoned = 0;
   logic watched_done = 0;
 
+  assign watched_take = core_command_take && core_command_code == 2'd2;
+
   always @(posedge core_clk) begin
-    if (core_command_take && core_command_code == 2'd2) begin
+    if (watched_take) begin
       if (watched_takes != 2'd3) watched_takes <= watched_takes + 2'd1;
       watched_refused <= core_command_refused;
+      watched_take_toggle <= ~watched_take_toggle;
+    end
+    if (core_reset) begin
+      watched_taken_in_run <= 0;
+    end else if (watched_take) begin
+      watched_taken_in_run <= 1;
     end
   end
+
+  // count cfg edges of core resets after the last watched take
+  // The count samples core_reset as the cfg side's synchronizer does. From
+  // the third edge on, the cfg side has seen the reset, so the take counts as
+  // aborted until the core takes the command again.
+  logic watched_take_cfg = 0;
+  logic [1:0] reset_edges_after_take = 0;
+  logic watched_voided;
+
+  always @(posedge cfg_clk) begin
+    watched_take_cfg <= watched_take_toggle;
+    if (watched_take_toggle != watched_take_cfg) begin
+      reset_edges_after_take <= core_reset ? 2'd1 : 2'd0;
+    end else if (core_reset && reset_edges_after_take != 2'd3) begin
+      reset_edges_after_take <= reset_edges_after_take + 2'd1;
+    end else if (!core_reset && reset_edges_after_take != 2'd3) begin
+      reset_edges_after_take <= 0;
+    end
+  end
+
+  assign watched_voided = reset_edges_after_take == 2'd3 && watched_take_toggle == watched_take_cfg;
 
   always @(posedge cfg_clk) begin
     if (cfg_reset && watched_busy) watched_abandoned <= 1;
@@ -170,17 +206,24 @@ module config_crossing_proof #(
   end
 
   // check order and count
+  // A CLAIM setting other than 0 keeps one claim alone, so that a run on
+  // another version of the crossing shows a trace for that claim.
   always @* begin
-    if (powered) begin
-      assert (watched_takes <= 2'd1);
+    if (powered && CLAIM == 0) begin
       if (core_command_take) assert (!core_reset);
       if (core_command_take) assert (core_command_code != 2'd0);
-      if (core_command_take && core_command_code == 2'd2) assert (watched_sent);
+      if (watched_take) assert (watched_sent);
       if (command_done && !cfg_reset) assert (busy);
-      if (command_done && !cfg_reset && watched_busy) begin
-        assert (watched_takes == 2'd1);
-        assert (command_refused == watched_refused);
-      end
+      if (command_done && !cfg_reset && watched_busy) assert (command_refused == watched_refused);
+    end
+    if (powered && (CLAIM == 0 || CLAIM == 1)) begin
+      if (command_done) assert (!core_reset_seen_probe);
+    end
+    if (powered && (CLAIM == 0 || CLAIM == 2)) begin
+      if (command_done && !cfg_reset && watched_busy) assert (watched_takes != 2'd0 && !watched_voided);
+    end
+    if (powered && (CLAIM == 0 || CLAIM == 3)) begin
+      if (watched_take) assert (!watched_taken_in_run);
     end
   end
 
@@ -201,9 +244,14 @@ module config_crossing_proof #(
 
   // reach the interesting cases
   logic core_reset_while_watched = 0;
+  logic watched_done_in_core_reset = 0;
 
   always @(posedge core_clk) begin
     if (core_reset && watched_busy) core_reset_while_watched <= 1;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_reset && watched_busy && command_done && core_reset) watched_done_in_core_reset <= 1;
   end
 
   // Each REACH setting claims that one case can never happen, so that a
@@ -214,6 +262,8 @@ module config_crossing_proof #(
       if (REACH == 2) assert (!(watched_done && core_reset_while_watched));
       if (REACH == 3) assert (!(watched_abandoned && watched_takes == 2'd1));
       if (REACH == 4) assert (!(watched_abandoned && watched_takes == 2'd0 && !busy && !cfg_reset && !core_reset));
+      if (REACH == 5) assert (!(watched_done && watched_takes == 2'd2));
+      if (REACH == 6) assert (!watched_done_in_core_reset);
     end
   end
 

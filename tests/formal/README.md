@@ -20,7 +20,7 @@ simulation of the case that used to reach the cycle it excludes.
 | `chain_status_reset.sby` | partition 101 | `rtl/rxss_chain.sv:253`, `sts_elastic_overflow` takes the elastic buffer's flag during a core reset instead of 0 | `rst_core_n` is asserted for at least 60 ns (the specification, Resets) | abc pdr |
 | `bank_pipeline.sby` (`address`) | top 30 | `rtl/bank_pipeline.sv:69`, the SRAM address ignores `write_pending` and takes the dump or record address | `SLOT_LENGTH` is at least 384 (the interface, Registers), and a dump is refused while a sweep runs, a start while a dump is leaving (the specification, Result link and Start conditions) | abc pdr |
 | `bank_pipeline.sby` (`energy`) | top 7 | `rtl/bank_pipeline.sv:135`, bit 1 of the saturated energy `32'hffff_ffff` inverted | `PASS_COUNT` is at most 16 (the interface, Registers) | abc pdr |
-| `config_crossing.sby` | none | none | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
+| `config_crossing.sby` | crossing of release 1.1 (`released_*` tasks) | the whole file, `rtl/config_crossing.sv` of commit `bfd7e42` | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
 | `scan_flop_shift_proof.sv` (`make formal-scan-flop`) | none | none | `scan_en` is 1 in mode `shift` (the specification, Test modes) | yosys sat, induction |
 | `deskew_skip_overflow.sby` (undecided) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0, registers within their ranges (the interface, Registers) | abc pdr (undecided), abc bmc3, Icarus |
 
@@ -233,10 +233,104 @@ has dropped the chain.
 
 ## Command crossing
 
-`config_crossing.sby` proves that the command crossing executes every command
-once, in order, and answers it, across resets of either side (`safety`,
-`live`). The `reach_*` tasks are expected to fail, each with a trace of one
-case the proof must cover.
+`config_crossing.sby` runs `config_crossing` on two free clocks. The core
+clock gives at least three edges in every cfg cycle, and a cfg cycle lasts at
+most 24 time steps. The synchronizer model in `model/sync_cell.sv` lets any
+change slip by one cycle. Each reset lasts at least six cfg cycles and is
+released on an edge of its own clock, and both resets are held together at
+power-up. The proof sends commands as the register file does, one at a time
+and the next only after `command_done`. One command, the watched one, carries
+code 2 and is sent once at a time that the solver picks. Every other command
+carries code 1. The script connects the crossing's `core_reset_seen` to the
+proof's probe after flattening.
+
+Task `safety` proves these claims:
+
+- The core takes a command only outside its reset and never with code 0, and
+  takes the watched command only after it was sent.
+- `command_done` comes only while a command is outstanding, and for the
+  watched command it carries the refusal of the core's last take.
+- `command_done` is never high while `core_reset_seen` is high.
+- At `command_done` of the watched command the core has taken it, and no core
+  reset that the cfg side has seen has come after the last take.
+- The core takes the watched command at most once between two core resets.
+
+Task `live` proves them as well, and that the watched command gets
+`command_done` within 24 cfg cycles of its send or of the end of the last
+reset, unless a cfg reset abandons it.
+
+A core reset counts as seen from the third cfg edge at which it is high,
+because by then the synchronizer shows it even when the change slips.
+`command_done` can still come for a take that a core reset follows by fewer
+edges, since the cfg side has not seen that reset yet. Note that such a
+command can have been aborted by the reset although it was acknowledged.
+Task `reach_done_unseen_reset` shows this case, with `command_done` high while
+`core_reset` is high.
+
+Two claims of the proof of release 1.1 no longer hold and were replaced by
+the last two claims of `safety`. The proof used to claim that the core takes
+the watched command at most once, and that at its `command_done` it has been
+taken exactly once. The crossing now voids an answer that the cfg side reads with the core
+in reset or marked aborted, and sends the command again after the reset, so
+the core can take the watched command twice with a core reset between the
+takes. On the current RTL the old proof fails on exactly those two claims
+(`safety` at step 173, `live` at step 221).
+
+Every other task is expected to fail and shows a trace:
+
+| task | claim that fails | case shown |
+|---|---|---|
+| `reach_done` | no `command_done` for the watched command | the watched command is answered |
+| `reach_core_reset` | no such `command_done` after a core reset while it was outstanding | the command waits through a core reset and is answered |
+| `reach_abandoned_taken` | no cfg reset abandons the watched command once it was taken | the core takes a command whose transfer a cfg reset abandoned |
+| `reach_abandoned_dropped` | no abandoned watched command stays untaken with both sides out of reset | an abandoned command that the core has not taken |
+| `reach_resend` | no `command_done` after two takes | the answer is voided by a core reset, the command is sent again, taken a second time and answered |
+| `reach_done_unseen_reset` | no `command_done` for it while `core_reset` is high | the core takes the command just before a reset that the cfg side has not seen yet |
+| `released_ack_in_reset` | no `command_done` while `core_reset_seen` is high, alone, on the crossing of release 1.1 | the fault of release 1.1 |
+| `released_ack_aborted` | no `command_done` after a seen core reset without a new take, alone, on the crossing of release 1.1 | the fault of release 1.1 |
+
+In the trace of `reach_resend` the core takes the watched command and is reset
+right after. The cfg side reads the answer with `core_reset_seen` high,
+withholds `command_done` and goes to `LINK_RESEND`, inverts the toggle again
+once the reset has ended, and gives `command_done` after the second take. A
+further core reset follows the second take in the same trace, which the cfg
+side has not seen when it gives `command_done`.
+
+`make formal-mutants` writes the crossing of release 1.1 from commit `bfd7e42`
+for the two `released_*` tasks. Both fail at step 83. In the trace of
+`released_ack_in_reset` the core leaves its reset for less than one cfg cycle,
+takes a command and is reset again, and the cfg side, which has seen the core
+in reset throughout, gives `command_done`. In the trace of
+`released_ack_aborted` the core takes the watched command and is reset right
+after, and the cfg side reads the answer three cfg edges into the reset and
+gives `command_done` for it. Run by hand on the same crossing, `safety` fails
+at step 94 and `live` at step 99, both on the claim on `core_reset_seen`, and
+the claim of at most one take between core resets holds (abc pdr, 46 s). The proof of release 1.1 passed on that crossing
+(`safety` in 2 min 38 s, `live` in 7 min 1 s).
+
+The claims also hold on a copy of the current crossing whose `answer_void`
+leaves out `aborted_seen` (abc pdr proves `safety` in 3 min 26 s). Under these
+input rules `core_reset_seen` alone already voids every answer that a seen
+reset aborted, so no task shows what the abort bit adds.
+
+The results below come from one run of every task with three tasks at a time
+on a shared machine. The times count the engine only. In a run with fewer
+tasks beside it, `live` took 5 min 52 s and `reach_resend` 6 min 3 s.
+
+| task | engine | result | step | time |
+|---|---|---|---|---|
+| `safety` | abc pdr | pass | | 3 min 26 s |
+| `live` | abc pdr | pass | | 10 min 59 s |
+| `reach_done` | abc bmc3 | fails as expected | 89 | 20 s |
+| `reach_core_reset` | abc bmc3 | fails as expected | 89 | 26 s |
+| `reach_abandoned_taken` | abc bmc3 | fails as expected | 71 | 4 s |
+| `reach_abandoned_dropped` | abc bmc3 | fails as expected | 83 | 17 s |
+| `reach_resend` | abc bmc3 | fails as expected | 149 | 15 min 20 s |
+| `reach_done_unseen_reset` | abc bmc3 | fails as expected | 89 | 24 s |
+| `released_ack_in_reset` | abc bmc3 | fails as expected | 83 | 2 s |
+| `released_ack_aborted` | abc bmc3 | fails as expected | 83 | 3 s |
+
+The whole file took 15 min 47 s with `-j 3`, most of it in `reach_resend`.
 
 ## Scan flop in shift
 
