@@ -361,11 +361,15 @@ These mutants still survive the bench:
        clear after a start. No proof shows the mutant unreachable.
    * - partition 97
      - ``aln_credit`` is high while the partition is in core reset
-     - The partition leaves a core reset three cycles after the top, so only
-       a start taken in the first cycles after a core reset could count such
-       a credit. The ``resets`` case takes a start in the first cycle after
-       a core reset, and the mutant passes it, also with a metric dump of
-       that sweep compared. No proof has been written.
+     - Reachable. A start that the cfg side sends during a core reset is
+       taken in the top's first cycle after it, and the top's count of every
+       armed chain then stays 2 above its deskew buffer for the whole sweep.
+       The excess shows only when an idle lane clock empties the buffer of
+       the chain that paces the advances, and the ``resets`` run has no idle
+       lane clocks. With ``+pause=97`` added, the ``resets`` case fails with
+       the mutant and passes with the RTL. ``make formal-credit-reset``
+       simulates the case and fails with the mutant
+       (``credit_reset_start.sv``).
    * - partition 101
      - ``sts_elastic_overflow`` follows the flag during a core reset
      - Proved unobservable with the 60 ns minimum core reset

@@ -82,3 +82,36 @@ formal-scan-flop:
 	    || { echo "formal-scan-flop: FAIL, the proof with SE free did not fail for SDFHx1_ASAP7_75t_$$suffix"; exit 1; }; \
 	  echo "formal-scan-flop: SDFHx1_ASAP7_75t_$$suffix ignores D with SE at 1, and takes it with SE free"; \
 	done
+
+# Start a sweep in the first cycle after a core reset with single idle lane
+# clocks inside every field, with the RTL and with partition mutant 97. The
+# RTL must keep every count at or below its buffer, with the start in cycle 0
+# and in cycle 1. The mutant's credits of the reset cycles reach the count,
+# and its run must fail on an advance into an empty deskew buffer.
+CREDIT_RESET_SOURCES = rtl/rxss_pkg.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_cell.sv \
+  rtl/reset_sync.sv rtl/lockup_latch.sv rtl/lane_capture.sv rtl/elastic_buffer.sv rtl/deskew_buffer.sv \
+  rtl/chain_control.sv rtl/golay_correlator.sv rtl/energy_unit.sv rtl/config_crossing.sv rtl/sweep_control.sv \
+  $(FORMAL_DIR)/credit_reset_start.sv
+CREDIT_RESET_BUILD = verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  --top-module credit_reset_start
+CREDIT_RESET_RTL = $(FORMAL_ROOT)/credit_reset/Vcredit_reset_start
+CREDIT_RESET_97 = $(FORMAL_ROOT)/credit_reset_97/Vcredit_reset_start
+
+.PHONY: formal-credit-reset
+formal-credit-reset:
+	@mkdir -p $(FORMAL_MUTANTS)
+	python3 $(FORMAL_DIR)/mutate.py rtl/rxss_chain.sv $(FORMAL_MUTANTS)/rxss_chain_97.sv \
+	  --module rxss_chain --suffix "" --line "aln_credit <= 1'b0;" --to "aln_credit <= 1'b1;"
+	$(CREDIT_RESET_BUILD) -Mdir $(FORMAL_ROOT)/credit_reset $(CREDIT_RESET_SOURCES) rtl/rxss_chain.sv \
+	  > $(FORMAL_ROOT)/credit_reset_build.log
+	$(CREDIT_RESET_BUILD) -Mdir $(FORMAL_ROOT)/credit_reset_97 $(CREDIT_RESET_SOURCES) $(FORMAL_MUTANTS)/rxss_chain_97.sv \
+	  > $(FORMAL_ROOT)/credit_reset_97_build.log
+	$(CREDIT_RESET_RTL)
+	$(CREDIT_RESET_RTL) +lane_phase=2200
+	$(CREDIT_RESET_RTL) +send_after=4 +reset_length=64000 +take_expected=1
+	@status=0; $(CREDIT_RESET_97) > $(FORMAL_ROOT)/credit_reset_97.log 2>&1 || status=$$?; \
+	  cat $(FORMAL_ROOT)/credit_reset_97.log; \
+	  if [ $$status -eq 0 ]; then echo "formal-credit-reset: FAIL, mutant 97 passed"; exit 1; fi
+	@grep -q "FAIL, chain 0 was advanced" $(FORMAL_ROOT)/credit_reset_97.log \
+	  || { echo "formal-credit-reset: FAIL, mutant 97 failed without an advance into an empty buffer"; exit 1; }
+	@echo "formal-credit-reset: the RTL passed, and mutant 97 failed on an advance into an empty buffer"

@@ -22,6 +22,7 @@ simulation of the case that used to reach the cycle it excludes.
 | `bank_pipeline.sby` (`energy`) | top 7 | `rtl/bank_pipeline.sv:135`, bit 1 of the saturated energy `32'hffff_ffff` inverted | `PASS_COUNT` is at most 16 (the interface, Registers) | abc pdr |
 | `config_crossing.sby` | crossing of release 1.1 (`released_*` tasks) | the whole file, `rtl/config_crossing.sv` of commit `bfd7e42` | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
 | `scan_flop_shift_proof.sv` (`make formal-scan-flop`) | none | none | `scan_en` is 1 in mode `shift` (the specification, Test modes) | yosys sat, induction |
+| `credit_reset_start.sv` (`make formal-credit-reset`, a simulation) | partition 97 | `rtl/rxss_chain.sv:255`, `aln_credit` takes 1 instead of 0 during a core reset | `rst_core_n` asserted for at least 60 ns and a command sent during the reset (the specification, Resets), idle lane clocks one at a time inside a field (the specification, Lane word) | Verilator |
 | `deskew_skip_overflow.sby` (undecided) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0, registers within their ranges (the interface, Registers) | abc pdr (undecided), abc bmc3, Icarus |
 
 ## Held word of the deskew buffer
@@ -230,6 +231,102 @@ chain's new credits and advances while the partition reads nothing. The buffer
 then fills, and the skip that finally drops the chain meets a write into it.
 The specification's 60 ns minimum keeps the partition in reset until the top
 has dropped the chain.
+
+## Credit count after a core reset
+
+The mutant loads 1 into `aln_credit` in every cycle of the partition's core
+reset, where the RTL loads 0. The top can count such a credit only when a
+chain is armed and its count is no longer held clear. Cycles are counted from
+the first core cycle in which the top's `core_reset` is low (cycle 0):
+
+| signal | value |
+|---|---|
+| `core_reset` of the top | high up to cycle -1 |
+| `rst_core_n` of the partition, after the top's two registers | high from cycle 2 |
+| `core_reset` of the partition | high up to cycle 2 |
+| `aln_credit` of the mutant | high up to cycle 3, then the credit of the cycle before |
+| `credit_in` of `sweep_control`, cleared by the top's reset | high in cycles 1 to 4 with the mutant |
+| `arm` of the partition | low up to cycle 3 |
+
+A start taken in cycle s arms the chains from cycle s + 1 and loads every
+start guard with 2. The count is held clear up to cycle s + 2 and takes
+`credit_in` from cycle s + 3 on. With the mutant the count ends 2 above the
+buffer for a start in cycle 0, 1 above for a start in cycle 1, and equal for
+any later start. The buffer is empty at that point, because the partition is
+armed from cycle 4 and writes nothing before the next marker. Only a disarm, a
+skip or a flush clears the excess, so it lasts the whole sweep.
+
+A start in cycle 0 is a legal input. A start that the cfg side sends during a
+core reset toggles the request while the core is in reset, and the crossing
+takes it in the first cycle after the reset, with `sweep_running` and
+`link_busy` clear.
+
+The excess shows only when a buffer runs empty. The top advances while its
+count is at least 1. The count lags the buffer by the writes of the last three
+cycles, and the pop of an advance comes two cycles after the take, so when the
+pop comes the buffer holds the count less the excess plus the writes of four
+cycles. With the RTL the buffer therefore never runs empty. A lane that sends
+every clock writes in nearly every cycle, and the excess of 2 stayed hidden in
+every run without idle lane clocks. An idle lane clock stops the writes for
+three cycles, and the buffer of the chain that paces the advances then falls
+to 2 entries with the RTL and to 0 with the mutant. The partition drops the
+chain on the next advance, while the top keeps it aligned and goes on counting
+its credits. The buffer then fills and overflows, and the top drops the chain
+on the flush. The `resets` case takes a start in cycle 0, but its run has no
+idle lane clocks, so it passes with the mutant. Run by hand with `+pause=97`
+added, the same case fails with the mutant, in report 1 and in `CHAIN_FLAGS`,
+and passes with the RTL.
+
+`credit_reset_start.sv` simulates the case. It runs the top's core reset
+synchronizer and its two partition reset registers, `config_crossing`,
+`sweep_control`, and partitions 0 and 1 with their RTL elastic buffers. The
+core runs at 1 GHz, `cfg_clk` at 100 MHz and both lanes at 440 MHz, lane 1's
+clock `+lane_phase` ps (700 by default) behind lane 0's. The sweep has two
+sectors, with `SLOT_LENGTH` 384, `WINDOW_START` 256 and `WINDOW_LENGTH` 64.
+The core is reset for 60 ns, and the start is sent one cfg cycle into the
+reset. Both lanes send fields back to back from 300 ns after the reset, lane 1
+four words ahead of lane 0, and idle for one clock at every 97th word of a
+field (`+idle_every`, 0 for none). A run fails when the start is not taken in
+the expected cycle, when the sweep does not run both fields, when the top's
+count of a chain rises above the entries in its deskew buffer, when the
+partition advances an aligned chain on an empty buffer, or when a chain flag
+or deskew overflow flag is set. `+send_after=4 +reset_length=64000
++take_expected=1` sends the start later and ends the reset 4 ns later, which
+moves the take to cycle 1.
+
+`make formal-credit-reset` writes the mutant copy with `mutate.py`, builds
+both with Verilator, runs the RTL three times and the mutant once, and fails
+unless every RTL run passes and the mutant's run fails on an advance into an
+empty buffer. The builds take about 8 seconds each and every run less than a
+second, under 20 seconds in all.
+
+| run | start taken | result |
+|---|---|---|
+| RTL | cycle 0 | pass |
+| RTL, `+lane_phase=2200` | cycle 0 | pass |
+| RTL, start in cycle 1 | cycle 1 | pass |
+| mutant 97 | cycle 0 | fails as expected, count 2 above the buffer, empty advances |
+| mutant 97, start in cycle 1 (by hand) | cycle 1 | fails on the count alone, 1 above the buffer |
+
+Among other lines, the mutant's run prints:
+
+```
+credit_reset: cycle 5, top count of chain 0 is 2, 2 above its buffer
+credit_reset: cycle 319, window closes, markers 11, top counts 3 11, buffers 3 10
+credit_reset: cycle 761, chain 0 advanced on an empty buffer, top aligned 1, top count 0
+credit_reset: cycle 1198, chain 1 advanced on an empty buffer, top aligned 1, top count 0
+credit_reset: cycle 2102, window closes, markers 01, top counts 21 0, buffers 23 0
+credit_reset: 2 windows, CHAIN_FLAGS 030003, deskew overflow flags 11, top counts at most 2 2 above the buffers
+```
+
+With lane 1's phase at 0, 0.3, 0.7, 1.1, 1.5, 1.9, 2.2, 3.0 and 4.0 ns, and
+with an idle clock every 31, 53 or 97 words, the RTL passed and the mutant
+failed in the same way. With `+idle_every=0` the mutant's counts stay 2 above
+the buffers for the whole sweep, but no advance finds a buffer empty and no
+flag is set, which is what the `resets` run sees. With the start in cycle 1
+the mutant's count stays 1 above the buffer, and with idle clocks every 31, 53
+or 97 words no advance finds a buffer empty and no flag is set. No run here
+shows an excess of 1 at an output, and none shows that it never can.
 
 ## Command crossing
 
