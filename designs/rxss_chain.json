@@ -73,8 +73,8 @@
       "+tests=tolerance,reset_window/close_early_3,reset_window/close_early_2,reset_window/close_early_1,reset_window/close_exact,reset_window/close_late_1,reset_window/close_late_2,reset_window/close_late_3,reset_window/window_slot_0,reset_window/window_slot_4 +seed=4",
       "+test=faults +stall=25 +pause=53 +seed=5",
       "+tests=rearm,window_limit/back_to_back_missing,window_limit/back_to_back_late +pause=71 +seed=6",
-      "+tests=resets,stop_after_count/late_384 +stall=10 +seed=7",
-      "+tests=reset_all,restart/disarm_minus_1,restart/disarm,restart/disarm_plus_1,restart/disarm_plus_2,restart/disarm_plus_3 +verilator+rand+reset+2 +seed=8",
+      "+test=resets +stall=10 +pause=97 +seed=7",
+      "+tests=reset_all,restart/disarm_minus_1,restart/disarm,restart/disarm_plus_1,restart/disarm_plus_2,restart/disarm_plus_3,stop_after_count/late_384 +verilator+rand+reset+2 +seed=8",
       "+tests=conflicts,stop_after_count/unmarked_464,window_limit/first_stop +stall=50 +seed=9",
       "+tests=fullscale,window_limit/first_reset +pause=61 +seed=10",
       "+test=overflow +fast_lane=7 +seed=11",

@@ -225,7 +225,9 @@ Runs
        during a core reset, so the core takes it in its first cycle after
        the reset while the partitions are still in reset. A credit that a
        partition sent from reset would then let the top read its deskew
-       buffer empty, and its records would be flagged.
+       buffer empty, and its records would be flagged. That shows only once
+       an idle lane clock empties the buffer of the pacing chain, so the run
+       that plays this case pauses the lanes (``+pause=97``).
    * - ``reset_all``
      - Every reset together at its minimum length from a random state, then a
        full check of a short sweep.
@@ -292,7 +294,7 @@ own case of the runs named below, with ``+tests=``.
        ``first_stop`` it stops after 1 to 6 words while another chain sends
        nothing. Only chain 4 and the silent chain lose records (DR-19).
    * - ``stop_after_count``
-     - ``resets``, ``conflicts``
+     - ``reset_all``, ``conflicts``
      - Twelve fields with ``SLOT_LENGTH`` 384 and 464, in which one chain is
        30 entries late or has no ``lane_start``, so every window closes on
        the count. In every field another lane stops for 40 to 60 lane clocks
@@ -325,10 +327,12 @@ README lists each proof with its mutated line and the input rule it assumes.
 
 The figures below come from ``signoff run signoff/rxss_chain.toml --only
 mutants`` and ``signoff run signoff/rxss_top.toml --only mutants`` on the
-working tree at commit ``c96b104`` with the case groups above. The partition
-counts include the partition's flush bench (``tests/chain_flush_tb.sv``),
-which alone catches partition mutant 6. The top-level testbench alone, which
-binds at a release, catches 28 of the partition's 30.
+working tree of the commit that added ``+pause=97`` to the ``resets`` run
+(the top's figures from the commit before it, whose runs differ only there).
+The partition counts include the partition's flush bench
+(``tests/chain_flush_tb.sv``), which alone catches partition mutant 6. The
+top-level testbench alone, which binds at a release, catches 28 of the
+partition's 30.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +342,7 @@ binds at a release, catches 28 of the partition's 30.
      - control mutants caught
    * - partition
      - 29 of 30
-     - 17 of 20
+     - 18 of 20
    * - top
      - 28 of 30
      - 20 of 20
@@ -359,17 +363,6 @@ These mutants still survive the bench:
        a start taken in the cycle after the chains are disarmed (DR-17), is
        closed by the two cycles in which the top holds the credit counts
        clear after a start. No proof shows the mutant unreachable.
-   * - partition 97
-     - ``aln_credit`` is high while the partition is in core reset
-     - Reachable. A start that the cfg side sends during a core reset is
-       taken in the top's first cycle after it, and the top's count of every
-       armed chain then stays 2 above its deskew buffer for the whole sweep.
-       The excess shows only when an idle lane clock empties the buffer of
-       the chain that paces the advances, and the ``resets`` run has no idle
-       lane clocks. With ``+pause=97`` added, the ``resets`` case fails with
-       the mutant and passes with the RTL. ``make formal-credit-reset``
-       simulates the case and fails with the mutant
-       (``credit_reset_start.sv``).
    * - partition 101
      - ``sts_elastic_overflow`` follows the flag during a core reset
      - Proved unobservable with the 60 ns minimum core reset
