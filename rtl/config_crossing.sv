@@ -117,7 +117,11 @@ module config_crossing (
           end
         end
         LINK_ANSWER: begin
-          state <= answer_void ? LINK_RESEND : LINK_IDLE;
+          if (answer_void) begin
+            state <= LINK_RESEND;
+          end else begin
+            state <= LINK_IDLE;
+          end
         end
         LINK_RESEND: begin
           if (~core_reset_seen) begin
