@@ -20,27 +20,30 @@ their edges. Routing on M3 to M7 is drawn faintly, and the M8 and M9 supply
 mesh is left out. The routed partition is in
 `doc/images/rxss_chain_routed.png`.
 
-**Both levels are signed off, and release 1.1 is being cut from commit
-`89a0008`.** Its release run (run 38, `runs/038-release-1.1.rst`) ran
-`make signoff` in a clean clone of that commit with an empty build folder,
-placed beside the locked limits: `rxss_chain` gives SIGNOFF PASS with 28
-checks passed and `rxss_top` SIGNOFF PASS with 30, the lock check included,
-and every own check passes (reset on the RTL and the netlists, scan shift
-through every chain, floorplan, the 16 Gray buses, the partition's clock
-tree, core_clk and lane_rclk over both levels, SLVT share, channels, and
-flat timing with slews at SS and FF in both modes). `make handoff` on the
-same databases passes its read-back (`handoff-check: PASS`), and
-`signoff run --record` at each level gave SIGNOFF PASS (27 and 29 passed)
-and wrote `runs/signoff.csv`. `signoff run --release` on the same databases
-has not been run yet, so 1.1 is not released, and the last release verdict
-on file is still that of 1.0 (`doc/release.rst`). Two RTL faults in corner cases that the testbench does
-not reach stay open, and so do the other items listed under Open items
-below. The integration notes tell you how to place the block in a chip.
+**The RTL has changed since the last sign-off, and the current commit is
+not signed off.** Five RTL faults that lose records or a command in cases
+that the specification allows are fixed (DR-17 to DR-21 in the design
+review): a start right after the disarm, a lane reset in the window's
+closing cycle, the marker window's limit counted on the wrong chain, a
+command taken just before a core reset and acknowledged in it, and a deskew
+buffer too small for a lane that stops after a start on the window's count.
+The partition and the top both change, so both levels must be laid out
+again. The partition's new layout reached its routed ECO in run 39
+(`runs/039-rtl-fixes.rst`); the top's has not been built yet. The last
+signed-off layouts are those of run 38 (`runs/038-release-1.1.rst`), made
+from commit `89a0008` before these fixes: `make signoff` there gave SIGNOFF
+PASS at both levels (28 and 30 passed) with every own check passing, and
+`signoff run --record` gave SIGNOFF PASS at both levels. Release 1.1 was
+never released, because `signoff run --release` was not run on those
+databases before the RTL changed. The integration notes tell you how to
+place the block in a chip.
 
 ## Targets and results
 
-Every figure below comes from the release run (run 38) unless the source
-says otherwise. The banks have a typical-only view, so every figure through
+The layout figures below come from run 38, the layout of the RTL before the
+fixes of DR-17 to DR-21, and are not yet figures of the current commit. The
+bench, coverage and mutant figures are those of the current RTL (the source
+names the run). The banks have a typical-only view, so every figure through
 them is an estimate.
 
 | target | limit | measured | source |
@@ -65,8 +68,8 @@ them is an estimate.
 | power, workload at TT | | partition 27.43 mW; top 290.0 mW (estimate), of which 219.5 mW in the eight partitions, 54.6 mW in the banks and 16.0 mW in the top's own cells | `make signoff` |
 | partition cells | about 26,000 | 32,563 synthesized, 36,545 in the routed layout | `make signoff` |
 | top cells of its own | about 16,000 | 42,890 synthesized, 48,341 in the routed layout | `make signoff` |
-| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 100% and 99.5% | `make signoff` |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, two open | `make signoff` |
+| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 99.8% and 99.2% | `signoff run --only lock,design,bench,coverage,mutants` at both levels on commit `c96b104` with the cases of `025b79f` |
+| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30, 18 of 20 (28 of 30 by the top's bench alone); top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, one open (partition 27) | partition: `signoff run --only bench,mutants` on `feb40a3`; top: as coverage |
 
 The partition's clock tree check reads the sign-off parasitics from release
 1.1 on. Before, it read the routed database with placement estimates, and
@@ -85,6 +88,16 @@ runs gives the runs on each):
 | `aea831b` | Both stages of `sync_cell` are read through inverters (synthesis wrapper). | The second stage held the inverse of the RTL's `stage2`. |
 
 The last two change only the cells that the wrappers map to, not the RTL.
+After release 1.1's sign-off five RTL faults were fixed, each shown by a
+generated case that fails on the RTL of `bfd7e42` and passes after the fix
+(the design review gives the cases):
+
+| commit | change | fault |
+|---|---|---|
+| `22f5df8` | The deskew buffer holds `DESKEW_DEPTH` + 18 entries (34) instead of + 16 (partition). | DR-21 |
+| `bcbbfe6` | `sweep_control` holds a chain's credit count clear for two cycles after a start, and drops a chain whose flush reaches the top in the window's closing cycle. | DR-17, DR-18 |
+| `d5dfddb` | The marker window closes on the count of any chain that shows its marker, not on one reference chain's. | DR-19 |
+| `c96b104` | The core marks its answer aborted while in reset, and the cfg side sends a command again when it reads its answer with the core in reset. | DR-20 |
 Coverage is checked in CI (`make ci`). An RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
 
@@ -133,41 +146,40 @@ them: a run that reads both the old and the new files fails.
 
 ## Open items
 
-`signoff/pending` is empty, and both levels are signed off. What stays open
-in release 1.1:
+`signoff/pending` is empty. Open at this commit:
 
-- DR-17: a start taken in the cycle after the chains are disarmed leaves the
-  top's credit count two above a partition's deskew buffer. A later field
-  then advances the chain past its last entry, and a window can skip the
-  chain in the cycle of a write into its full buffer. A host that keeps the
-  interface rules can reach it through the register port alone, because the
-  start command's crossing waits for no core state. A simulation of the
-  whole top driven only at its ports shows it (chain 0 loses a field). It is
-  not fixed in 1.1.
-- DR-18: a lane reset whose flush reaches the top in the cycle that the
-  marker window closes, while another chain shows no marker, stalls the
-  field and overflows the early chains' deskew buffers, where the
-  specification drops the reset chain at once. It was reached in a
-  simulation of the top on `1c30f99`. The reference model refuses a reset
-  before the window of slot 0, so there is no case in `tests/cases`. It is
-  not fixed in 1.1.
-- Mutants: partition survivors 6 and 27 each differ from the RTL only in one
-  of those two cases, where the RTL departs from the specification and the
-  mutant does not. No case that follows the specification catches them, and
-  no proof can exclude them (the verification plan, Mutation runs and
-  formal proofs).
+- The layout of the current RTL. Both levels must be built and signed off
+  again (`make signoff`), and the figures above replaced by that run's. Run
+  39 built the partition on this machine to its routed ECO; the top has not
+  been started. On this machine the partition's detailed route alone took
+  64 minutes, so a whole `make signoff` from an empty build folder takes
+  longer than one working session here.
+- Release 1.1 was not released (see above), and no release has been made
+  of the current RTL.
+- Partition mutant 27 survives the bench: a write into a full deskew buffer
+  counted as an overflow in the cycle of a skip. The one path known to lead
+  there (DR-17) is closed, and no proof shows the mutant unreachable (the
+  verification plan, Mutation runs and formal proofs).
+- Partition mutant 6 is caught only by the partition's flush bench
+  (`tests/chain_flush_tb.sv`), which does not count at a release.
+- The bench runs take 80 to 96 s together, over the 40 s that sign-off
+  advises, so gate-level and mutant runs take longer.
+- The command crossing's abort bit is exercised by no proof claim: under the
+  60 ns minimum core reset, the cfg side's view of the reset voids every
+  answer that the abort bit voids (`tests/formal/README.md`).
 - DR-16, for the views that the top's flow reads: the partition's Liberty
   views give scalar checks at the input pins, written without an input slew,
   and no slew or load limit. The top's routed ECO buffers slow partition
   inputs at their pins, and flat timing checks the result, but the top's
   earlier stages do not see those edges. The hand-off Liberty of both levels
   does state the limits (320 ps on every input, 5 fF on every output). In
-  the top, 170 of the 742 partition output nets load the partition above
-  5 fF (largest 25.4 fF, `u_chain_7/rec_data[46]`, SS parasitics of the
-  release run). Flat timing checks them at their real loads and finds no
-  slew or capacitance miss, but a tool that times the top on the
-  partition's hand-off view will report them.
+  run 38's top, 170 of the 742 partition output nets load the partition
+  above 5 fF (largest 25.4 fF, `u_chain_7/rec_data[46]`).
+- The own Gray bus check rewrites `doc/gray_buses.rst` in the tree, so
+  `make signoff` leaves a clone with that file changed.
 - The top's own cell count is three times the plan, mainly in the ranker,
   the bank pipelines and the crossbar (the record of run 2).
 
-DR-17 and DR-18 are to be fixed in a later release by a functional ECO.
+The scripts and patches in `eco/` made the functional ECO of DR-17 and DR-18
+on release 1.1's routed databases. The new layout does not need them, and
+neither `make signoff` nor CI reads them. They apply at commit `bfd7e42`.
