@@ -9,9 +9,12 @@ and M9, so you connect it through its edge pins and its M9 straps. The
 ports and registers are described in the RXSS interface description, and
 the behaviour behind them in the RXSS specification.
 
-Both levels of the block are signed off by the ``make signoff`` run of
-release 1.1, whose release runs are still to be made. The items that stay
-open are listed at the end of this note, each with what it means for you.
+The layouts, views and figures of this note are those of the ``make
+signoff`` run of release 1.1, which gave SIGNOFF PASS at both levels. That
+release was never released, and its RTL has since changed to fix DR-17 to
+DR-21, so the current RTL is not yet laid out or signed off, and the views
+described here do not hold its fixes. The items that stay open are listed at
+the end of this note, each with what it means for you.
 
 Figures and their runs
 ----------------------
@@ -19,8 +22,8 @@ Figures and their runs
 The figures in this note come from the release run (run 38):
 ``make signoff`` in a clean clone of commit ``89a0008`` with an empty build
 folder, ``make handoff`` and ``signoff run --record`` at each level on the
-same databases. ``signoff run --release`` at each level is still to be run. The folders below are those of the clone's
-``build/``.
+same databases. ``signoff run --release`` was not run. The folders below
+are those of the clone's ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +45,7 @@ same databases. ``signoff run --release`` at each level is still to be run. The 
        drc, lvs and rtl
    * - release runs
      - ``signoff run --release`` at each level on the same databases
-     - not run yet
+     - not run
    * - own checks
      - ``make -k own-checks`` inside ``make signoff``
      - every own check passes: the reset checks on the RTL and the netlists,
@@ -836,8 +839,8 @@ and ``scan_en`` low), because the modes are ``func`` and ``shift``.
 Open items
 ----------
 
-``signoff/pending`` is empty at commit ``89a0008``, and both levels are
-signed off. The items below stay open in release 1.1. Each row says what it
+``signoff/pending`` is empty at commit ``89a0008``, where both levels are
+signed off. The items below are open in release 1.1. Each row says what it
 means for you.
 
 .. list-table::

@@ -1,15 +1,15 @@
 RXSS release notes
 ==================
 
-Release 1.1
------------
+Release 1.1, not released
+-------------------------
 
-Release 1.1 is the receive sector-sweep engine as built by ``make signoff``
-from commit ``89a0008``. Its ``make signoff`` run gives SIGNOFF PASS at both
-levels, the partition ``rxss_chain`` and the top ``rxss_top``, and every own
-check passes. The record runs have been made, the release runs on the same
-databases are still to be made, and 1.1 is released only when ``signoff run --release`` gives
-SIGNOFF PASS at both levels. It contains the RTL frozen at ``aa377a4`` with the three
+Release 1.1 was cut as the receive sector-sweep engine built by ``make
+signoff`` from commit ``89a0008``. Its ``make signoff`` run gives SIGNOFF
+PASS at both levels, the partition ``rxss_chain`` and the top ``rxss_top``,
+every own check passes, and the record runs pass. ``signoff run --release``
+was not run on its databases, and the RTL was changed after it to fix DR-17
+to DR-21, so 1.1 was never released. It contains the RTL frozen at ``aa377a4`` with the three
 changes after the freeze that the README lists, the constraints of both
 levels and modes, the flow of both levels through GDS with their routed
 ECOs, the testbench and its cases, the own checks, the formal proofs, the
@@ -66,8 +66,7 @@ commit ``89a0008`` with an empty build folder.
    databases and read them back.
 #. ``signoff run --record`` renewed the record of each level's figures in
    ``runs/signoff.csv`` (the partition's were unchanged).
-#. ``signoff run --release`` at each level on the same databases is still
-   to be run.
+#. ``signoff run --release`` was not run.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +85,8 @@ commit ``89a0008`` with an empty build folder.
      - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
        faults, record
    * - ``signoff run --release``
-     - not run yet
-     - not run yet
+     - not run
+     - not run
    * - own checks (``make -k own-checks`` inside ``make signoff``)
      - reset checks on the RTL and the netlist, scan shift (4 chains),
        clock tree, floorplan (57.4% at placement) pass
@@ -192,8 +191,9 @@ through the banks rest on their typical-only view and are estimates.
 Open items
 ~~~~~~~~~~
 
-``signoff/pending`` is empty. These items stay open in 1.1, each with its
-cause:
+``signoff/pending`` is empty. These items are open in 1.1, each with its
+cause. DR-17 and DR-18 were fixed in the RTL after 1.1, together with three
+more faults (DR-19 to DR-21); the README lists the commits.
 
 DR-17, a start right after the disarm
    A start taken in the cycle after the chains are disarmed leaves the top's
@@ -241,8 +241,6 @@ The top's own cell count
    The top has 42,890 synthesized cells of its own, about three times the
    planned 16,000, mainly in the ranker, the bank pipelines and the
    crossbar (the record of run 2). Sign-off's size check passes on it.
-
-DR-17 and DR-18 are to be fixed by a functional ECO in a later release.
 
 Release 1.0, the earlier release, not signed off
 ------------------------------------------------

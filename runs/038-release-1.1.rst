@@ -18,8 +18,8 @@ Steps
    side (``-j 4`` and ``-j 8``), from 01:43 to 02:19. The top's record moved
    from run 36's figures to this run's (setup 9.851 ps, wire length
    485,382 um, cell area 6,495.8 um2); the partition's did not change.
-#. ``signoff run --release`` at both levels: still to be run when this
-   record was written.
+#. ``signoff run --release`` at both levels: not run. The RTL changed
+   afterwards to fix DR-17 to DR-21 (run 39), so 1.1 was not released.
 
 Verdicts
 --------
