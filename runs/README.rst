@@ -232,6 +232,17 @@ file named in the last column.
      - 48,341 own after the ECO, 36,545 partition
      - die 139,128
      - 038-release-1.1.rst
+   * - 39
+     - partition, from the RTL with the fixes of DR-17 to DR-21
+     - ``make views-chain``, ``make signoff-chain``, ``signoff run --record``
+     - +67.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 36,535
+     - die 10,361
+     - 039-rtl-fixes.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

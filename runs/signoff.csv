@@ -2,19 +2,19 @@ name,figure,value
 rxss_chain,bench_deskew_tolerance,39
 rxss_chain,bench_report_cycles,47
 rxss_chain,bench_sustained_gsps,14.08
-rxss_chain,cell_area_um2,6211.4
+rxss_chain,cell_area_um2,6242.19
 rxss_chain,core_area_um2,9926.06
 rxss_chain,die_area_um2,10361.1
 rxss_chain,excepted_endpoints,276
 rxss_chain,exceptions,21
-rxss_chain,hold_slack_ns,0.007964
+rxss_chain,hold_slack_ns,0.008387
 rxss_chain,max_delays_ns,0.8
 rxss_chain,period_ns,1
-rxss_chain,power_mw,27.4326
-rxss_chain,setup_slack_ns,0.034408
-rxss_chain,synth_cells,32563
-rxss_chain,timed_endpoints,42465
-rxss_chain,wire_length_um,112579
+rxss_chain,power_mw,27.5145
+rxss_chain,setup_slack_ns,0.067028
+rxss_chain,synth_cells,32589
+rxss_chain,timed_endpoints,42741
+rxss_chain,wire_length_um,113161
 rxss_top,bench_deskew_tolerance,39
 rxss_top,bench_report_cycles,47
 rxss_top,bench_sustained_gsps,14.08

@@ -28,8 +28,11 @@ closing cycle, the marker window's limit counted on the wrong chain, a
 command taken just before a core reset and acknowledged in it, and a deskew
 buffer too small for a lane that stops after a start on the window's count.
 The partition and the top both change, so both levels must be laid out
-again. The partition's new layout reached its routed ECO in run 39
-(`runs/039-rtl-fixes.rst`); the top's has not been built yet. The last
+again. In run 39 (`runs/039-rtl-fixes.rst`) the partition was built from the
+current RTL and signed off: `signoff run --record` gave SIGNOFF PASS with 27
+checks passed, and every own check of the partition alone passes. The top's
+flow on that partition reached detailed routing in the same run and is not
+finished, so the top is not signed off. The last
 signed-off layouts are those of run 38 (`runs/038-release-1.1.rst`), made
 from commit `89a0008` before these fixes: `make signoff` there gave SIGNOFF
 PASS at both levels (28 and 30 passed) with every own check passing, and
@@ -40,40 +43,39 @@ place the block in a chip.
 
 ## Targets and results
 
-The layout figures below come from run 38, the layout of the RTL before the
-fixes of DR-17 to DR-21, and are not yet figures of the current commit. The
-bench, coverage and mutant figures are those of the current RTL (the source
-names the run). The banks have a typical-only view, so every figure through
+Figures of the partition alone come from run 39, the partition's layout of
+the current RTL, signed off by `signoff run --record` (SIGNOFF PASS, 27
+passed). Figures of the top and of both levels together come from run 38,
+the layout of the RTL before the fixes of DR-17 to DR-21, and are not yet
+figures of the current commit. The bench, coverage and mutant figures are
+those of the current RTL. The banks have a typical-only view, so every figure through
 them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | partition +34.4 ps; top +9.9 ps | `make signoff` |
-| hold at SS and FF, both modes | met | partition +8.0 ps; top +10.7 ps | `make signoff` |
+| core clock, setup at SS | 1.0 GHz | partition +67.0 ps (run 39); top +9.9 ps (run 38) | `make signoff-chain`; `make signoff` |
+| hold at SS and FF, both modes | met | partition +8.4 ps (run 39); top +10.7 ps (run 38) | `make signoff-chain`; `make signoff` |
 | beam report latency | 2,200 cycles | 47 cycles | bench `workload` in `make signoff` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` in `make signoff` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench in `make signoff`; the 16 and 17 entry runs are the bench's at `622dbcb` |
 | Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 113.1 ps, 11.9 ps; read 120.5 ps, 21.3 ps (flat) | `make check-gray`, the Gray bus report |
 | core_clk insertion, skew over both levels | 600 ps, 100 ps | 483.1 to 557.6 ps, 74.5 ps | `make check-flat-clocks` |
-| core_clk inside the partition | 250 ps | 196.0 to 249.7 ps, skew 53.7 ps, on the sign-off parasitics | `make check-clock-tree` |
+| core_clk inside the partition | 250 ps | 196.4 to 239.4 ps, skew 43.1 ps, on the sign-off parasitics (run 39) | `make check-clock-tree` |
 | lane_rclk insertion, skew | 350 ps, 80 ps | 127.8 to 144.7 ps, at most 16.7 ps | `make check-flat-clocks` |
 | core_clk port skew at the top's port registers | 50 ps | 8.6 ps at SS | `make signoff` |
-| starting utilization, partition | 58% | 57.4% of the placed netlist | `make check-floorplan` |
+| starting utilization, partition | 58% | 57.7% of the placed netlist (run 39) | `make check-floorplan` |
 | outline | 10,400 um2 partition, 139,500 um2 top | 10,361 um2 (102.06 x 101.52 um); 139,128 um2 (518.4 x 268.38 um) | `make signoff`, goals |
 | top channels | 12 um | 9.83 to 10.26 um | `make check-channels` |
 | SLVT share | 32% | 12.0% over the whole design, 20.9% of the top's own cells | `make check-slvt` |
-| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38% VDD, 0.37% VSS; top 1.92% VDD, 1.86% VSS (estimate) | `make signoff` |
+| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38% (run 39); top 1.92% VDD, 1.86% VSS (estimate, run 38) | `make signoff-chain`; `make signoff` |
 | slew at SS | 320 ps | no pin over at either level, nor at the partition pins in flat timing | `make signoff`, `make check-flat` |
 | flat timing, SS and FF, both modes | met | func setup +13.2 ps at SS, hold +8.0 ps at FF; shift hold +20.3 ps at SS, +8.0 ps at FF | `make check-flat` |
-| power, workload at TT | | partition 27.43 mW; top 290.0 mW (estimate), of which 219.5 mW in the eight partitions, 54.6 mW in the banks and 16.0 mW in the top's own cells | `make signoff` |
-| partition cells | about 26,000 | 32,563 synthesized, 36,545 in the routed layout | `make signoff` |
-| top cells of its own | about 16,000 | 42,890 synthesized, 48,341 in the routed layout | `make signoff` |
+| power, workload at TT | | partition 27.51 mW (run 39); top 290.0 mW (estimate, run 38), of which 219.5 mW in the eight partitions of run 38, 54.6 mW in the banks and 16.0 mW in the top's own cells | `make signoff-chain`; `make signoff` |
+| partition cells | about 26,000 | 32,589 synthesized, 36,535 in the routed layout (run 39) | `make signoff-chain` |
+| top cells of its own | about 16,000 | 42,890 synthesized, 48,341 in the routed layout (run 38) | `make signoff` |
 | bench coverage | 90% lines and branches | partition 100% and 98.2%; top 99.8% and 99.2% | `signoff run --only lock,design,bench,coverage,mutants` at both levels on commit `c96b104` with the cases of `025b79f` |
 | mutants caught | 26 of 30, 14 of 20 | partition 29 of 30, 18 of 20 (28 of 30 by the top's bench alone); top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, one open (partition 27) | partition: `signoff run --only bench,mutants` on `feb40a3`; top: as coverage |
 
-The partition's clock tree check reads the sign-off parasitics from release
-1.1 on. Before, it read the routed database with placement estimates, and
-the figure of 157.6 to 215.9 ps (run 37) was not a routed figure.
 
 ## RTL freeze
 
@@ -148,12 +150,13 @@ them: a run that reads both the old and the new files fails.
 
 `signoff/pending` is empty. Open at this commit:
 
-- The layout of the current RTL. Both levels must be built and signed off
-  again (`make signoff`), and the figures above replaced by that run's. Run
-  39 built the partition on this machine to its routed ECO; the top has not
-  been started. On this machine the partition's detailed route alone took
-  64 minutes, so a whole `make signoff` from an empty build folder takes
-  longer than one working session here.
+- The top's layout of the current RTL, its sign-off, and the own checks
+  that read it (scan, floorplan, Gray buses, SLVT share, channels, clocks
+  over both levels, flat timing). Run 39 took the top through global route
+  (0 overflow; setup -134.9 ps at `u_chain_7/scan_in[0]`, which the routed
+  ECO repairs in earlier runs) into detailed routing. A whole `make signoff`
+  from an empty build folder has not been run on the current RTL. On this
+  machine the partition's flow alone took 178 minutes.
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
