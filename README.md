@@ -122,7 +122,7 @@ Debian packages that the project uses on top of those tools.
 | `make own-checks` | the project's own checks, four at a time: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with slews and both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest: GDS, LEF, netlists, sign-off SPEF, Liberty at SS and FF with a 320 ps slew limit on every input and a 5 fF load limit on every output, the sign-off constraints, and stand-alone constraints for each mode and corner with their port references as numbers. Each view is read back in OpenROAD, OpenSTA and KLayout, and each stand-alone constraint file is timed against the original |
 | `make pictures` | the layout pictures in `doc/images/` from both levels' final databases and GDS |
-| `make formal` | the formal proofs in `tests/formal/` (the command crossing, the mutants that no legal input reaches, and the scan flop in shift that the shift constraints' crossing cuts rest on) |
+| `make formal` | the formal proofs in `tests/formal/` (the command crossing, the mutants that no legal input reaches, and the scan flop in shift that the shift constraints' crossing cuts rest on); `make formal-deskew-skip` and `make formal-credit-reset` simulate the cases of partition mutants 27 and 97 |
 | `python3 model/make_cases.py` | regenerates every case in `tests/cases/` |
 | `python3 model/test_model.py` | the reference model's self-test |
 
