@@ -122,3 +122,42 @@ period from the recorded one::
     fail setup_slack_ns: 0.067028, recorded as 0.034408 (within 0.02)
 
 Every other check passed, mutants included (29 of 30 and 18 of 20).
+
+``signoff run --record`` on the same databases then gave SIGNOFF PASS with
+27 checks passed and wrote the new figures into ``runs/signoff.csv``. Scan
+shift through the four chains, the floorplan check of the final database
+(63.3% after routing without fillers), the clock tree check on the sign-off
+SPEF and the reset checks of both levels on the RTL and the netlists pass.
+
+Top
+---
+
+``make gds-top`` on the new partition views had reached the first round of
+the routed ECO when this record was written, and was not finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis, placement
+     - floorplan check passes, 12.2% of the free core area at placement
+   * - clock tree
+     - setup -47.2 ps at ``u_chain_7/scan_in[0]`` after the flow's repair
+   * - global route
+     - 0 overflow; setup -134.9 ps, 3 endpoints, at ``u_chain_7/scan_in[0]``
+   * - detailed route
+     - 0 violations, 483,803 um
+   * - routed ECO, before repair
+     - func SS setup -90.3 ps (15 endpoints, ``u_chain_7/scan_in[0]``);
+       shift SS hold -74.7 ps (87 endpoints, ``u_registers/sticky[10]``)
+   * - routed ECO round 1, after repair
+     - func SS setup -122.1 ps (4 endpoints, ``u_chain_7/scan_in[0]``);
+       shift hold met at SS and FF
+
+The new partition view asks 44 ps of hold and 20 ps of setup at
+``scan_in[0]``, and the path from the top's ``scan_in`` port to partition 7
+is the worst at every stage. It is the first thing to read if the later
+rounds do not close it. Not run on the new layout: the top's sign-off, and
+the own checks that read the top (scan, floorplan, Gray buses, SLVT share,
+channels, clocks over both levels, flat timing).

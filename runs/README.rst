@@ -233,7 +233,8 @@ file named in the last column.
      - die 139,128
      - 038-release-1.1.rst
    * - 39
-     - partition, from the RTL with the fixes of DR-17 to DR-21
+     - partition, from the RTL with the fixes of DR-17 to DR-21; the top
+       reached its routed ECO (func SS setup -122.1 ps after round 1)
      - ``make views-chain``, ``make signoff-chain``, ``signoff run --record``
      - +67.0
      - 0

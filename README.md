@@ -31,7 +31,7 @@ The partition and the top both change, so both levels must be laid out
 again. In run 39 (`runs/039-rtl-fixes.rst`) the partition was built from the
 current RTL and signed off: `signoff run --record` gave SIGNOFF PASS with 27
 checks passed, and every own check of the partition alone passes. The top's
-flow on that partition reached detailed routing in the same run and is not
+flow on that partition reached its routed ECO in the same run and is not
 finished, so the top is not signed off. The last
 signed-off layouts are those of run 38 (`runs/038-release-1.1.rst`), made
 from commit `89a0008` before these fixes: `make signoff` there gave SIGNOFF
@@ -152,9 +152,10 @@ them: a run that reads both the old and the new files fails.
 
 - The top's layout of the current RTL, its sign-off, and the own checks
   that read it (scan, floorplan, Gray buses, SLVT share, channels, clocks
-  over both levels, flat timing). Run 39 took the top through global route
-  (0 overflow; setup -134.9 ps at `u_chain_7/scan_in[0]`, which the routed
-  ECO repairs in earlier runs) into detailed routing. A whole `make signoff`
+  over both levels, flat timing). Run 39 took the top through detailed
+  routing (0 violations) into its routed ECO. After the ECO's first repair
+  the func setup at SS was still -122.1 ps on the path from the `scan_in`
+  port to `u_chain_7/scan_in[0]` (4 endpoints). A whole `make signoff`
   from an empty build folder has not been run on the current RTL. On this
   machine the partition's flow alone took 178 minutes.
 - Release 1.1 was not released (see above), and no release has been made
