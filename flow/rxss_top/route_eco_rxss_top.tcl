@@ -9,7 +9,7 @@ set setup_repair_options -skip_buffer_removal
 # release run from 285.4 ps (u_chain_3, u_chain_7) to 314.1 ps (u_chain_1) at SS, which put the first
 # registers of both levels 111.6 ps before the last. LVT and RVT twins of a tap's SLVT buffer add
 # delay in the same footprint, so no wire moves. Each quarter tap, then each partition's tap, takes the
-# flavour that brings its pins nearest the latest pin without passing it by more than 3 ps. The ECO swaps
+# flavour that brings its pins nearest the target without passing it by more than 3 ps. The ECO swaps
 # them before it records the cells, so they count as no change to route, and before its first figures,
 # whose reading of the constraints and parasitics afresh keeps the estimator consistent for the repair
 # (EST-0104 otherwise).
@@ -37,9 +37,33 @@ proc launch_slack {partitions} {
   }
   return $worst
 }
+# Mean late clock arrival at the top's own core_clk registers
+proc register_mean_arrival {} {
+  set values {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock == 1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "rxss_chain"} {
+      lappend values [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $values] == 0} {
+    error "eco: no core_clk register clock pins"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
 proc balance_partition_taps {} {
   set before [partition_pin_arrivals]
-  set target [tcl::mathfunc::max {*}[dict values $before]]
+  # The tree stage places a partition's registers at its pin plus the mean of its view's clock tree paths,
+  # and balances them with the top's registers on placement parasitics. Routed, the top's registers came
+  # 59 ps later than there in run 39 (mean 580.8 ps at SS against 522.3) and the partition pins no later,
+  # so the target is the later of the latest pin and the pin arrival that meets the registers' mean.
+  if {[namespace exists ::clock_edit] == 0} {
+    source $::env(RXSS_FLOW)/rxss_top/clock_edit.tcl
+  }
+  lassign [clock_edit::liberty_tree_latency $::env(RXSS_CHAIN_SLOW_LIB) core_clk] early late
+  set register_mean [register_mean_arrival]
+  set target [expr {max([tcl::mathfunc::max {*}[dict values $before]], $register_mean - ($early + $late) / 2.0)}]
+  puts [format "eco: clock target %.1f ps at the partition pins, top registers' mean %.1f ps, partition tree %.1f to %.1f ps" \
+    $target $register_mean $early $late]
   # A later partition clock launches its outputs later, and scan_out[7] from u_chain_7 has only a
   # few ps at SS: a flavour is taken only while the setup slack from the partitions below stays at
   # its value before or at 5 ps, whichever is lower.
@@ -232,4 +256,164 @@ proc eco_before_repair {} {
 
 proc eco_after_shift_repair {} {
   upsize_slow_drivers
+}
+
+# Route the scan links between the top's ports and the partitions on M6 and M7
+# The scan ports stand on the west edge, and the links to the east partitions run up to 480 um. The global
+# router gave their first and last nets up to 118 um of M2 (46 ohm/um), so that at SS the link from scan_in[7]
+# took 270 ps from the port to u_chain_7/scan_in[0] and missed setup by 82.8 ps on the routed wires of run 39,
+# against about 185 ps on M6 (12 ohm/um) with the same buffers. The incremental global route keeps a net's
+# old route, so each such net gets new guides here and loses its wires to the detailed route: a via stack at
+# each pin, M6 along x in the driver's row and M7 along y in the load's column. The M6 band is 11 global cells
+# (6.3 um) high and the M7 band 21 (12 um) wide, so that each holds free tracks beside the supply straps
+# (M6 pairs 0.67 um wide every 5.56 um, M7 pairs 1.63 um wide every 10.8 um): with bands of three cells the
+# router left 279 violations along the straps in run 39. A link that already runs on M6 and M7 keeps its wires.
+proc scan_link_nets {min_length} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set links {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxss_chain"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+        continue
+      }
+      # Follow single-fanout buffers away from the partition pin, toward the port
+      set nets {}
+      set net [$iterm getNet]
+      while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+        lappend nets $net
+        if {[llength [$net getBTerms]] == 1} {
+          break
+        }
+        set other ""
+        foreach pin [$net getITerms] {
+          if {$pin ne $iterm} {
+            set other $pin
+          }
+        }
+        set cell [$other getInst]
+        if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+          set nets {}
+          break
+        }
+        set iterm [$cell findITerm [expr {[$other isOutputSignal] ? "A" : "Y"}]]
+        set net [$iterm getNet]
+      }
+      if {[llength $nets] == 0 || [llength [[lindex $nets end] getBTerms]] != 1} {
+        continue
+      }
+      foreach net $nets {
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] >= $min_length * $units} {
+          dict set links [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $links]
+}
+
+# Share of a net's routed wire length on M6 and M7
+proc upper_share {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set upper 0
+  set total 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$last ne ""} {
+        set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        incr total $length
+        if {$layer in {M6 M7}} {
+          incr upper $length
+        }
+      }
+      set last $point
+    }
+  }
+  expr {$total > 0 ? double($upper) / $total : 0.0}
+}
+
+proc guide_box {net layer x0 y0 x1 y1} {
+  set tech [ord::get_db_tech]
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $box 0
+}
+
+# Box of global cells around a point, reach cells to each side in x and y, inside the die
+proc cell_span {point step reach_x reach_y} {
+  set die [[ord::get_db_block] getDieArea]
+  set column [expr {[lindex $point 0] / $step}]
+  set row [expr {[lindex $point 1] / $step}]
+  list [expr {max([$die xMin], ($column - $reach_x) * $step)}] [expr {max([$die yMin], ($row - $reach_y) * $step)}] \
+    [expr {min([$die xMax], ($column + $reach_x + 1) * $step)}] [expr {min([$die yMax], ($row + $reach_y + 1) * $step)}]
+}
+
+proc route_scan_links {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set guided 0
+  set kept 0
+  foreach net [scan_link_nets 40] {
+    if {[upper_share $net] >= 0.8} {
+      incr kept
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend points [list [$iterm isOutputSignal] [$box xCenter] [$box yCenter]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {[$bterm getIoType] eq "INPUT"}] [$box xCenter] [$box yCenter]]
+    }
+    lassign [lsort -integer -decreasing -index 0 $points] driver load
+    lassign [cell_span [lrange $driver 1 2] $step 1 1] fx0 fy0 fx1 fy1
+    lassign [cell_span [lrange $load 1 2] $step 1 1] tx0 ty0 tx1 ty1
+    lassign [cell_span [lrange $driver 1 2] $step 1 5] - row0 - row1
+    lassign [cell_span [lrange $load 1 2] $step 10 1] column0 - column1 -
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      guide_box $net $layer $fx0 $fy0 $fx1 $fy1
+    }
+    guide_box $net M6 [expr {min($fx0, $column0)}] $row0 [expr {max($fx1, $column1)}] $row1
+    guide_box $net M7 $column0 [expr {min($row0, $ty0)}] $column1 [expr {max($row1, $ty1)}]
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+      guide_box $net $layer $tx0 $ty0 $tx1 $ty1
+    }
+    incr guided
+  }
+  puts "eco: $guided scan link nets guided on M6 and M7, $kept kept on their M6 and M7 wires"
+}
+
+proc eco_before_detailed_route {} {
+  route_scan_links
 }
