@@ -303,7 +303,6 @@ if {[dict size $changed] > 0} {
   puts "eco: [dict size $neighbours] nets of cells within 2 um of a changed cell are routed again"
   destroy_touched_wires $neighbours
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}.rpt
-  level_step eco_before_detailed_route
   step_done "incremental global route"
 
   # Route
@@ -335,7 +334,6 @@ if {[dict size $changed] > 0} {
     }
     puts "eco: detailed route stopped ($message); every signal net routed again, $destroyed wires destroyed"
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}_full.rpt
-    level_step eco_before_detailed_route
     file delete $route_report
     detailed_route -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze_${stage}.log -verbose 1 {*}$route_args
   }

@@ -414,6 +414,33 @@ proc route_scan_links {} {
   puts "eco: $guided scan link nets guided on M6 and M7, $kept kept on their M6 and M7 wires"
 }
 
-proc eco_before_detailed_route {} {
+# Routing commands of the shared ECO script, as the flow's route stage runs them
+# The flow's route of the top reads the top's layer adjustments (global_route.tcl), finds the pin access
+# ahead of the global route, and routes with the top's arguments; the shared ECO script sets none of them.
+# In run 39 its incremental detailed route stopped twice on a pin without access (DRT-1231 on
+# u_bank_3/rank_entry[16]$_DFFE_PP_/SI), and the full route that followed, without those settings, ended at
+# 275 violations in the spine, mostly on M2 and M3, where the flow's route of the same placement ended at 0.
+# The top's steps therefore wrap the two commands: the adjustments before the first global route of the
+# session, pin access and the top's arguments before a full one, and the scan link guides before each
+# detailed route.
+rename ::global_route ::eco_stock_global_route
+proc ::global_route {args} {
+  if {![info exists ::eco_route_settings]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    set ::eco_route_settings 1
+  }
+  if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+    set access {}
+    append_env_var access dbProcessNode -db_process_node 1
+    append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access
+    lappend args {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+  ::eco_stock_global_route {*}$args
+}
+rename ::detailed_route ::eco_stock_detailed_route
+proc ::detailed_route {args} {
   route_scan_links
+  ::eco_stock_detailed_route {*}$args
 }
