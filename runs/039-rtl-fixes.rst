@@ -7,8 +7,9 @@ this checkout with an empty build folder. The stages of
 sign-off could run beside the top's flow: ``make views-chain`` from commit
 ``22f5df8`` (the deeper deskew buffer), then ``make gds-top`` and ``make
 signoff-chain`` from ``411655d``. No commit between them changes an input
-of the partition's flow, and the commits after ``411655d`` change documents
-only.
+of the partition's flow. The commits after ``411655d`` change documents and
+the top's ECO steps (``flow/rxss_top/route_eco_rxss_top.tcl``), and leave
+``flow/route_eco.tcl``, which the partition's ECO stamp hashes, as it was.
 
 Causes and fixes
 ----------------
@@ -132,8 +133,12 @@ SPEF and the reset checks of both levels on the RTL and the netlists pass.
 Top
 ---
 
-``make gds-top`` on the new partition views had reached the first round of
-the routed ECO when this record was written, and was not finished.
+``make gds-top`` on the new partition views, in the same build folder. The
+top's flow through detailed routing ran from ``411655d``; its routed ECO
+was then run four times, each from the routed database of the flow
+(``5_3_fillcell.odb``) because its scripts had changed: from ``e58c8d3``,
+from a working tree with the scan link guides of ``48869d7`` in bands three
+global cells wide (not committed), from ``48869d7`` and from ``e2688f8``.
 
 .. list-table::
    :header-rows: 1
@@ -148,16 +153,110 @@ the routed ECO when this record was written, and was not finished.
      - 0 overflow; setup -134.9 ps, 3 endpoints, at ``u_chain_7/scan_in[0]``
    * - detailed route
      - 0 violations, 483,803 um
-   * - routed ECO, before repair
+   * - routed ECO, before repair (``e58c8d3``)
      - func SS setup -90.3 ps (15 endpoints, ``u_chain_7/scan_in[0]``);
-       shift SS hold -74.7 ps (87 endpoints, ``u_registers/sticky[10]``)
-   * - routed ECO round 1, after repair
-     - func SS setup -122.1 ps (4 endpoints, ``u_chain_7/scan_in[0]``);
-       shift hold met at SS and FF
+       shift SS hold -74.7 ps (87 endpoints, ``u_registers/sticky[10]``).
+       Round 1's repair left func SS setup -122.1 ps at
+       ``u_chain_7/scan_in[0]``; the run was stopped in its detailed route
+       when the session ended
 
-The new partition view asks 44 ps of hold and 20 ps of setup at
-``scan_in[0]``, and the path from the top's ``scan_in`` port to partition 7
-is the worst at every stage. It is the first thing to read if the later
-rounds do not close it. Not run on the new layout: the top's sign-off, and
-the own checks that read the top (scan, floorplan, Gray buses, SLVT share,
-channels, clocks over both levels, flat timing).
+The scan links
+~~~~~~~~~~~~~~
+
+On the routed wires, before any ECO, the path from the ``scan_in[7]`` port
+to ``u_chain_7/scan_in[0]`` missed func setup at SS by 82.8 ps
+(``scan_in[3]`` -14.8 ps, ``scan_in[6]`` -9.6 ps), read in a scratch
+session with the SDC of sign-off. The port is on the west edge and the
+pin 442 um east of it. The link took 270 ps from the port to the pin
+through four buffers, because the global router had laid its first net
+(118 um) and its last (103 um) on M2, at 46 ohm/um, against 12 on M6.
+``scan_out[7]`` from ``u_chain_7`` had +40.2 ps on a link of the same kind.
+The partition view asks 20 ps of setup at ``scan_in[0]``, and its
+``scan_out`` arcs take about 440 ps at SS.
+
+The incremental global route does not route a net again because its wires
+are gone, so the top's ECO now gives each scan link net of 40 um or more
+that is not yet on M6 and M7 guides of its own ahead of the detailed route
+(``48869d7``): a via stack at each pin, M6 along x and M7 along y. A trial
+in a scratch session routed 27 such nets with no violation left and 91 to
+100% of their length on M6 and M7. With bands three global cells wide, the
+ECO's full route (see below) left 279 violations, among them vias of two
+scan link nets along the supply straps, so the bands were made 11 and 21 cells
+wide; that route still left 275, 54 of them on scan link nets, and the
+route settings of ``e2688f8`` cleared them all.
+
+The partitions' clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Routed, the top's registers had their clock at 580.8 ps at SS (mean)
+against 522.3 ps at the tree stage, while the partition pins stayed at
+315 to 335 ps. With the view's 202.3 ps inside, the partitions' registers
+came 44 to 64 ps before the top's. The ECO's tap flavours now aim at the
+later of the latest pin and the registers' mean less the view latency
+(379.5 ps): every quarter and partition tap took RVT, and the pins moved
+to 342.8 to 372.3 ps.
+
+The ECO's route
+~~~~~~~~~~~~~~~
+
+In both later runs the ECO's incremental detailed route stopped after
+about 25 minutes on a pin without access (DRT-1231,
+``u_bank_3/rank_entry[16]$_DFFE_PP_/SI``), and the ECO routed every signal
+net again. In the run from ``48869d7`` that full route ran without the
+top's layer adjustments, pin access and route arguments, and its detailed
+route stayed at 275 violations from its fifth pass to its twentieth, mostly
+on M2 and M3 in the spine, where the flow's route of the same placement
+ended at 0. Its timing after the route, on the sign-off constraints: func
+SS setup -45.6 ps (63 endpoints, ``u_ranker/list_beam[315]``), FF hold
+-7.7 ps at ``u_bank_7`` ``addr_in[5]``, 5 slew misses; the scan links no
+longer bound. From ``e2688f8`` the top's ECO steps route as the flow's
+route stage does; its global route then derated the layers as the flow
+does and matched the flow's usage (8.24% in all, 0 overflow).
+
+Round 1 from ``e2688f8`` (85.4 minutes, the incremental route again
+stopped on the same pin): the full route ended at 0 violations. On its
+own extraction, against the sign-off constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - -55.0 ps, 146 endpoints (``u_ranker/list_beam[315]``)
+     - +28.1 ps
+   * - func FF
+     - +188.2 ps
+     - -7.9 ps, 18 endpoints (``u_bank_3`` ``wd_in[25]``)
+   * - shift SS
+     - +1311.4 ps
+     - -12.2 ps, 5 endpoints (``u_registers/cfg_rdata[5]``)
+   * - shift FF
+     - +1773.8 ps
+     - -7.9 ps, 18 endpoints
+   * - slew
+     - 35 pins over the Liberty limits
+     -
+
+Read on the same database in a scratch session, the scan links at func SS:
+``u_chain_7/scan_in[0]`` -7.4 ps (-82.8 ps before the ECO),
+``u_chain_3`` +37.3 ps, ``u_chain_6`` +86.1 ps, ``u_chain_2`` +130.6 ps;
+``scan_out[7]`` +37.2 ps, ``scan_out[6]`` +9.4 ps. The repair of the round
+had met the ranker's paths on the flow's routing; the full route moved
+them by up to 55 ps, so a round whose detailed route falls back to a full
+route cannot be expected to converge. Round 2 started from this database
+and was stopped in its repair when this record was written, so that the
+repository could land.
+
+Not run on the new layout: the top's GDS and sign-off, and the own checks
+that read the top (scan, floorplan, Gray buses, SLVT share, channels,
+clocks over both levels, flat timing). The reset checks on the RTL and
+both levels' netlists were run again from ``48869d7`` and pass (3 and 4
+cases at the partition and the top).
+
+Next: find why the incremental detailed route finds no access point at
+``u_bank_3/rank_entry[16]$_DFFE_PP_/SI`` (which new or resized cell stands
+beside it), so that the routed ECO keeps the flow's wires and its repair
+holds; then the remaining rounds, ``make signoff-top``, ``signoff run
+--record`` on the top and the own checks.

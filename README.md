@@ -31,8 +31,10 @@ The partition and the top both change, so both levels must be laid out
 again. In run 39 (`runs/039-rtl-fixes.rst`) the partition was built from the
 current RTL and signed off: `signoff run --record` gave SIGNOFF PASS with 27
 checks passed, and every own check of the partition alone passes. The top's
-flow on that partition reached its routed ECO in the same run and is not
-finished, so the top is not signed off. The last
+flow on that partition has been taken through the first round of its routed
+ECO (0 route violations; func setup -55.0 ps at SS in the ranker, hold
+-7.9 ps at FF at a bank's inputs) and is not finished, so the top is not
+signed off. The last
 signed-off layouts are those of run 38 (`runs/038-release-1.1.rst`), made
 from commit `89a0008` before these fixes: `make signoff` there gave SIGNOFF
 PASS at both levels (28 and 30 passed) with every own check passing, and
@@ -117,7 +119,7 @@ Debian packages that the project uses on top of those tools.
 | `make place-chain`, `make place-top` | the flow of a level through global and detailed placement |
 | `make route-chain` | the partition's clock tree, routing, the routed ECO (`make eco-chain`: repair in func and shift on its own extraction, then the whole partition routed again) and GDS |
 | `make views-chain` | the partition's LEF and Liberty views, one corner a session |
-| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour, a buffer beside every partition input pin with a slow edge, then repair in func and shift on its own extraction and an incremental route, up to three rounds while misses remain) and the merged GDS |
+| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour toward the routed registers' mean clock, a buffer beside every partition input pin with a slow edge, then repair in func and shift on its own extraction, the scan links between the ports and the partitions guided onto M6 and M7, and an incremental route with the flow's route settings, or a full route where a pin has no access, up to three rounds while misses remain) and the merged GDS |
 | `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
 | `make own-checks` | the project's own checks, four at a time: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with slews and both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest: GDS, LEF, netlists, sign-off SPEF, Liberty at SS and FF with a 320 ps slew limit on every input and a 5 fF load limit on every output, the sign-off constraints, and stand-alone constraints for each mode and corner with their port references as numbers. Each view is read back in OpenROAD, OpenSTA and KLayout, and each stand-alone constraint file is timed against the original |
@@ -152,12 +154,21 @@ them: a run that reads both the old and the new files fails.
 
 - The top's layout of the current RTL, its sign-off, and the own checks
   that read it (scan, floorplan, Gray buses, SLVT share, channels, clocks
-  over both levels, flat timing). Run 39 took the top through detailed
-  routing (0 violations) into its routed ECO. After the ECO's first repair
-  the func setup at SS was still -122.1 ps on the path from the `scan_in`
-  port to `u_chain_7/scan_in[0]` (4 endpoints). A whole `make signoff`
-  from an empty build folder has not been run on the current RTL. On this
-  machine the partition's flow alone took 178 minutes.
+  over both levels, flat timing). In run 39 the global router had laid the
+  scan links from the west ports to the east partitions partly on M2, and
+  `scan_in[7]` missed func setup at SS by 82.8 ps into `u_chain_7`; the
+  ECO now guides those links onto M6 and M7 (-7.4 ps after its first
+  round) and balances the partition clocks against the routed registers.
+  The ECO's incremental detailed route stops on a pin without access
+  (DRT-1231 at `u_bank_3/rank_entry[16]`, SI) and falls back to a full
+  route, which moves the repaired paths by up to 55 ps: after round 1, func
+  setup -55.0 ps at SS (146 endpoints, the ranker), hold -7.9 ps at FF
+  (18, a bank's inputs), shift hold -12.2 ps at SS (5), 35 slew misses.
+  That pin must be found its access, or the fallback avoided, before the
+  ECO can converge. A whole `make signoff` from an empty build folder has
+  not been run on the current RTL. On this machine the partition's flow
+  alone took 178 minutes, and one round of the top's ECO with its
+  fallback 85.
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
