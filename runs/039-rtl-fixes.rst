@@ -244,10 +244,44 @@ Read on the same database in a scratch session, the scan links at func SS:
 ``u_chain_3`` +37.3 ps, ``u_chain_6`` +86.1 ps, ``u_chain_2`` +130.6 ps;
 ``scan_out[7]`` +37.2 ps, ``scan_out[6]`` +9.4 ps. The repair of the round
 had met the ranker's paths on the flow's routing; the full route moved
-them by up to 55 ps, so a round whose detailed route falls back to a full
-route cannot be expected to converge. Round 2 started from this database
-and was stopped in its repair when this record was written, so that the
-repository could land.
+them by up to 55 ps.
+
+Round 2 (34.7 minutes) repaired on round 1's extraction: func SS setup
+-55.0 ps became -75.7 ps with the flat margin at ``u_chain_7/scan_in[0]``
+(1 endpoint), shift SS hold -42.2 ps became +12.7 ps. Its incremental
+detailed route did not stop this time and ended at 0 violations after 24.5
+minutes, with 1,456 nets routed again (the changed nets and those of cells
+within 2 um of a changed cell). On its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - -98.4 ps, 122 endpoints (``u_ranker/list_beam[322]``)
+     - +31.1 ps
+   * - func FF
+     - +180.3 ps
+     - +9.9 ps
+   * - shift SS
+     - +1310.6 ps
+     - +12.7 ps
+   * - shift FF
+     - +1773.6 ps
+     - +9.9 ps
+   * - slew
+     - 8 pins over the Liberty limits
+     -
+
+Hold in both modes and the route are now clean, and the misses left are
+setup at SS in the ranker's ``list_beam`` registers and 8 slews. The func
+repair of each round met those paths on its estimates; the shift hold
+repair and the route came after it. ``u_chain_7/scan_in[0]`` read
+-16.3 ps in the same scratch session as below. Round 3
+started from this database and was stopped when this record was written,
+so that the repository could land.
 
 Not run on the new layout: the top's GDS and sign-off, and the own checks
 that read the top (scan, floorplan, Gray buses, SLVT share, channels,
@@ -255,8 +289,20 @@ clocks over both levels, flat timing). The reset checks on the RTL and
 both levels' netlists were run again from ``48869d7`` and pass (3 and 4
 cases at the partition and the top).
 
-Next: find why the incremental detailed route finds no access point at
-``u_bank_3/rank_entry[16]$_DFFE_PP_/SI`` (which new or resized cell stands
-beside it), so that the routed ECO keeps the flow's wires and its repair
-holds; then the remaining rounds, ``make signoff-top``, ``signoff run
---record`` on the top and the own checks.
+The worst path after round 2, read in a scratch session on the round's
+database and extraction, runs from ``u_ranker/candidate[56]`` to
+``u_ranker/list_beam[322]`` (-98.4 ps). Its first cell after the flop is
+``u_ranker/hold14664``, an ``HB4xp67_ASAP7_75t_R`` delay cell of 119 ps at
+SS that round 1 inserted. The ECO's repair used 79 such cells in round 1
+and 133 by the end of round 2, although the flow's list of cells not to use
+bars every ``*xp*`` cell: the ECO session does not apply that list. The
+launch clock of the path also comes 66 ps after its capture clock (537.3
+against 471.2 ps, 49.5 ps of it returned as reconvergence pessimism).
+
+Next: apply the flow's list of cells not to use in the ECO session (it
+changes the top's ECO from its first round), find which repair put
+``hold14664`` on a net of a func path that the shift repair is meant to
+leave alone, and read the ranker's ``list_beam`` paths again on the new
+rounds; find why the first round's incremental route finds no access point
+at ``u_bank_3/rank_entry[16]$_DFFE_PP_/SI``; then ``make signoff-top``,
+``signoff run --record`` on the top and the own checks.

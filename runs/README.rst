@@ -234,8 +234,8 @@ file named in the last column.
      - 038-release-1.1.rst
    * - 39
      - partition, from the RTL with the fixes of DR-17 to DR-21; the top
-       through its routed ECO's first round (0 route violations, func SS
-       setup -55.0 ps, FF hold -7.9 ps), not signed off
+       through two rounds of its routed ECO (0 route violations, hold met,
+       func SS setup -98.4 ps in the ranker), not signed off
      - ``make views-chain``, ``make signoff-chain``, ``signoff run --record``
      - +67.0
      - 0

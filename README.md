@@ -31,10 +31,9 @@ The partition and the top both change, so both levels must be laid out
 again. In run 39 (`runs/039-rtl-fixes.rst`) the partition was built from the
 current RTL and signed off: `signoff run --record` gave SIGNOFF PASS with 27
 checks passed, and every own check of the partition alone passes. The top's
-flow on that partition has been taken through the first round of its routed
-ECO (0 route violations; func setup -55.0 ps at SS in the ranker, hold
--7.9 ps at FF at a bank's inputs) and is not finished, so the top is not
-signed off. The last
+flow on that partition has been taken through two rounds of its routed
+ECO (0 route violations, hold met in both modes, func setup -98.4 ps at SS
+in the ranker) and is not finished, so the top is not signed off. The last
 signed-off layouts are those of run 38 (`runs/038-release-1.1.rst`), made
 from commit `89a0008` before these fixes: `make signoff` there gave SIGNOFF
 PASS at both levels (28 and 30 passed) with every own check passing, and
@@ -158,17 +157,19 @@ them: a run that reads both the old and the new files fails.
   scan links from the west ports to the east partitions partly on M2, and
   `scan_in[7]` missed func setup at SS by 82.8 ps into `u_chain_7`; the
   ECO now guides those links onto M6 and M7 (-7.4 ps after its first
-  round) and balances the partition clocks against the routed registers.
-  The ECO's incremental detailed route stops on a pin without access
-  (DRT-1231 at `u_bank_3/rank_entry[16]`, SI) and falls back to a full
-  route, which moves the repaired paths by up to 55 ps: after round 1, func
-  setup -55.0 ps at SS (146 endpoints, the ranker), hold -7.9 ps at FF
-  (18, a bank's inputs), shift hold -12.2 ps at SS (5), 35 slew misses.
-  That pin must be found its access, or the fallback avoided, before the
-  ECO can converge. A whole `make signoff` from an empty build folder has
-  not been run on the current RTL. On this machine the partition's flow
-  alone took 178 minutes, and one round of the top's ECO with its
-  fallback 85.
+  round, -16.3 ps after its second) and balances the partition clocks against the routed registers.
+  The ECO's rounds have not converged on the ranker's `list_beam` paths:
+  each round's func repair met them on its estimates, and after the shift
+  hold repair and the route they missed, by 55.0 ps after round 1 and
+  98.4 ps after round 2 (0 route violations, hold met in both modes, 122
+  endpoints, 8 slew misses). The worst of them starts with a 119 ps
+  `HB4xp67` delay cell that the ECO's repair inserted: the ECO session does
+  not apply the flow's list of cells not to use, which bars every `*xp*`
+  cell (133 of them in the top after round 2). In round 1 the incremental detailed route stopped on
+  a pin without access (DRT-1231 at `u_bank_3/rank_entry[16]`, SI) and
+  the ECO routed everything again, in 85 minutes. A whole `make signoff`
+  from an empty build folder has not been run on the current RTL. On this
+  machine the partition's flow alone took 178 minutes.
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
