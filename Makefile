@@ -250,7 +250,7 @@ CHAIN_SIGNOFF_SPEF ?= build/signoff/rxss_chain_full/parasitics/SS.spef
 TOP_NETLIST ?= $(call results,rxss_top)/1_2_yosys.v
 openroad_check = $(NO_FLOW_SDC) openroad -no_init -exit -threads 4 $(1) 2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
 
-.PHONY: own-checks check-reset check-reset-netlist check-floorplan check-gray check-clock-tree check-slvt check-scan check-channels check-flat check-flat-clocks
+.PHONY: own-checks check-reset check-reset-netlist check-floorplan check-gray doc-gray check-clock-tree check-slvt check-scan check-channels check-flat check-flat-clocks
 
 # Four checks at a time, the longest first, each check's output kept together
 OWN_CHECKS = check-reset-netlist $(FLAT_SESSIONS:%=check-flat-%) check-flat-clocks check-gray check-scan check-reset \
@@ -273,9 +273,14 @@ check-reset-netlist:
 	scripts/reset_check --level rxss_chain --netlist $(CHAIN_NETLIST)
 	scripts/reset_check --level rxss_top --netlist $(TOP_NETLIST) --netlist $(CHAIN_NETLIST)
 
+# The report goes to build/flat, so that a run leaves the tree clean; doc-gray copies it into doc/
 check-gray:
 	@mkdir -p build/flat
-	$(call sta_check,scripts/gray_buses_flat.tcl) | tee build/flat/gray_buses.log
+	RXSS_REPORT=build/flat/gray_buses.rst $(call sta_check,scripts/gray_buses_flat.tcl) | tee build/flat/gray_buses.log
+
+doc-gray:
+	@test -f build/flat/gray_buses.rst || { echo "doc-gray: no report, run make check-gray first"; exit 1; }
+	cp build/flat/gray_buses.rst doc/gray_buses.rst
 
 check-clock-tree:
 	RXSS_LEVEL=rxss_chain RXSS_ODB=$(CHAIN_ODB) RXSS_SPEF=$(CHAIN_SIGNOFF_SPEF) $(call openroad_check,scripts/clock_tree.tcl)
