@@ -897,8 +897,9 @@ means for you.
      - Mutant 6 (``aln_flush`` one cycle late and held through the lane
        reset) is caught by the partition's flush bench. Mutant 27 (a write
        into a full deskew buffer counted as an overflow in the cycle of a
-       skip) survives the bench, and the proof that the RTL never reaches
-       that cycle has not been decided
+       skip) survives the bench. ``make formal-deskew-induction`` proves by
+       k-induction that legal inputs never reach that cycle, on a model
+       with one clock
      - none
    * - DR-16, for the views that the top's flow reads
      - The partition's Liberty views that the top was built on give scalar

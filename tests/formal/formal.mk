@@ -63,6 +63,14 @@ formal-deskew-skip: formal-mutants
 	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/deskew_skip_overflow deskew_skip_overflow.sby \
 	  free_skip reach_overflow reach_skip_write count_bounded count_flush_counted
 
+# Prove by k-induction that a skip never meets a write into a full deskew
+# buffer, which is the only cycle where partition mutant 27 departs from the
+# RTL, and show that such a write can be reached. The two tasks take about
+# 30 minutes together, so they run apart from make formal.
+.PHONY: formal-deskew-induction
+formal-deskew-induction:
+	$(FORMAL_SBY) --prefix $(FORMAL_ROOT)/deskew_skip_induction deskew_skip_induction.sby
+
 # Prove from the kit's Liberty function that a scan flop ignores D while SE is 1, for each Vt flavor,
 # and show that the same proof fails with SE free. The shift constraints cut hold at the D pins of the
 # crossings between the cfg and core registers on this ground.

@@ -173,9 +173,18 @@ them: a run that reads both the old and the new files fails.
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
-  counted as an overflow in the cycle of a skip. The one path known to lead
-  there (DR-17) is closed, and no proof shows the mutant unreachable (the
-  verification plan, Mutation runs and formal proofs).
+  counted as an overflow in the cycle of a skip. `make
+  formal-deskew-induction` proves by k-induction that legal inputs never
+  reach that cycle (22 minutes with yices), on a model with one clock whose
+  chains 1 to 7 are free inputs (`tests/formal/README.md`). The proof is not
+  in `make formal` or CI.
+- Two behaviours that the induction had to allow, neither shown reachable
+  or unreachable: a skip during a lane reset is overridden by the reset, and
+  if the reset ends inside the guard after the skip, the top's credit count
+  can stay up to three entries below the buffer, where the specification
+  (Credits) has them equal; a deskew overflow in the cycle before a start
+  leaves the chain aligned on an empty buffer, so it is dropped at the next
+  advance without a flush.
 - Partition mutant 6 is caught only by the partition's flush bench
   (`tests/chain_flush_tb.sv`), which does not count at a release.
 - The bench runs take 80 to 96 s together, over the 40 s that sign-off
@@ -191,8 +200,6 @@ them: a run that reads both the old and the new files fails.
   does state the limits (320 ps on every input, 5 fF on every output). In
   run 38's top, 170 of the 742 partition output nets load the partition
   above 5 fF (largest 25.4 fF, `u_chain_7/rec_data[46]`).
-- The own Gray bus check rewrites `doc/gray_buses.rst` in the tree, so
-  `make signoff` leaves a clone with that file changed.
 - The top's own cell count is three times the plan, mainly in the ranker,
   the bank pipelines and the crossbar (the record of run 2).
 

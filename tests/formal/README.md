@@ -8,11 +8,13 @@ the one expected. A task that times out or ends in an error counts as a
 failure. Every proof also has tasks that are expected to fail, so every run
 shows that the proof can fail and that the case it excludes can be reached.
 The claim of `deskew_skip_overflow.sby` was false before the credit guard
-on a start was added to `sweep_control`. It is expected to hold now, but abc
-pdr has not decided it, nor the claim on the top's credit count beneath it,
-so neither is in `make formal`. `make formal-deskew-skip` runs the expected
-failures, the credit count claim for a bounded number of steps, and a
-simulation of the case that used to reach the cycle it excludes.
+on a start was added to `sweep_control`. abc pdr has not decided it, nor the
+claim on the top's credit count beneath it, so neither is in `make formal`.
+`make formal-deskew-skip` runs the expected failures, the credit count claim
+for a bounded number of steps, and a simulation of the case that used to
+reach the cycle it excludes. `deskew_skip_induction.sby` decides the same
+claim by k-induction on a model with one clock (`make
+formal-deskew-induction`, about 30 minutes, also outside `make formal`).
 
 | proof | mutant | mutated line | input rule assumed | engine |
 |---|---|---|---|---|
@@ -23,6 +25,7 @@ simulation of the case that used to reach the cycle it excludes.
 | `config_crossing.sby` | crossing of release 1.1 (`released_*` tasks) | the whole file, `rtl/config_crossing.sv` of commit `bfd7e42` | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
 | `scan_flop_shift_proof.sv` (`make formal-scan-flop`) | none | none | `scan_en` is 1 in mode `shift` (the specification, Test modes) | yosys sat, induction |
 | `credit_reset_start.sv` (`make formal-credit-reset`, a simulation) | partition 97 | `rtl/rxss_chain.sv:255`, `aln_credit` takes 1 instead of 0 during a core reset | `rst_core_n` asserted for at least 60 ns and a command sent during the reset (the specification, Resets), idle lane clocks one at a time inside a field (the specification, Lane word) | Verilator |
+| `deskew_skip_induction.sby` (`make formal-deskew-induction`) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0, registers within their ranges (the interface, Registers), chains 1 to 7 send no credit at a count of 62 or more | smtbmc yices, k-induction at depth 5; abc bmc3 |
 | `deskew_skip_overflow.sby` (undecided) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0, registers within their ranges (the interface, Registers) | abc pdr (undecided), abc bmc3, Icarus |
 
 ## Held word of the deskew buffer
@@ -231,6 +234,58 @@ chain's new credits and advances while the partition reads nothing. The buffer
 then fills, and the skip that finally drops the chain meets a write into it.
 The specification's 60 ns minimum keeps the partition in reset until the top
 has dropped the chain.
+
+## Deskew overflow in the cycle of a skip, by induction
+
+`deskew_skip_induction.sby` decides the claim of `deskew_skip_overflow.sby`
+on a model with one clock, in which every time step is a core cycle. It
+contains `sweep_control`, partition 0 (the RTL `rxss_chain`) and the core
+reset through the top's two registers. The elastic buffer model hands the
+deskew buffer any word with any start flag in any cycle. Chains 1 to 7 are
+free inputs, but show a marker only while chain 0 is outside a field. The
+script cuts the head marker from the clock-gated rows, and the proof keeps it
+equal to a copy of their marker bits, with `test_mode` at 0.
+
+Task `hold` proves that a skip never meets a write into a full buffer,
+together with the claims it rests on: the top's count of chain 0 never
+exceeds the buffer and falls at most three entries below it, the partition's
+steps match the top's advances, the buffer holds only the current field from
+its marker on, and a field never waits more than `DROP_CYCLES` for an
+advance. Chains 1 to 7 send no credit at a count of 62 or more, because a
+count never exceeds its buffer of 34 entries, which the proof shows for
+chain 0. Registers without a reset start at zero, which matters only in the
+first cycles of the power-up reset that clears them. Task `reach_full_write`
+drops the skip from the claim and must fail, so a write into a full buffer
+can be reached.
+
+A chain gets a skip in two ways, and neither meets a full buffer. When the
+marker window closes, the chain showed no marker two cycles earlier, and
+outside a field a buffer with entries has its marker at the head, so the
+buffer was empty four cycles before the skip and holds at most four entries
+when it comes. A skip for lack of credit follows eight cycles of a zero
+count, and the count never falls more than three entries below the buffer.
+
+| task | engine | result | time |
+|---|---|---|---|
+| `hold` | smtbmc yices, k-induction at depth 5 | `successful proof by k-induction`, `DONE (PASS, rc=0)` | 22 min 8 s |
+| `reach_full_write` | abc bmc3 | fails at frame 100, as expected, `DONE (FAIL, rc=0)` | 6 min 39 s |
+
+abc pdr proved 58 of the 118 outputs in about an hour and was stopped. yices
+at depths 6 to 8 and z3 at depth 5 had not finished when they were stopped.
+The proof was not run against mutant 27 itself. The two differ only from the
+first cycle that the claim excludes.
+
+The induction needed two behaviours of the RTL to be allowed, and neither
+has been shown reachable or unreachable:
+
+- A skip that comes during a lane reset is overridden by the reset, so the
+  chain goes idle instead of discarding the rest of the field. If the lane
+  reset ends inside the six-cycle guard after the skip, the top loses those
+  credits, and the count can then stay up to three entries below the buffer
+  (never above it). The specification, Credits, has the two equal.
+- A deskew overflow in the cycle before a start leaves the partition aligned
+  on an empty buffer and still discarding. The chain is then dropped at the
+  next advance, without a flush.
 
 ## Credit count after a core reset
 
