@@ -465,7 +465,8 @@ proc ::detailed_route {args} {
     if {$retry == 2 || ![string match *DRT-1231* $message] || !$found} {
       return -options $options $message
     }
-    set name [string map {\\ {}} [file dirname $pin]]
+    # The router prints the database name, whose brackets carry backslashes
+    set name [file dirname $pin]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       return -options $options $message
