@@ -895,7 +895,9 @@ means for you.
        can cost healthy chains their records of the field
    * - partition mutants 6 and 27
      - Mutant 6 (``aln_flush`` one cycle late and held through the lane
-       reset) is caught by the partition's flush bench. Mutant 27 (a write
+       reset) is caught by the partition's flush bench. With the fix of
+       DR-18 it delays the lockstep advance by one cycle after the flush
+       and changes no result, record or register read at the top. Mutant 27 (a write
        into a full deskew buffer counted as an overflow in the cycle of a
        skip) survives the bench. ``make formal-deskew-induction`` proves by
        k-induction that legal inputs never reach that cycle, on a model

@@ -185,8 +185,15 @@ them: a run that reads both the old and the new files fails.
   (Credits) has them equal; a deskew overflow in the cycle before a start
   leaves the chain aligned on an empty buffer, so it is dropped at the next
   advance without a flush.
-- Partition mutant 6 is caught only by the partition's flush bench
-  (`tests/chain_flush_tb.sv`), which does not count at a release.
+- Partition mutant 6 (`aln_flush` one cycle late and held through the lane
+  reset) is caught only by the partition's flush bench
+  (`tests/chain_flush_tb.sv`), which does not count at a release. With the
+  fix of DR-18 its one effect at the top's ports is a lockstep advance one
+  cycle late after the flush. A scratch testbench that ran the RTL and the
+  mutant side by side on the 12 bench runs and 48 further cases of lane
+  resets near the window's close, a start and back-to-back fields found
+  result words, records and cfg reads equal in every run, and 26 cycles of
+  differing `advance_now`.
 - The bench runs take 80 to 96 s together, over the 40 s that sign-off
   advises, so gate-level and mutant runs take longer.
 - The command crossing's abort bit is exercised by no proof claim: under the
