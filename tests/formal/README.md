@@ -270,6 +270,10 @@ count, and the count never falls more than three entries below the buffer.
 | `hold` | smtbmc yices, k-induction at depth 5 | `successful proof by k-induction`, `DONE (PASS, rc=0)` | 22 min 8 s |
 | `reach_full_write` | abc bmc3 | fails at frame 100, as expected, `DONE (FAIL, rc=0)` | 6 min 39 s |
 
+A second run of `make formal-deskew-induction` at commit `5ed6347`, beside
+the top's routed ECO, gave the same results in 20 min 36 s (`hold`) and
+6 min 25 s (`reach_full_write`).
+
 abc pdr proved 58 of the 118 outputs in about an hour and was stopped. yices
 at depths 6 to 8 and z3 at depth 5 had not finished when they were stopped.
 The proof was not run against mutant 27 itself. The two differ only from the
