@@ -251,7 +251,7 @@ proc eco_before_figures {} {
 # The input buffers stay free: the slew repair stopped on one that was dont_touch (RSZ-3006), because
 # it could not buffer the net in front of it, and the setup repair takes no buffer out anyway.
 # The repairs take only the cells that the flow's own stages take. The session reads the database without
-# the flow's dont_use list, and in run 39 the first round's func hold repair put an HB4xp67 delay cell
+# the flow's dont_use list, and in run 39 the first round's hold repair put an HB4xp67 delay cell
 # (119 ps at SS) behind u_ranker/candidate[56], whose paths had 70.6 ps of setup slack: they missed
 # by 55.0 ps once routed, and by 98.4 ps after the second round (79 and 133 such cells in the two rounds).
 proc eco_before_repair {} {
@@ -444,47 +444,14 @@ proc ::global_route {args} {
   }
   ::eco_stock_global_route {*}$args
 }
-# A pin left without an access point stops the incremental detailed route (DRT-1231): in run 39 on
-# u_bank_3/rank_entry[16]$_DFFE_PP_/SI, 25 minutes into the first round, after which the shared script
-# routes every net again (45 minutes more). The wires of the nets on that cell and on the cells within
-# 2 um of it in its row are destroyed and the incremental route runs again, twice at most, before the
-# error goes on to the shared script.
+# A pin left without an access point stops the incremental detailed route (DRT-1231), on a cell that the
+# ECO did not change, beside one that it placed: in run 40 on u_bank_3/rank_entry[16]$_DFFE_PP_/SI,
+# u_crossbar/bank_record[345]$_DFFE_PP_/D and u_bank_1/read_valid$_SDFF_PP0_/SE. The shared script then
+# routes every net again. A second detailed route in the same session, after destroying the wires at
+# that cell, began from the first one's partial wires and stayed at 3128 violations for 20 passes, and
+# pin_access for every cell ahead of the route stopped on the same pin, so neither is done here.
 rename ::detailed_route ::eco_stock_detailed_route
 proc ::detailed_route {args} {
   route_scan_links
-  set block [ord::get_db_block]
-  for {set retry 0} {1} {incr retry} {
-    # The error carries only the message number, so the pin is read from the router's log
-    set route_log $::env(OBJECTS_DIR)/eco_detailed_route.log
-    if {![catch {tee -file $route_log [list ::eco_stock_detailed_route {*}$args]} message options]} {
-      return
-    }
-    set stream [open $route_log]
-    set found [regexp {.*DRT-1231\] Pin (\S+) does not have access point} [read $stream] -> pin]
-    close $stream
-    if {$retry == 2 || ![string match *DRT-1231* $message] || !$found} {
-      return -options $options $message
-    }
-    # The router prints the database name, whose brackets carry backslashes
-    set name [file dirname $pin]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      return -options $options $message
-    }
-    set nets [neighbour_nets [dict create $name $inst] [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [signal_net $net]} {
-        dict set nets [$net getName] $net
-      }
-    }
-    set destroyed 0
-    dict for {net_name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "eco: detailed route stopped at $pin (DRT-1231); $destroyed wires of [dict size $nets] nets at $name destroyed, route again"
-  }
+  ::eco_stock_detailed_route {*}$args
 }
