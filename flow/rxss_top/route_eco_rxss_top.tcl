@@ -445,7 +445,7 @@ proc ::global_route {args} {
   ::eco_stock_global_route {*}$args
 }
 # A pin left without an access point stops the incremental detailed route (DRT-1231), on a cell that the
-# ECO did not change, beside one that it placed: in run 40 on u_bank_3/rank_entry[16]$_DFFE_PP_/SI,
+# ECO did not change: in run 40 on u_bank_3/rank_entry[16]$_DFFE_PP_/SI,
 # u_crossbar/bank_record[345]$_DFFE_PP_/D and u_bank_1/read_valid$_SDFF_PP0_/SE. The shared script then
 # routes every net again. A second detailed route in the same session, after destroying the wires at
 # that cell, began from the first one's partial wires and stayed at 3128 violations for 20 passes, and
