@@ -245,6 +245,17 @@ file named in the last column.
      - 36,535
      - die 10,361
      - 039-rtl-fixes.rst
+   * - 40
+     - top, the current RTL on run 39's route, ECO with the flow's cells
+     - routed ECO, three rounds, and GDS; not signed off
+     - -30.2 (ECO extraction)
+     -
+     - +10.8 (ECO extraction)
+     - 0
+     - 3,128
+     - 49,368 own
+     - die 139,128
+     - 040-top-eco.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

@@ -11,7 +11,9 @@ hardened once and placed eight times in the top `rxss_top`.
 
 ![rxss_top routed](doc/images/rxss_top.png)
 
-The picture shows the routed top as `make pictures` draws it
+The picture shows the routed top of run 40 (`runs/040-top-eco.rst`), the
+current RTL's top after three rounds of its routed ECO, with 3,128 route
+violations left and not signed off, as `make pictures` draws it
 (`scripts/layout_picture.py`). The eight partitions and the eight banks are
 outlined with their instance names and orientations, the top's own cells in
 the spine are coloured by module, the placement blockages are hatched, the
@@ -31,9 +33,12 @@ The partition and the top both change, so both levels must be laid out
 again. In run 39 (`runs/039-rtl-fixes.rst`) the partition was built from the
 current RTL and signed off: `signoff run --record` gave SIGNOFF PASS with 27
 checks passed, and every own check of the partition alone passes. The top's
-flow on that partition has been taken through two rounds of its routed
-ECO (0 route violations, hold met in both modes, func setup -98.4 ps at SS
-in the ranker) and is not finished, so the top is not signed off. The last
+flow on that partition has been taken through three rounds of its routed
+ECO in run 40 (`runs/040-top-eco.rst`): the third round met the ranker's
+paths, hold in both modes and every slew limit on its own extraction, but
+its route stopped and ended with 3,128 violations, and the scan link into
+`u_chain_7` missed func setup at SS by 30.2 ps, so the top is not signed
+off. The last
 signed-off layouts are those of run 38 (`runs/038-release-1.1.rst`), made
 from commit `89a0008` before these fixes: `make signoff` there gave SIGNOFF
 PASS at both levels (28 and 30 passed) with every own check passing, and
@@ -153,23 +158,23 @@ them: a run that reads both the old and the new files fails.
 
 - The top's layout of the current RTL, its sign-off, and the own checks
   that read it (scan, floorplan, Gray buses, SLVT share, channels, clocks
-  over both levels, flat timing). In run 39 the global router had laid the
-  scan links from the west ports to the east partitions partly on M2, and
-  `scan_in[7]` missed func setup at SS by 82.8 ps into `u_chain_7`; the
-  ECO now guides those links onto M6 and M7 (-7.4 ps after its first
-  round, -16.3 ps after its second) and balances the partition clocks against the routed registers.
-  The ECO's rounds have not converged on the ranker's `list_beam` paths:
-  each round's func repair met them on its estimates, and after the shift
-  hold repair and the route they missed, by 55.0 ps after round 1 and
-  98.4 ps after round 2 (0 route violations, hold met in both modes, 122
-  endpoints, 8 slew misses). The worst of them starts with a 119 ps
-  `HB4xp67` delay cell that the ECO's repair inserted: the ECO session does
-  not apply the flow's list of cells not to use, which bars every `*xp*`
-  cell (133 of them in the top after round 2). In round 1 the incremental detailed route stopped on
-  a pin without access (DRT-1231 at `u_bank_3/rank_entry[16]`, SI) and
-  the ECO routed everything again, in 85 minutes. A whole `make signoff`
-  from an empty build folder has not been run on the current RTL. On this
-  machine the partition's flow alone took 178 minutes.
+  over both levels, flat timing). Run 40 (`runs/040-top-eco.rst`) ran the
+  top's routed ECO from `dc7d569`, whose repairs now take the flow's list
+  of cells not to use (run 39's rounds had put 119 ps `HB4xp67` delay cells
+  on ranker paths). Every round's incremental detailed route stopped on a
+  pin without an access point (DRT-1231) on a cell that the ECO had not
+  changed. Rounds 1 and 2 then routed every net again (about 65 minutes
+  each), and each full route moved the ranker's clock skew and the
+  partition clock pins: func SS setup -22.4 ps after round 1, -59.9 ps
+  after round 2. Round 3 routed again in the same session, which left
+  3,128 violations; its timing met everything but the scan links into
+  `u_chain_7` (-30.2 ps) and two more partitions. That retry is removed
+  (`b1e7e54`), and re-running pin access ahead of the route stopped on the
+  same pin. The partition clock taps are all RVT and cannot be set later,
+  so the ECO cannot follow the top's registers once a route moves them.
+  A whole `make signoff` from an empty build folder has not been run on
+  the current RTL. On this machine the partition's flow alone took 178
+  minutes.
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
