@@ -199,8 +199,9 @@ them: a run that reads both the old and the new files fails.
   resets near the window's close, a start and back-to-back fields found
   result words, records and cfg reads equal in every run, and 26 cycles of
   differing `advance_now`.
-- The bench runs take 80 to 96 s together, over the 40 s that sign-off
-  advises, so gate-level and mutant runs take longer.
+- The bench runs take 75 to 96 s together (75 s in a run of `.ci/run` at
+  `b1e7e54`), over the 40 s that sign-off advises, so gate-level and mutant
+  runs take longer.
 - The command crossing's abort bit is exercised by no proof claim: under the
   60 ns minimum core reset, the cfg side's view of the reset voids every
   answer that the abort bit voids (`tests/formal/README.md`).
