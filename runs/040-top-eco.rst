@@ -124,7 +124,10 @@ A trial round from round 2's database with ``pin_access`` run for every cell
 ahead of the incremental detailed route (a working tree after ``27ab4ee``,
 output ``5_7_eco.odb``, outside the Makefile) repaired exactly as round 3
 did and stopped on the same pin at the same point of the first pass, so
-finding the access points again does not avoid the stop. ``b1e7e54`` drops the in-session
+finding the access points again does not avoid the stop. The trial then
+routed every net again (80.2 minutes in all, 0 violations) and read func SS
+setup -37.4 ps at ``u_chain_7/scan_in[0]`` (19 endpoints), hold met in both
+modes at SS and FF, and 19 slew misses. ``b1e7e54`` drops the in-session
 retry, and a stop goes on to the full route as in rounds 1 and 2.
 
 Not run on this layout: the top's sign-off and every own check that reads
