@@ -506,7 +506,10 @@ Requests that meet
        ``cfg_ack`` in the first 30 ns of the core reset can still belong to
        a command that the core took before the reset and the reset aborted
    * - cfg reset during a transfer
-     - no ``cfg_ack``; a command that had reached the core completes there
+     - no ``cfg_ack``; a command that had reached the core completes there,
+       also when the core took it just before a core reset and
+       ``rst_cfg_n`` falls three ``core_clk`` cycles or more after
+       ``rst_core_n`` rises
    * - lane reset of chain i during a sweep
      - chain i's remaining records of the running field are flagged; it
        rejoins at its next marker

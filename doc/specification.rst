@@ -533,9 +533,13 @@ holds the register port until its ``cfg_ack``.
 
 The core marks its answer aborted while it is in reset. When the cfg side
 reads an answer while it sees the core in reset, or an answer marked aborted,
-it withholds ``cfg_ack`` and sends the command again once the core reset has
-ended. The core then executes or refuses the command, and ``cfg_ack``
-follows. The cfg side sees a core reset up to 30 ns after it begins, so a
+it withholds ``cfg_ack`` and inverts its request toggle again at once, with
+the same code. The core holds the request through its reset and takes it in
+its first cycle after the reset, within three ``core_clk`` cycles after
+``rst_core_n`` rises. It then executes or refuses the command, and
+``cfg_ack`` follows. The command waits in the toggle, not in the cfg side's
+state, so a cfg reset after the core reset has ended does not lose it (see
+Resets). The cfg side sees a core reset up to 30 ns after it begins, so a
 ``cfg_ack`` in the first 30 ns of a core reset can still belong to a command
 that the core took before the reset and the reset then aborted.
 
@@ -596,7 +600,14 @@ the pipelines and handshakes that a core reset clears (under 10 core cycles).
 The two toggles of the configuration crossing are cleared only when both the
 core and the cfg domain are in reset at the same time, as at power-up. Each
 side sees the other's reset through a synchronizer, so the resets must
-overlap for at least 60 ns for that. At power-up you must therefore assert
+overlap for at least 60 ns for that. The cfg side still sees the core in
+reset for up to 30 ns after ``rst_core_n`` rises, and a cfg reset in that
+time clears its toggle and code as well. A command that the core took
+before the core reset is then still executed once, because the core takes it
+again in its first cycle after the reset, before the cleared code can reach
+it, provided that ``rst_cfg_n`` falls at least three ``core_clk`` cycles
+after ``rst_core_n`` rises. A cfg reset that begins earlier counts as
+overlapping the core reset, and the command can be lost. At power-up you must therefore assert
 every reset together for at least 60 ns with every clock running. No port
 acknowledges or accepts a transfer while the logic behind it is in reset:
 ``cfg_ack`` stays low during a cfg reset, and for commands during a core

@@ -22,8 +22,7 @@ module config_crossing (
     LINK_LOAD,
     LINK_HOLD,
     LINK_FLIGHT,
-    LINK_ANSWER,
-    LINK_RESEND
+    LINK_ANSWER
   } link_state_t;
 
   link_state_t state;
@@ -118,14 +117,10 @@ module config_crossing (
         end
         LINK_ANSWER: begin
           if (answer_void) begin
-            state <= LINK_RESEND;
+            request_toggle <= ~request_toggle;
+            state <= LINK_FLIGHT;
           end else begin
             state <= LINK_IDLE;
-          end
-        end
-        LINK_RESEND: begin
-          if (~core_reset_seen) begin
-            state <= LINK_HOLD;
           end
         end
         default: begin
@@ -140,7 +135,10 @@ module config_crossing (
   // toggle, so they are read one cfg cycle after the toggle to cover
   // synchronizer spread. An answer seen with the core in reset, or followed
   // by a core reset before the answer was read, may belong to a command that
-  // the reset aborted, so the command is sent again once the reset has ended.
+  // the reset aborted, so the command is sent again at once. The core holds
+  // it through its reset and takes it in its first cycle after the reset, so
+  // the command waits in the toggle and not in the cfg side's state, and a
+  // cfg reset after the core reset has ended does not lose it.
   assign answer_void = aborted_seen | core_reset_seen;
   assign command_done = (state == LINK_ANSWER) & ~answer_void;
   assign command_refused = refused_seen;
