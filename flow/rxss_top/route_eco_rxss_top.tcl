@@ -444,14 +444,24 @@ proc ::global_route {args} {
   }
   ::eco_stock_global_route {*}$args
 }
-# A pin left without an access point stops the incremental detailed route (DRT-1231), on a cell that the
-# ECO did not change: in run 40 on u_bank_3/rank_entry[16]$_DFFE_PP_/SI,
-# u_crossbar/bank_record[345]$_DFFE_PP_/D and u_bank_1/read_valid$_SDFF_PP0_/SE. The shared script then
-# routes every net again. A second detailed route in the same session, after destroying the wires at
-# that cell, began from the first one's partial wires and stayed at 3128 violations for 20 passes, and
-# pin_access for every cell ahead of the route stopped on the same pin, so neither is done here.
+# Route every signal net again along its guides
+# The incremental detailed route stopped on a pin without access (DRT-1231) in each round of run 40, on a
+# cell that the ECO did not change (u_bank_3/rank_entry[16]$_DFFE_PP_/SI, u_crossbar/bank_record[345]$_DFFE_PP_/D,
+# u_bank_1/read_valid$_SDFF_PP0_/SE), about 25 minutes in. The shared script then routed every net again
+# from a new global route, which moved the ranker's clock skew by tens of ps and the partition clock pins by
+# up to 15 ps from round to round. The top therefore destroys every signal wire at once and routes along
+# the guides of the incremental global route, which keeps the untouched nets, the clock nets among them,
+# in the global cells of the flow's route.
 rename ::detailed_route ::eco_stock_detailed_route
 proc ::detailed_route {args} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[signal_net $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: every signal net routed again along its guides, $destroyed wires destroyed"
   route_scan_links
   ::eco_stock_detailed_route {*}$args
 }
