@@ -112,12 +112,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=passes +stall=25 +pause=97 +seed=2",
+      "+tests=passes,cfg_reset_command/gap_16 +stall=25 +pause=97 +seed=2",
       "+tests=skew,core_reset_command/reset_38,core_reset_command/reset_42,core_reset_command/reset_46,core_reset_command/reset_50 +pause=89 +seed=3",
       "+tests=tolerance,reset_window/close_early_3,reset_window/close_early_2,reset_window/close_early_1,reset_window/close_exact,reset_window/close_late_1,reset_window/close_late_2,reset_window/close_late_3,reset_window/window_slot_0,reset_window/window_slot_4 +seed=4",
-      "+test=faults +stall=25 +pause=53 +seed=5",
+      "+tests=faults,cfg_reset_command/gap_6 +stall=25 +pause=53 +seed=5",
       "+tests=rearm,window_limit/back_to_back_missing,window_limit/back_to_back_late +pause=71 +seed=6",
-      "+test=resets +stall=10 +pause=97 +seed=7",
+      "+tests=resets,cfg_reset_command/gap_26 +stall=10 +pause=97 +seed=7",
       "+tests=reset_all,restart/disarm_minus_1,restart/disarm,restart/disarm_plus_1,restart/disarm_plus_2,restart/disarm_plus_3,stop_after_count/late_384 +verilator+rand+reset+2 +seed=8",
       "+tests=conflicts,stop_after_count/unmarked_464,window_limit/first_stop +stall=50 +seed=9",
       "+tests=fullscale,window_limit/first_reset +pause=61 +seed=10",

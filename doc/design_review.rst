@@ -158,7 +158,7 @@ Findings after the review
 -------------------------
 
 These faults were found after the review, DR-12 to DR-16 in the routed
-layouts of both levels and their sign-off runs, and DR-17 to DR-21 in the
+layouts of both levels and their sign-off runs, and DR-17 to DR-22 in the
 RTL. The fix column gives the change made in the RTL or the flow, and the
 last column names the run, case group or proof that covers it.
 
@@ -270,10 +270,26 @@ last column names the run, case group or proof that covers it.
      - medium
      - The core marks its answer aborted while in reset. The cfg side
        withholds ``cfg_ack`` for an answer that it reads with the core in
-       reset or marked aborted, and sends the command again once the reset
-       has ended (Configuration crossing). A ``cfg_ack`` in the first 30 ns
-       of a core reset can still belong to an aborted command (Resets).
+       reset or marked aborted, and sends the command again (Configuration
+       crossing, and DR-22). A ``cfg_ack`` in the first 30 ns of a core
+       reset can still belong to an aborted command (Resets).
      - ``core_reset_command`` cases; ``config_crossing.sby``
+   * - DR-22
+     - With the fix of DR-20 the command to send again after a core reset
+       is held only in the cfg side's state until the cfg side no longer
+       sees the core in reset, up to 30 ns after the reset ends. A cfg reset
+       in that time returns the state to idle and, with the core still seen
+       in reset, clears the request toggle and the code, although the core
+       is out of reset. The core sees a toggle change with code 0 and takes
+       nothing, so a start or dump taken just before the core reset is
+       never executed.
+     - medium
+     - The cfg side inverts its request toggle again as soon as it reads a
+       void answer. The core holds the request through its reset and takes
+       it in its first cycle after it, before a cfg reset that begins three
+       ``core_clk`` cycles or more after the core reset ends can clear the
+       code (Configuration crossing, Resets).
+     - ``cfg_reset_command`` cases; ``config_crossing.sby``
    * - DR-21
      - A lane that stops in the first advances after a start on the
        window's count holds the field for ``DROP_CYCLES`` - 1 cycles, while

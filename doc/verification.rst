@@ -126,6 +126,14 @@ the events in the order of the file.
        command after the reset
      - command (1 start, 2 dump)
      - time from the rise of ``cfg_req`` to the reset, in ps
+   * - 10
+     - assert ``rst_cfg_n`` for 60 ns, the argument's time after the core
+       reset of the event 9 on the same line ended; the bench still expects
+       the command executed, with the configuration programmed before the
+       cfg reset, and the model refuses a gap of under three ``core_clk``
+       cycles
+     - unused
+     - time from the end of the core reset to the cfg reset, in ps
 
 Events that the model needs for its expected output are in the streams
 themselves. A missing marker is a field whose marker word has ``lane_start``
@@ -311,6 +319,15 @@ own case of the runs named below, with ``+tests=``.
        carried out after the reset, with ``cfg_ack`` then: the sweep runs
        and reports, each dump leaves whole, and the refused start sets
        ``START_REFUSED`` (DR-20).
+   * - ``cfg_reset_command``
+     - ``faults``, ``passes``, ``resets``
+     - A start and then a dump are each taken by the core just before a
+       core reset (event 9, 46 ns after ``cfg_req``), and a cfg reset of
+       60 ns follows the core reset 6, 16 or 26 ns after it ended (event
+       10), in the first, second and third ``cfg_clk`` cycle. The cfg reset
+       abandons the transfer, so no ``cfg_ack`` comes for it, and each
+       command must still be carried out once: the sweep runs and reports,
+       and the dump leaves whole (DR-22).
 
 The cases of ``first_stop`` and ``stop_after_count`` are not played with
 ``+pause=``. A stopped or silent lane misses the bench's pauses, which would

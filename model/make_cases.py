@@ -1252,6 +1252,53 @@ def core_reset_command_case(delay):
     return build
 
 
+# Cfg reset after a command's core reset
+# Each case resets the core for 60 ns from 46 ns after cfg_req of a command
+# rose, then the cfg side for 60 ns in the first, second or third cfg_clk
+# cycle after the core reset ends. The bench raises cfg_req on a falling
+# cfg_clk edge, so the core reset ends 1 ns after a rising edge, and each gap
+# lies 2 ns after a falling edge and 3 ns before the rising edge at 9, 19 or
+# 29 ns, where the cfg side first sees the reset.
+CFG_RESET_COMMAND = "cfg_reset_command"
+CFG_RESET_COMMAND_DELAY = 46
+CFG_RESET_COMMAND_GAPS = [6, 16, 26]
+
+
+def cfg_reset_command_case(gap):
+    registers = [0xFF, 1, 1, SLOT_LENGTH, 256, 64]
+    delays = [1136, 0, 2272, 568, 1704, 0, 3408, 1136]
+    build = Builder("%s/gap_%d" % (CFG_RESET_COMMAND, gap), registers, delays, seed=62)
+    scene = Scene(62, 1, 256, 64)
+    for chain, slot, amplitude in [(3, 2, 60), (6, 5, 57), (1, 0, 54), (4, 7, 51)]:
+        scene.set(chain, 0, slot, amplitude)
+    delay = CFG_RESET_COMMAND_DELAY * 1000
+    build.description = textwrap.wrap(
+        "A start refused for its window sets the command toggle to 1. Then a start and a dump are each "
+        "written with the core reset for 60 ns from %d ns after cfg_req rose, after the core has taken "
+        "the command, and the cfg side reset for 60 ns from %d ns after the core reset ends, before "
+        "cfg_ack. The cfg reset abandons the transfer and returns the registers to their defaults. The "
+        "core must still execute each command once after its reset: the sweep of 1 sector runs with the "
+        "configuration programmed before and reports, and the dump leaves whole." % (CFG_RESET_COMMAND_DELAY, gap), 74)
+
+    # refused start
+    build.write(40, 0x07, 330)
+    build.event(m.EVENT_START, 42)
+    build.write(44, 0x07, 256)
+    build.event(m.EVENT_STATUS, 46)
+
+    # start across both resets
+    build.event(m.EVENT_COMMAND_RESET, LEAD_LINES, 1, delay)
+    build.event(m.EVENT_COMMAND_CFG_RESET, LEAD_LINES, 0, gap * 1000)
+    build.advance(LEAD_LINES + ARM_LEAD + 64 - GAP)
+    build.field(scene, 0)
+
+    # dump across both resets once the report has left
+    line = build.field_end(0) + 1100
+    build.event(m.EVENT_COMMAND_RESET, line, 2, delay)
+    build.event(m.EVENT_COMMAND_CFG_RESET, line, 0, gap * 1000)
+    return build
+
+
 def group_readme(group, title, text, header, rows):
     lines = [
         "# %s" % title,
@@ -1329,6 +1376,10 @@ def expect(name, result):
     if name.startswith(CORE_RESET_COMMAND + "/"):
         check(len(result.reports) == 1 and len(result.dumps) == 2, "%s: one report and two dumps" % name)
         check(sum(s.aborted for s in result.sweeps) == 1, "%s: the reset ends the third sweep" % name)
+        check(result.status_reads == [m.START_REFUSED], "%s: START_REFUSED read after the refused start" % name)
+    if name.startswith(CFG_RESET_COMMAND + "/"):
+        check(len(result.reports) == 1 and len(result.dumps) == 1, "%s: one report and one dump" % name)
+        check(result.sweeps[0].config["sectors"] == 1, "%s: the sweep keeps the configuration programmed before" % name)
         check(result.status_reads == [m.START_REFUSED], "%s: START_REFUSED read after the refused start" % name)
     if name == "resets":
         check(len(result.reports) == 2 and sum(s.aborted for s in result.sweeps) == 2, "resets: two aborted sweeps")
@@ -1419,6 +1470,8 @@ def main():
         (STOP_AFTER_COUNT, [(row[0], lambda row=row: stop_after_count_case(*row)) for row in STOP_AFTER_COUNT_CASES]),
         (CORE_RESET_COMMAND,
          [("reset_%d" % delay, lambda delay=delay: core_reset_command_case(delay)) for delay in COMMAND_RESET_DELAYS]),
+        (CFG_RESET_COMMAND,
+         [("gap_%d" % gap, lambda gap=gap: cfg_reset_command_case(gap)) for gap in CFG_RESET_COMMAND_GAPS]),
     ]
     counts = [len(rows), len(group), len(restarts)]
     folders = [(RESET_WINDOW, len(group), sum(row[4] for row in group)),
@@ -1448,6 +1501,7 @@ GROUP_TITLES = {
     WINDOW_LIMIT: "Marker window limit",
     STOP_AFTER_COUNT: "Lane stop after a start on the count",
     CORE_RESET_COMMAND: "Core reset during a command",
+    CFG_RESET_COMMAND: "Cfg reset after a command's core reset",
 }
 GROUP_NOTES = {
     WINDOW_LIMIT: "Each folder is one case, which you run with `+cases=tests/cases/%s +test=NAME`. "
@@ -1462,6 +1516,13 @@ GROUP_NOTES = {
                         "The case name gives the time from the rise of cfg_req to the core reset in ns. No "
                         "cfg_ack may come while the cfg side sees the core in reset, and every command must "
                         "be carried out after the reset. The chain flags are those of each report header.",
+    CFG_RESET_COMMAND: "Each folder is one case, which you run with `+cases=tests/cases/%s +test=NAME`. "
+                       "The case name gives the time from the end of the core reset to the start of the cfg "
+                       "reset in ns. Event 9 writes each command with its core reset, and event 10 on the same "
+                       "line asserts rst_cfg_n for 60 ns its argument's time in ps after that core reset ends. "
+                       "Each command must be carried out once after the core reset, and no cfg_ack may come "
+                       "during or after the cfg reset for the transfer that it abandoned. The chain flags are "
+                       "those of each report header.",
 }
 
 

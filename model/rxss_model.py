@@ -64,9 +64,15 @@ EVENT_CFG_RESET = 6
 EVENT_HOLD = 7
 EVENT_STATUS = 8
 EVENT_COMMAND_RESET = 9
+EVENT_COMMAND_CFG_RESET = 10
 
 # A core reset timed against a command lasts the minimum length
 COMMAND_RESET_PS = 60 * CORE_PS
+
+# The core takes a command that waited through its reset within three core
+# cycles of rst_core_n rising, and a cfg reset that begins earlier counts as
+# overlapping the core reset
+COMMAND_TAKE_PS = 3 * CORE_PS
 
 # Arguments of a start written as the running sweep ends: the case expects
 # it taken in a cycle after the chains are disarmed, or refused before that
@@ -962,10 +968,33 @@ class RunModel:
         self.core_reset(time + delay, COMMAND_RESET_PS)
         self.command(code, time + delay)
 
+    def cfg_reset(self):
+        self.registers = dict(REGISTER_DEFAULTS)
+        self.sticky = 0
+
+    def command_cfg_reset(self, before, event):
+        """Reset the cfg side the argument's time after a command's core reset ends.
+
+        The core has taken the command in its first cycles after its reset,
+        with the configuration programmed before, so the command is executed
+        once. A transfer still open is abandoned without cfg_ack and sets no
+        refusal bit, and the registers and sticky bits return to their
+        defaults, so the outcome does not depend on whether cfg_ack came
+        first. A cfg reset that begins less than three core cycles after the
+        core reset ends counts as overlapping it, and the command can then be
+        lost.
+        """
+        if before is None or before.kind != EVENT_COMMAND_RESET or self.case.event_line(before) != self.case.event_line(event):
+            raise ModelError("cfg reset after a core reset does not follow a command reset on its line")
+        if event.argument < COMMAND_TAKE_PS:
+            raise ModelError("cfg reset %d ps after the core reset overlaps it" % event.argument)
+        self.cfg_reset()
+
     def run(self):
         lines = [self.case.event_line(e) for e in self.case.events]
         if lines != sorted(lines):
             raise ModelError("events out of order")
+        before = None
         for event in self.case.events:
             time = self.case.event_time(event)
             if event.kind == EVENT_START:
@@ -978,12 +1007,16 @@ class RunModel:
                 self.core_reset(time, event.argument * 1000)
             elif event.kind == EVENT_COMMAND_RESET:
                 self.command_reset(event.target, time, event.argument)
+            elif event.kind == EVENT_COMMAND_CFG_RESET:
+                self.command_cfg_reset(before, event)
             elif event.kind == EVENT_CFG_RESET:
-                self.registers = dict(REGISTER_DEFAULTS)
-                self.sticky = 0
+                self.cfg_reset()
             elif event.kind == EVENT_STATUS:
                 self.result.status_reads.append(self.sticky)
                 self.sticky = 0
+            elif event.kind not in (EVENT_LANE_RESET, EVENT_HOLD):
+                raise ModelError("event kind %d is unknown" % event.kind)
+            before = event
         if self.sweep is not None:
             self.finish_sweep()
         return self.result

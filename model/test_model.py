@@ -433,6 +433,53 @@ def main():
     case.events = [m.Event(m.EVENT_COMMAND_RESET, 3, 0, -200, 42000)]
     check("unknown command across a core reset is refused", refused(case))
 
+    # commands with a cfg reset after their core reset
+    print("commands across a core reset and a cfg reset", flush=True)
+    case, _ = lane_case([0] * 8, {})
+    case.events = [
+        m.Event(m.EVENT_COMMAND_RESET, 1, 0, -200, 42000),
+        m.Event(m.EVENT_COMMAND_CFG_RESET, 0, 0, -200, 16000),
+    ]
+    result = run_or_none(case)
+    check("start across both resets runs its sweep", result is not None and result.reports == plain.reports)
+    check("start across both resets keeps the configuration programmed before",
+          result is not None and result.sweeps[0].config["sectors"] == 2)
+    case, _ = lane_case([0] * 8, {})
+    case.events = [
+        m.Event(m.EVENT_WRITE, 0x07, 0, -300, 330),
+        m.Event(m.EVENT_COMMAND_RESET, 1, 0, -280, 42000),
+        m.Event(m.EVENT_COMMAND_CFG_RESET, 0, 0, -280, 16000),
+        m.Event(m.EVENT_STATUS, 0, 0, -220),
+        m.Event(m.EVENT_WRITE, 0x04, 0, -210, 2),
+        m.Event(m.EVENT_START, 0, 0, -200),
+    ]
+    result = run_or_none(case)
+    check("refused start across both resets leaves no refusal bit", result is not None and result.status_reads == [0])
+    check("cfg reset returns WINDOW_START to its default", result is not None and len(result.sweeps) == 1
+          and result.sweeps[0].config["window_start"] == 256)
+    case, _ = lane_case([0] * 8, {})
+    case.events += [
+        m.Event(m.EVENT_COMMAND_RESET, 2, 1, 2000, 46000),
+        m.Event(m.EVENT_COMMAND_CFG_RESET, 0, 1, 2000, 26000),
+    ]
+    result = run_or_none(case)
+    check("dump across both resets leaves once", result is not None and len(result.dumps) == 1 and len(result.reports) == 1)
+    case, _ = lane_case([0] * 8, {})
+    case.events = [
+        m.Event(m.EVENT_COMMAND_RESET, 1, 0, -200, 42000),
+        m.Event(m.EVENT_COMMAND_CFG_RESET, 0, 0, -200, 2000),
+    ]
+    check("cfg reset within three core cycles of the core reset is refused", refused(case))
+    case, _ = lane_case([0] * 8, {})
+    case.events = [
+        m.Event(m.EVENT_COMMAND_RESET, 1, 0, -200, 42000),
+        m.Event(m.EVENT_COMMAND_CFG_RESET, 0, 0, -190, 16000),
+    ]
+    check("cfg reset timed from a core reset on another line is refused", refused(case))
+    case, _ = lane_case([0] * 8, {})
+    case.events.append(m.Event(11, 0, 0, 0, 0))
+    check("unknown event kind is refused", refused(case))
+
     # starts written as a sweep ends
     print("starts at the end of a sweep", flush=True)
     taken = m.START_TAKEN_AT_END

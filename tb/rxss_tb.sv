@@ -65,6 +65,7 @@ module rxss_tb;
   localparam int EVENT_HOLD_READY = 7;
   localparam int EVENT_CHECK_STATUS = 8;
   localparam int EVENT_COMMAND_RESET = 9;
+  localparam int EVENT_COMMAND_CFG_RESET = 10;
 
   // register port outcomes
   localparam int ACCESS_DONE = 0;
@@ -203,6 +204,7 @@ module rxss_tb;
   bit tolerance_measured = 1'b0;
   int tolerance_samples = 0;
   real start_ack_ns [$];
+  event command_reset_ended;
 
   // sweep that the bench expects to run
   bit sweep_active = 1'b0;
@@ -395,7 +397,7 @@ module rxss_tb;
         event_count = index;
         break;
       end
-      if (kind > EVENT_COMMAND_RESET) begin
+      if (kind > EVENT_COMMAND_CFG_RESET) begin
         give_up($sformatf("event %0d has unknown kind %0d", index, kind));
       end
       if (kind == EVENT_CHECK_STATUS) begin
@@ -796,6 +798,8 @@ module rxss_tb;
   task automatic execute(input register_op_t op);
     logic [31:0] value;
     int outcome;
+    logic [31:0] programmed [256];
+    logic [31:0] defaults [256];
     case (op.kind)
       OP_WRITE: begin
         write_register(op.address, op.value, outcome);
@@ -877,17 +881,29 @@ module rxss_tb;
 
       // cfg_req rises in this time step, so the reset is timed from now
       OP_COMMAND_RESET: begin
+        programmed = shadow;
         fork
           begin
             automatic real delay_ns = real'(op.tag) / 1000.0;
             #(delay_ns);
             note($sformatf("core reset %0.1f ns after the request of command %0d", delay_ns, op.value));
             pulse_core_reset(MIN_RESET_NS);
+            -> command_reset_ended;
           end
         join_none
         write_register(REG_COMMAND, op.value, outcome);
         if (outcome == ACCESS_DONE) begin
           note($sformatf("%s taken", op.label));
+        end
+
+        // The core took the command before a cfg reset abandoned its transfer,
+        // so follow it with the configuration programmed before that reset.
+        if (outcome == ACCESS_ABANDONED) begin
+          note($sformatf("%s abandoned, the core must still execute it", op.label));
+          defaults = shadow;
+          shadow = programmed;
+          apply_write(REG_COMMAND, op.value);
+          shadow = defaults;
         end
       end
 
@@ -1068,6 +1084,18 @@ module rxss_tb;
                          argument, at_line));
           queue_op(OP_COMMAND_RESET, REG_COMMAND, 32'(target), '0, int'(argument),
                    $sformatf("command %0d across a core reset", target));
+        end
+        EVENT_COMMAND_CFG_RESET: begin
+          automatic real gap_ns = real'(argument) / 1000.0;
+          note($sformatf("event %0d: cfg reset %0.1f ns after the core reset of that command, line %0d", index,
+                         gap_ns, at_line));
+          fork
+            begin
+              @(command_reset_ended);
+              #(gap_ns);
+              pulse_cfg_reset(MIN_RESET_NS);
+            end
+          join_none
         end
         default: begin
           fail($sformatf("event %0d has kind %0d", index, kind));

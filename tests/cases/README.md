@@ -49,3 +49,4 @@ play them after a run's own case, with `+tests=`.
 | window_limit | 4 | 18839 |
 | stop_after_count | 2 | 24113 |
 | core_reset_command | 4 | 25824 |
+| cfg_reset_command | 3 | 6759 |
