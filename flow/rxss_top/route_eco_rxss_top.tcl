@@ -174,6 +174,111 @@ proc buffer_partition_inputs {} {
   puts "eco: $count partition inputs buffered at their pins"
 }
 
+# Delay a partition's clock pin behind its tap while its scan input misses more than its outputs
+# The scan links from the west ports to the east partitions take about 265 ps at SS on M6 and M7, and the
+# partitions nearest the spine's start get the earliest clock: in run 41's first round u_chain_7's pin came
+# at 340.0 ps and scan_in[7] missed u_chain_7/scan_in[0] by 35.5 ps on the sign-off constraints, while the
+# paths that u_chain_7 launches had 70.2 ps (scan_out[7]). Every tap was at its slowest flavour already.
+# A BUFx4f beside the pin added 26.7 ps there, read in a scratch session on that round's database. A
+# capture gains about 0.9 ps of each ps at SS, because early arrivals are derated to 0.95, and a launch
+# loses all of it. The buffer goes in only where the scan input has less than 10 ps, the smaller of the
+# two slacks is predicted to grow, and the partition's latest register stays under 595 ps of insertion
+# (the limit over both levels is 600 ps), so one buffer a partition at most.
+proc partition_scan_slack {partition} {
+  set worst ""
+  foreach end [find_timing_paths -to [get_pins $partition/scan_in*] -path_delay max -group_path_count 1] {
+    set worst [get_property $end slack]
+  }
+  return $worst
+}
+proc delay_partition_clocks {} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {[namespace exists ::clock_edit] == 0} {
+    source $::env(RXSS_FLOW)/rxss_top/clock_edit.tcl
+  }
+  lassign [clock_edit::liberty_tree_latency $::env(RXSS_CHAIN_SLOW_LIB) core_clk] - tree_late
+  foreach partition [lsort [lmap cell [get_cells -filter "ref_name == rxss_chain"] {get_full_name $cell}]] {
+    set capture [partition_scan_slack $partition]
+    set launch [launch_slack [list $partition]]
+    if {$capture eq "" || $launch eq ""} {
+      error "eco: no scan input or launch path at $partition"
+    }
+    set step 28.0
+    set count 0
+    foreach cell {BUFx4f_ASAP7_75t_R} {
+      set pin [get_property [get_pins $partition/core_clk] arrival_max_rise]
+      if {$capture >= 10.0 || min($capture + 0.9 * $step, $launch - $step) <= min($capture, $launch)
+          || $pin + $step + $tree_late > 595.0} {
+        break
+      }
+      lassign [[$block findInst core_clk_tap_$partition] getLocation] x y
+      set before [get_property [get_pins $partition/core_clk] arrival_max_rise]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $partition/core_clk] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name ${partition}_clock_delay_$count -net_name ${partition}_clock_delay_$count
+      set step [expr {[get_property [get_pins $partition/core_clk] arrival_max_rise] - $before}]
+      set capture [partition_scan_slack $partition]
+      set launch [launch_slack [list $partition]]
+      incr count
+    }
+    if {$count > 0} {
+      puts [format "eco: clock pin %-10s delayed by %d buffers to %.1f ps, scan input %.1f ps, launch %.1f ps" \
+        $partition $count [get_property [get_pins $partition/core_clk] arrival_max_rise] $capture $launch]
+    }
+  }
+}
+
+# Split long scan link nets
+# On M6 and M7 a link net's delay grows with the square of its length: in run 41's first round the 162 um
+# net between place8707 and place8706 on the link into u_chain_7 took 88 ps, against 37 to 48 ps for the
+# nets of 86 to 100 um beside it. The repairs read such a net on placement estimates and did not split it,
+# so every link net longer than 120 um gets a buffer of the link's own kind at its midpoint.
+proc split_scan_links {} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach net [scan_link_nets 120] {
+    set driver ""
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        set load $iterm
+      }
+    }
+    if {$driver eq "" || $load eq ""} {
+      continue
+    }
+    set from [$driver getBBox]
+    set to [$load getBBox]
+    set length [expr {double(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / $units}]
+    if {$length <= 120.0} {
+      continue
+    }
+    set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $units}]
+    set y [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $units}]
+    set name [$net getName]
+    set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $load_pin -location [list $x $y] \
+      -buffer_name ${name}_split -net_name ${name}_split
+    puts [format "eco: scan link net %s of %.1f um split at %.1f %.1f" $name $length $x $y]
+    incr count
+  }
+  puts "eco: $count scan link nets split"
+}
+
+# Keep the repairs off the scan links
+# The setup repair reads a link net whose wires it has destroyed on placement estimates, which are far
+# slower than the M6 and M7 route that the link gets, and in run 41 it rebuffered the links into u_chain_3
+# and u_chain_7 toward worse routed slack (u_chain_7/scan_in[0] -22.5 ps before the first round on the
+# sign-off constraints, -35.5 ps after). The links are dont_touch through both repairs.
+proc hold_scan_links {} {
+  set ::eco_scan_links [lmap net [scan_link_nets 0] {$net getName}]
+  set_dont_touch [get_nets $::eco_scan_links]
+  puts "eco: [llength $::eco_scan_links] scan link nets kept out of the repairs"
+}
+
 # Margins on the top's ports for flat timing
 # The port delays count from the register nearest the mean clock arrival, which flat timing takes over
 # both levels. In run 36 its reference for core_clk at SS arrived 8.4 ps later than the top's own
@@ -257,9 +362,13 @@ proc eco_before_figures {} {
 proc eco_before_repair {} {
   set_dont_use $::env(DONT_USE_CELLS)
   buffer_partition_inputs
+  split_scan_links
+  delay_partition_clocks
+  hold_scan_links
 }
 
 proc eco_after_shift_repair {} {
+  unset_dont_touch [get_nets $::eco_scan_links]
   upsize_slow_drivers
 }
 
