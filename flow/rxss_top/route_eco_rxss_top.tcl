@@ -346,6 +346,48 @@ proc upsize_slow_drivers {} {
   }
 }
 
+# Split the routed nets whose far pins stay over the slew limit
+# In run 41 the pins left over 320 ps after the upsizing (338.8 to 370.4 ps at SS) were the far loads of
+# 120 to 125 um nets in the spine, with 38 to 52 fF of wire behind a BUFx6f or BUFx10, so a larger
+# driver does not help. The repairs read such a net on estimates and left it. A BUFx12f (R) at the
+# midpoint between the driver and the far pin takes that pin off the net. This runs ahead of the
+# upsizing, whose master swaps leave the estimator unable to insert a buffer (EST-0104).
+proc split_slow_nets {} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set count 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set block [ord::get_db_block]
+    set from [[[$block findInst [get_full_name [get_cells -of_objects $driver]]] findITerm [get_property $driver lib_pin_name]] getBBox]
+    set to [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getBBox]
+    set length [expr {double(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / $units}]
+    if {$length < 50.0} {
+      continue
+    }
+    set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $units}]
+    set y [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $units}]
+    set stem [regsub -all {\W+} [get_full_name [get_cells -of_objects $pin]] _]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
+      -buffer_name ${stem}_slew_split -net_name ${stem}_slew_split
+    puts [format "eco: %s over the slew limit %.1f um from its driver, buffer at %.1f %.1f" $name $length $x $y]
+    incr count
+  }
+  puts "eco: $count nets split for slew"
+}
+
 # Steps that flow/route_eco.tcl calls
 proc eco_before_figures {} {
   read_mode func $::routed_spef
@@ -369,6 +411,7 @@ proc eco_before_repair {} {
 
 proc eco_after_shift_repair {} {
   unset_dont_touch [get_nets $::eco_scan_links]
+  split_slow_nets
   upsize_slow_drivers
 }
 
