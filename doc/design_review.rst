@@ -286,7 +286,7 @@ last column names the run, case group or proof that covers it.
      - medium
      - The cfg side inverts its request toggle again as soon as it reads a
        void answer. The core holds the request through its reset and takes
-       it in its first cycle after it, before a cfg reset that begins three
+       it in its first cycle after it, before a cfg reset that begins four
        ``core_clk`` cycles or more after the core reset ends can clear the
        code (Configuration crossing, Resets).
      - ``cfg_reset_command`` cases; ``config_crossing.sby``

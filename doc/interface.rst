@@ -508,7 +508,7 @@ Requests that meet
    * - cfg reset during a transfer
      - no ``cfg_ack``; a command that had reached the core completes there,
        also when the core took it just before a core reset and
-       ``rst_cfg_n`` falls three ``core_clk`` cycles or more after
+       ``rst_cfg_n`` falls four ``core_clk`` cycles or more after
        ``rst_core_n`` rises
    * - lane reset of chain i during a sweep
      - chain i's remaining records of the running field are flagged; it

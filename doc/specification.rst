@@ -535,8 +535,9 @@ The core marks its answer aborted while it is in reset. When the cfg side
 reads an answer while it sees the core in reset, or an answer marked aborted,
 it withholds ``cfg_ack`` and inverts its request toggle again at once, with
 the same code. The core holds the request through its reset and takes it in
-its first cycle after the reset, within three ``core_clk`` cycles after
-``rst_core_n`` rises. It then executes or refuses the command, and
+its first cycle after the reset, within four ``core_clk`` cycles after
+``rst_core_n`` rises (three, and one more if the first stage of the reset
+synchronizer resolves late). It then executes or refuses the command, and
 ``cfg_ack`` follows. The command waits in the toggle, not in the cfg side's
 state, so a cfg reset after the core reset has ended does not lose it (see
 Resets). The cfg side sees a core reset up to 30 ns after it begins, so a
@@ -605,7 +606,7 @@ reset for up to 30 ns after ``rst_core_n`` rises, and a cfg reset in that
 time clears its toggle and code as well. A command that the core took
 before the core reset is then still executed once, because the core takes it
 again in its first cycle after the reset, before the cleared code can reach
-it, provided that ``rst_cfg_n`` falls at least three ``core_clk`` cycles
+it, provided that ``rst_cfg_n`` falls at least four ``core_clk`` cycles
 after ``rst_core_n`` rises. A cfg reset that begins earlier counts as
 overlapping the core reset, and the command can be lost. At power-up you must therefore assert
 every reset together for at least 60 ns with every clock running. No port

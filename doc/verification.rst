@@ -130,7 +130,7 @@ the events in the order of the file.
      - assert ``rst_cfg_n`` for 60 ns, the argument's time after the core
        reset of the event 9 on the same line ended; the bench still expects
        the command executed, with the configuration programmed before the
-       cfg reset, and the model refuses a gap of under three ``core_clk``
+       cfg reset, and the model refuses a gap of under four ``core_clk``
        cycles
      - unused
      - time from the end of the core reset to the cfg reset, in ps

@@ -69,10 +69,11 @@ EVENT_COMMAND_CFG_RESET = 10
 # A core reset timed against a command lasts the minimum length
 COMMAND_RESET_PS = 60 * CORE_PS
 
-# The core takes a command that waited through its reset within three core
-# cycles of rst_core_n rising, and a cfg reset that begins earlier counts as
+# The core takes a command that waited through its reset within four core
+# cycles of rst_core_n rising (three, and one more if the reset synchronizer's
+# first stage resolves late), and a cfg reset that begins earlier counts as
 # overlapping the core reset
-COMMAND_TAKE_PS = 3 * CORE_PS
+COMMAND_TAKE_PS = 4 * CORE_PS
 
 # Arguments of a start written as the running sweep ends: the case expects
 # it taken in a cycle after the chains are disarmed, or refused before that
@@ -980,7 +981,7 @@ class RunModel:
         once. A transfer still open is abandoned without cfg_ack and sets no
         refusal bit, and the registers and sticky bits return to their
         defaults, so the outcome does not depend on whether cfg_ack came
-        first. A cfg reset that begins less than three core cycles after the
+        first. A cfg reset that begins less than four core cycles after the
         core reset ends counts as overlapping it, and the command can then be
         lost.
         """

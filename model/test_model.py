@@ -469,7 +469,7 @@ def main():
         m.Event(m.EVENT_COMMAND_RESET, 1, 0, -200, 42000),
         m.Event(m.EVENT_COMMAND_CFG_RESET, 0, 0, -200, 2000),
     ]
-    check("cfg reset within three core cycles of the core reset is refused", refused(case))
+    check("cfg reset within four core cycles of the core reset is refused", refused(case))
     case, _ = lane_case([0] * 8, {})
     case.events = [
         m.Event(m.EVENT_COMMAND_RESET, 1, 0, -200, 42000),

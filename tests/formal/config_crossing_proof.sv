@@ -4,7 +4,8 @@ module config_crossing_proof #(
   parameter bit LIVENESS = 1,
   parameter int DONE_BOUND = 24,
   parameter int REACH = 0,
-  parameter int CLAIM = 0
+  parameter int CLAIM = 0,
+  parameter int RESET_GAP = 1
 );
 
   (* anyseq *) logic cfg_clk;
@@ -205,6 +206,51 @@ module config_crossing_proof #(
     if (!cfg_reset && watched_busy && command_done) watched_done <= 1;
   end
 
+  // follow a watched command that a seen core reset voided
+  // It stays owed through a later cfg reset, until the core takes it again.
+  logic voided_while_busy = 0;
+  logic watched_owed;
+
+  always @(posedge cfg_clk) begin
+    if (!watched_voided) begin
+      voided_while_busy <= 0;
+    end else if (watched_busy && !cfg_reset && watched_takes != 2'd0) begin
+      voided_while_busy <= 1;
+    end
+  end
+
+  assign watched_owed = voided_while_busy && watched_voided;
+
+  // count core edges out of reset
+  // An edge counts when core_reset was low in the step before it, which is
+  // the value that the crossing's core registers sample.
+  logic [1:0] core_edges_out = 0;
+
+  always @(posedge step) begin
+    if (core_reset) begin
+      core_edges_out <= 0;
+    end else if (core_edge && !core_reset_last && core_edges_out != 2'd3) begin
+      core_edges_out <= core_edges_out + 2'd1;
+    end
+  end
+
+  // mark a cfg reset that overlaps a core reset while the command is owed
+  // Overlapping resets clear both toggles, and so does a cfg reset that
+  // begins fewer than RESET_GAP core edges after the core reset. Either
+  // excuses the claim on the owed command.
+  logic cfg_reset_begins;
+  logic cfg_reset_close;
+  logic cfg_reset_close_seen = 0;
+
+  assign cfg_reset_begins = cfg_reset && !cfg_reset_last;
+  assign cfg_reset_close = cfg_reset_close_seen
+                           || (cfg_reset && core_reset)
+                           || (cfg_reset_begins && core_edges_out < RESET_GAP);
+
+  always @(posedge step) begin
+    cfg_reset_close_seen <= watched_owed && cfg_reset_close;
+  end
+
   // check order and count
   // A CLAIM setting other than 0 keeps one claim alone, so that a run on
   // another version of the crossing shows a trace for that claim.
@@ -224,6 +270,12 @@ module config_crossing_proof #(
     end
     if (powered && (CLAIM == 0 || CLAIM == 3)) begin
       if (watched_take) assert (!watched_taken_in_run);
+    end
+    if (powered && (CLAIM == 0 || CLAIM == 4)) begin
+      if (watched_owed && !cfg_reset_close && core_command_take) assert (core_command_code == 2'd2);
+    end
+    if (powered && CLAIM == 0) begin
+      if (watched_owed && !cfg_reset_close) assert (core_edges_out == 2'd0);
     end
   end
 
@@ -254,6 +306,27 @@ module config_crossing_proof #(
     if (!cfg_reset && watched_busy && command_done && core_reset) watched_done_in_core_reset <= 1;
   end
 
+  // follow a cfg reset that begins after the second take
+  logic watched_retaken = 0;
+  logic cfg_reset_alone = 0;
+  logic cfg_reset_after_retake;
+  logic cleared_after_retake = 0;
+
+  always @(posedge core_clk) begin
+    if (watched_take && watched_owed) watched_retaken <= 1;
+  end
+
+  always @(posedge step) begin
+    cfg_reset_alone <= cfg_reset_after_retake;
+  end
+
+  assign cfg_reset_after_retake = cfg_reset && !core_reset
+                                  && (cfg_reset_alone || (cfg_reset_begins && watched_retaken));
+
+  always @(posedge cfg_clk) begin
+    if (cfg_reset_after_retake && core_reset_seen_probe) cleared_after_retake <= 1;
+  end
+
   // Each REACH setting claims that one case can never happen, so that a
   // failing run shows a trace of it.
   always @* begin
@@ -264,6 +337,7 @@ module config_crossing_proof #(
       if (REACH == 4) assert (!(watched_abandoned && watched_takes == 2'd0 && !busy && !cfg_reset && !core_reset));
       if (REACH == 5) assert (!(watched_done && watched_takes == 2'd2));
       if (REACH == 6) assert (!watched_done_in_core_reset);
+      if (REACH == 7) assert (!cleared_after_retake);
     end
   end
 

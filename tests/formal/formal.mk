@@ -9,13 +9,15 @@ FORMAL_SBY = cd $(FORMAL_DIR) && FORMAL_MUTANTS=$(FORMAL_MUTANTS) sby -f -j $(FO
 
 .PHONY: formal formal-mutants formal-deskew-skip
 
-# Write the mutant copies that the proofs compare with the RTL, and the
-# command crossing of release 1.1, on which the crossing's released_* tasks
-# must fail. They live in the work folder only and are made again on every
-# run.
+# Write the mutant copies that the proofs compare with the RTL, and two
+# earlier command crossings on which tasks of the crossing proof must fail:
+# that of release 1.1 (released_*) and that of commit ceb0418, which sent a
+# voided command again only after the core reset had ended (previous_*).
+# They live in the work folder only and are made again on every run.
 formal-mutants:
 	@mkdir -p $(FORMAL_MUTANTS)
 	git show bfd7e42:rtl/config_crossing.sv > $(FORMAL_MUTANTS)/config_crossing_released.sv
+	git show ceb0418:rtl/config_crossing.sv > $(FORMAL_MUTANTS)/config_crossing_previous.sv
 	python3 $(FORMAL_DIR)/mutate.py rtl/deskew_buffer.sv $(FORMAL_MUTANTS)/deskew_buffer_104.sv \
 	  --module deskew_buffer --suffix _mutant --after "end else if (held_valid & held_upper) begin" \
 	  --line "held_upper <= 1'b0;" --to "held_upper <= 1'b1;"

@@ -22,7 +22,7 @@ formal-deskew-induction`, about 30 minutes, also outside `make formal`).
 | `chain_status_reset.sby` | partition 101 | `rtl/rxss_chain.sv:253`, `sts_elastic_overflow` takes the elastic buffer's flag during a core reset instead of 0 | `rst_core_n` is asserted for at least 60 ns (the specification, Resets) | abc pdr |
 | `bank_pipeline.sby` (`address`) | top 30 | `rtl/bank_pipeline.sv:69`, the SRAM address ignores `write_pending` and takes the dump or record address | `SLOT_LENGTH` is at least 384 (the interface, Registers), and a dump is refused while a sweep runs, a start while a dump is leaving (the specification, Result link and Start conditions) | abc pdr |
 | `bank_pipeline.sby` (`energy`) | top 7 | `rtl/bank_pipeline.sv:135`, bit 1 of the saturated energy `32'hffff_ffff` inverted | `PASS_COUNT` is at most 16 (the interface, Registers) | abc pdr |
-| `config_crossing.sby` | crossing of release 1.1 (`released_*` tasks) | the whole file, `rtl/config_crossing.sv` of commit `bfd7e42` | resets of at least six `cfg_clk` cycles, released together at power-up | abc pdr, abc bmc3 |
+| `config_crossing.sby` | crossing of release 1.1 (`released_*` tasks) and the crossing before a voided command was sent again at once (`previous_owed_lost`) | the whole file, `rtl/config_crossing.sv` of commits `bfd7e42` and `ceb0418` | resets of at least six `cfg_clk` cycles, released together at power-up, and for the claim on a voided command a cfg reset that begins after the core's first clock edge out of reset | abc pdr, abc bmc3 |
 | `scan_flop_shift_proof.sv` (`make formal-scan-flop`) | none | none | `scan_en` is 1 in mode `shift` (the specification, Test modes) | yosys sat, induction |
 | `credit_reset_start.sv` (`make formal-credit-reset`, a simulation) | partition 97 | `rtl/rxss_chain.sv:255`, `aln_credit` takes 1 instead of 0 during a core reset | `rst_core_n` asserted for at least 60 ns and a command sent during the reset (the specification, Resets), idle lane clocks one at a time inside a field (the specification, Lane word) | Verilator |
 | `deskew_skip_induction.sby` (`make formal-deskew-induction`) | partition 27 | `rtl/deskew_buffer.sv:107`, `overflow_event` ignores `skip` | `rst_core_n` and `rst_lane_n` asserted for at least 60 ns (the specification, Resets), `test_mode` 0, registers within their ranges (the interface, Registers), chains 1 to 7 send no credit at a count of 62 or more | smtbmc yices, k-induction at depth 5; abc bmc3 |
@@ -410,6 +410,10 @@ Task `safety` proves these claims:
 - At `command_done` of the watched command the core has taken it, and no core
   reset that the cfg side has seen has come after the last take.
 - The core takes the watched command at most once between two core resets.
+- A watched command whose answer a core reset voided is taken again at the
+  core's first clock edge out of that reset, and no other command is taken
+  before it, provided that the resets do not overlap in the sense given
+  under Command voided by a core reset.
 
 Task `live` proves them as well, and that the watched command gets
 `command_done` within 24 cfg cycles of its send or of the end of the last
@@ -423,16 +427,60 @@ command can have been aborted by the reset although it was acknowledged.
 Task `reach_done_unseen_reset` shows this case, with `command_done` high while
 `core_reset` is high.
 
-Two claims of the proof of release 1.1 no longer hold and were replaced by
-the last two claims of `safety`. The proof used to claim that the core takes
-the watched command at most once, and that at its `command_done` it has been
-taken exactly once. The crossing now voids an answer that the cfg side reads with the core
-in reset or marked aborted, and sends the command again after the reset, so
-the core can take the watched command twice with a core reset between the
-takes. On the current RTL the old proof fails on exactly those two claims
-(`safety` at step 173, `live` at step 221).
+### Command voided by a core reset
 
-Every other task is expected to fail and shows a trace:
+When the cfg side reads an answer while it sees the core in reset, or an
+answer marked aborted, it withholds `command_done` and inverts the request
+toggle again at once. The core holds the command through its reset and takes
+it at its first clock edge out of reset. The command then waits in the
+toggle, so a cfg reset that comes after that edge finds it already taken.
+
+The watched command counts as owed from the first cfg edge at which the core
+has taken it, a seen core reset has followed the take and the command is
+still outstanding. It stays owed through a later cfg reset, until the core
+takes it again. The claim checks that no other command is taken while it is
+owed. A lost command shows up in this way, because the cfg reset frees the
+register port and the next command is then taken in its place.
+
+The claim needs the resets not to overlap, in the following sense. A clock
+edge of the core counts as out of reset when `core_reset` was low in the time
+step before it, because that is the value that the crossing's core registers
+sample. The cfg reset must begin after at least one such edge
+(`RESET_GAP`, 1 by default) and must not be high together with `core_reset`.
+A cfg reset that breaks either rule excuses the claim for that command. Both
+toggles are then cleared, as the specification allows for resets of both
+domains at the same time (the specification, Resets).
+
+The rule is needed. Task `reach_close_cfg_reset` sets `RESET_GAP` to 0 and
+fails at step 170. In its trace `core_reset` falls and the cfg reset begins
+in the same time step. At the next cfg edge the cfg side still sees the core
+in reset, so it clears the request toggle and `command_hold` before the
+core's first edge out of reset. The core takes nothing, and the next command
+is taken at step 170. The specification (Resets) turns this into a rule on
+the time from `rst_core_n` rising to `rst_cfg_n` falling. The proof starts
+from `core_reset` and does not contain `reset_sync`, so that rule at the
+ports is not proved here.
+
+Task `reach_retake_cfg_reset` shows a take, a core reset, the second take
+and then a cfg reset. The core takes the watched command and is reset, the
+cfg side voids the answer and inverts the toggle, and the core takes the
+command again at its first edge out of reset. A cfg reset begins in the time
+step of that edge, and at the next cfg edge the cfg side, which still sees
+the core in reset, clears its toggle and `command_hold`. The command has
+already been taken, so nothing is lost.
+
+Task `previous_owed_lost` checks the same claim alone on the crossing of
+commit `ceb0418`, which sent a voided command again only once it no longer
+saw the core reset, and fails at step 170. In its trace a cfg reset begins
+one core edge after the core reset, while the cfg side still waits to send
+the command again and sees the core in reset. The cfg side clears its toggle
+and `command_hold`, the core realigns its toggle on a request with code 0,
+and the next command is taken in place of the watched one.
+
+### Crossing results
+
+Every task other than `safety` and `live` is expected to fail and shows a
+trace:
 
 | task | claim that fails | case shown |
 |---|---|---|
@@ -440,53 +488,61 @@ Every other task is expected to fail and shows a trace:
 | `reach_core_reset` | no such `command_done` after a core reset while it was outstanding | the command waits through a core reset and is answered |
 | `reach_abandoned_taken` | no cfg reset abandons the watched command once it was taken | the core takes a command whose transfer a cfg reset abandoned |
 | `reach_abandoned_dropped` | no abandoned watched command stays untaken with both sides out of reset | an abandoned command that the core has not taken |
-| `reach_resend` | no `command_done` after two takes | the answer is voided by a core reset, the command is sent again, taken a second time and answered |
+| `reach_resend` | no `command_done` after two takes | the answer is voided by a core reset, the command is taken again after the reset and answered |
 | `reach_done_unseen_reset` | no `command_done` for it while `core_reset` is high | the core takes the command just before a reset that the cfg side has not seen yet |
+| `reach_retake_cfg_reset` | no cfg reset, begun after the second take, while the cfg side still sees the core reset | the command voided by a core reset survives a cfg reset that follows the core reset |
+| `reach_close_cfg_reset` | the claim on the owed command, alone, with `RESET_GAP` 0 | a cfg reset that begins before the core's first edge out of reset loses the command |
 | `released_ack_in_reset` | no `command_done` while `core_reset_seen` is high, alone, on the crossing of release 1.1 | the fault of release 1.1 |
 | `released_ack_aborted` | no `command_done` after a seen core reset without a new take, alone, on the crossing of release 1.1 | the fault of release 1.1 |
+| `previous_owed_lost` | the claim on the owed command, alone, on the crossing of commit `ceb0418` | a cfg reset just after a core reset loses the voided command |
 
-In the trace of `reach_resend` the core takes the watched command and is reset
-right after. The cfg side reads the answer with `core_reset_seen` high,
-withholds `command_done` and goes to `LINK_RESEND`, inverts the toggle again
-once the reset has ended, and gives `command_done` after the second take. A
-further core reset follows the second take in the same trace, which the cfg
-side has not seen when it gives `command_done`.
+In the trace of `reach_resend` the core takes the watched command and is
+reset right after. The cfg side reads the answer with `core_reset_seen` high,
+withholds `command_done` and inverts the toggle again, and the core takes the
+command at its first edge out of reset. A further core reset follows the
+second take in the same trace, which the cfg side has not seen when it gives
+`command_done`.
 
 `make formal-mutants` writes the crossing of release 1.1 from commit `bfd7e42`
-for the two `released_*` tasks. Both fail at step 83. In the trace of
+for the two `released_*` tasks, and the crossing of commit `ceb0418` for
+`previous_owed_lost`. Both `released_*` tasks fail at step 83. In the trace of
 `released_ack_in_reset` the core leaves its reset for less than one cfg cycle,
 takes a command and is reset again, and the cfg side, which has seen the core
 in reset throughout, gives `command_done`. In the trace of
 `released_ack_aborted` the core takes the watched command and is reset right
 after, and the cfg side reads the answer three cfg edges into the reset and
-gives `command_done` for it. Run by hand on the same crossing, `safety` fails
-at step 94 and `live` at step 99, both on the claim on `core_reset_seen`, and
-the claim of at most one take between core resets holds (abc pdr, 46 s). The proof of release 1.1 passed on that crossing
-(`safety` in 2 min 38 s, `live` in 7 min 1 s).
+gives `command_done` for it.
 
-The claims also hold on a copy of the current crossing whose `answer_void`
-leaves out `aborted_seen` (abc pdr proves `safety` in 3 min 26 s). Under these
+The claims of `safety` also hold on a copy of the crossing whose
+`answer_void` leaves out `aborted_seen` (abc pdr, 13 min 34 s). Under these
 input rules `core_reset_seen` alone already voids every answer that a seen
 reset aborted, so no task shows what the abort bit adds.
 
-The results below come from one run of every task with three tasks at a time
-on a shared machine. The times count the engine only. In a run with fewer
-tasks beside it, `live` took 5 min 52 s and `reach_resend` 6 min 3 s.
+The bmc tasks use CaDiCaL (`abc bmc3 -c`), which reaches step 170 of
+`previous_owed_lost` in about 3 minutes against 29 minutes with the default
+solver. The results below come from one run of every task with three tasks
+at a time on a shared machine. The times count the engine only.
 
 | task | engine | result | step | time |
 |---|---|---|---|---|
-| `safety` | abc pdr | pass | | 3 min 26 s |
-| `live` | abc pdr | pass | | 10 min 59 s |
-| `reach_done` | abc bmc3 | fails as expected | 89 | 20 s |
-| `reach_core_reset` | abc bmc3 | fails as expected | 89 | 26 s |
-| `reach_abandoned_taken` | abc bmc3 | fails as expected | 71 | 4 s |
-| `reach_abandoned_dropped` | abc bmc3 | fails as expected | 83 | 17 s |
-| `reach_resend` | abc bmc3 | fails as expected | 149 | 15 min 20 s |
-| `reach_done_unseen_reset` | abc bmc3 | fails as expected | 89 | 24 s |
-| `released_ack_in_reset` | abc bmc3 | fails as expected | 83 | 2 s |
-| `released_ack_aborted` | abc bmc3 | fails as expected | 83 | 3 s |
+| `safety` | abc pdr | pass | | 15 min 9 s |
+| `live` | abc pdr | pass | | 27 min 39 s |
+| `reach_done` | abc bmc3 -c | fails as expected | 89 | 18 s |
+| `reach_core_reset` | abc bmc3 -c | fails as expected | 89 | 13 s |
+| `reach_abandoned_taken` | abc bmc3 -c | fails as expected | 71 | 10 s |
+| `reach_abandoned_dropped` | abc bmc3 -c | fails as expected | 83 | 12 s |
+| `reach_resend` | abc bmc3 -c | fails as expected | 125 | 1 min 12 s |
+| `reach_done_unseen_reset` | abc bmc3 -c | fails as expected | 89 | 17 s |
+| `reach_retake_cfg_reset` | abc bmc3 -c | fails as expected | 107 | 31 s |
+| `reach_close_cfg_reset` | abc bmc3 -c | fails as expected | 170 | 3 min 2 s |
+| `released_ack_in_reset` | abc bmc3 -c | fails as expected | 83 | 1 s |
+| `released_ack_aborted` | abc bmc3 -c | fails as expected | 83 | 2 s |
+| `previous_owed_lost` | abc bmc3 -c | fails as expected | 170 | 2 min 33 s |
 
-The whole file took 15 min 47 s with `-j 3`, most of it in `reach_resend`.
+The whole file took 27 min 42 s with `-j 3`, most of it in `live`. abc pdr
+takes much longer on the claim on the owed command than on the other claims.
+Without it `safety` was proved in 2 min 43 s, and with the claim that no
+other command is taken, but not the first edge claim, it took 33 min 25 s.
 
 ## Scan flop in shift
 
