@@ -256,6 +256,18 @@ file named in the last column.
      - 49,368 own
      - die 139,128
      - 040-top-eco.rst
+   * - 41
+     - top, the current RTL (DR-22) laid out again on run 39's partition
+     - routed ECO, four rounds (the fourth outside the Makefile), GDS and
+       sign-off; SIGNOFF FAIL on ``levels`` only, flat func SS -29.6
+     - +6.4 (sign-off)
+     -
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 42,807 own synthesized
+     - die 139,128
+     - 041-top-relayout.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

@@ -18,16 +18,16 @@ rxss_chain,wire_length_um,113161
 rxss_top,bench_deskew_tolerance,39
 rxss_top,bench_report_cycles,47
 rxss_top,bench_sustained_gsps,14.08
-rxss_top,cell_area_um2,6495.8
+rxss_top,cell_area_um2,6549.99
 rxss_top,core_area_um2,138270
 rxss_top,die_area_um2,139128
-rxss_top,excepted_endpoints,446
+rxss_top,excepted_endpoints,523
 rxss_top,exceptions,19
-rxss_top,hold_slack_ns,0.01073
+rxss_top,hold_slack_ns,0.009854
 rxss_top,max_delays_ns,1
 rxss_top,period_ns,1
-rxss_top,power_mw,290.019
-rxss_top,setup_slack_ns,0.009851
-rxss_top,synth_cells,42890
-rxss_top,timed_endpoints,29854
-rxss_top,wire_length_um,485382
+rxss_top,power_mw,290.626
+rxss_top,setup_slack_ns,0.006425
+rxss_top,synth_cells,42807
+rxss_top,timed_endpoints,29834
+rxss_top,wire_length_um,474929

@@ -11,74 +11,68 @@ hardened once and placed eight times in the top `rxss_top`.
 
 ![rxss_top routed](doc/images/rxss_top.png)
 
-The picture shows the routed top of run 40 (`runs/040-top-eco.rst`), the
-current RTL's top after three rounds of its routed ECO, with 3,128 route
-violations left and not signed off, as `make pictures` draws it
-(`scripts/layout_picture.py`). The eight partitions and the eight banks are
-outlined with their instance names and orientations, the top's own cells in
-the spine are coloured by module, the placement blockages are hatched, the
-PLL keep-out at the northeast corner is marked, and the pins are labelled on
-their edges. Routing on M3 to M7 is drawn faintly, and the M8 and M9 supply
-mesh is left out. The routed partition is in
-`doc/images/rxss_chain_routed.png`.
+The picture shows the routed top of run 41 (`runs/041-top-relayout.rst`),
+the current RTL's top after four rounds of its routed ECO, as `make
+pictures` draws it (`scripts/layout_picture.py`). The eight partitions and
+the eight banks are outlined with their instance names and orientations,
+the top's own cells in the spine are coloured by module, the placement
+blockages are hatched, the PLL keep-out at the northeast corner is marked,
+and the pins are labelled on their edges. Routing on M3 to M7 is drawn
+faintly, and the M8 and M9 supply mesh is left out. The routed partition is
+in `doc/images/rxss_chain_routed.png`.
 
-**The RTL has changed since the last sign-off, and the current commit is
-not signed off.** Five RTL faults that lose records or a command in cases
-that the specification allows are fixed (DR-17 to DR-21 in the design
-review): a start right after the disarm, a lane reset in the window's
-closing cycle, the marker window's limit counted on the wrong chain, a
-command taken just before a core reset and acknowledged in it, and a deskew
-buffer too small for a lane that stops after a start on the window's count.
-The partition and the top both change, so both levels must be laid out
-again. In run 39 (`runs/039-rtl-fixes.rst`) the partition was built from the
-current RTL and signed off: `signoff run --record` gave SIGNOFF PASS with 27
-checks passed, and every own check of the partition alone passes. The top's
-flow on that partition has been taken through three rounds of its routed
-ECO in run 40 (`runs/040-top-eco.rst`): the third round met the ranker's
-paths, hold in both modes and every slew limit on its own extraction, but
-its route stopped and ended with 3,128 violations, and the scan link into
-`u_chain_7` missed func setup at SS by 30.2 ps, so the top is not signed
-off. The last
-signed-off layouts are those of run 38 (`runs/038-release-1.1.rst`), made
-from commit `89a0008` before these fixes: `make signoff` there gave SIGNOFF
-PASS at both levels (28 and 30 passed) with every own check passing, and
-`signoff run --record` gave SIGNOFF PASS at both levels. Release 1.1 was
-never released, because `signoff run --release` was not run on those
-databases before the RTL changed. The integration notes tell you how to
-place the block in a chip.
+**The current commit is not signed off.** Six RTL faults that lose records
+or a command in cases that the specification allows are fixed (DR-17 to
+DR-22 in the design review). The partition of the current RTL (run 39)
+gives SIGNOFF PASS with 28 checks passed in `signoff run` at `231b507`
+(`build/signoff/rxss_chain_full`). The top was laid out again in run 41 for
+the crossing fix of DR-22, and `signoff run --record` on it at `231b507`
+passed 28 checks, with setup +6.4 ps and hold +9.9 ps, and failed one,
+`levels`, which read the partition's older sign-off report
+(`build/signoff/rxss_chain_record`, from before the crossing change that
+the partition's bench reads) and not the newer passing one. The project's
+flat timing of both levels fails func setup at SS by 29.6 ps on
+`scan_in[7]` to the first scan flop of `u_chain_7` (and -1.5 ps into
+`u_chain_3`), which the top's own timing through the partition view reads
+as met. Every other own check passes on run 41. Round 4 of run 41's ECO ran
+outside the Makefile, so no single `make` run has produced this layout. The
+last signed-off layouts are those of run 38 (`runs/038-release-1.1.rst`),
+made from commit `89a0008` before these fixes, and all six faults are open
+in them. Release 1.1 was never released. The databases of runs 39 to 41
+were lost with the machine that held them, so no layout of the current RTL
+can be handed over until the flow is run again. The integration notes tell you how to place the block in a chip.
 
 ## Targets and results
 
-Figures of the partition alone come from run 39, the partition's layout of
-the current RTL, signed off by `signoff run --record` (SIGNOFF PASS, 27
-passed). Figures of the top and of both levels together come from run 38,
-the layout of the RTL before the fixes of DR-17 to DR-21, and are not yet
-figures of the current commit. The bench, coverage and mutant figures are
-those of the current RTL. The banks have a typical-only view, so every figure through
-them is an estimate.
+Figures of the partition come from run 39 and its sign-off at `231b507`,
+figures of the top and of both levels together from run 41 and its
+`signoff run --record` at `231b507` (SIGNOFF FAIL on `levels` only) and the
+own checks on the same databases. The bench, coverage and mutant figures
+are those of the current RTL. The banks have a typical-only view, so every
+figure through them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | partition +67.0 ps (run 39); top +9.9 ps (run 38) | `make signoff-chain`; `make signoff` |
-| hold at SS and FF, both modes | met | partition +8.4 ps (run 39); top +10.7 ps (run 38) | `make signoff-chain`; `make signoff` |
+| core clock, setup at SS | 1.0 GHz | partition +67.0 ps; top +6.4 ps; flat -29.6 ps (miss, `scan_in[7]` into `u_chain_7`) | `signoff run`; `make check-flat` |
+| hold at SS and FF, both modes | met | partition +8.4 ps; top +9.9 ps | `signoff run` at both levels |
 | beam report latency | 2,200 cycles | 47 cycles | bench `workload` in `make signoff` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` in `make signoff` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench in `make signoff`; the 16 and 17 entry runs are the bench's at `622dbcb` |
-| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 113.1 ps, 11.9 ps; read 120.5 ps, 21.3 ps (flat) | `make check-gray`, the Gray bus report |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 483.1 to 557.6 ps, 74.5 ps | `make check-flat-clocks` |
+| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 107.6 ps, 8.1 ps; read 116.7 ps, 18.9 ps (flat, run 41) | `make check-gray`, the Gray bus report |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 499.7 to 581.6 ps, 81.8 ps (run 41) | `make check-flat-clocks` |
 | core_clk inside the partition | 250 ps | 196.4 to 239.4 ps, skew 43.1 ps, on the sign-off parasitics (run 39) | `make check-clock-tree` |
-| lane_rclk insertion, skew | 350 ps, 80 ps | 127.8 to 144.7 ps, at most 16.7 ps | `make check-flat-clocks` |
-| core_clk port skew at the top's port registers | 50 ps | 8.6 ps at SS | `make signoff` |
+| lane_rclk insertion, skew | 350 ps, 80 ps | 131.5 to 146.9 ps, at most 15.0 ps (run 41) | `make check-flat-clocks` |
+| core_clk port skew at the top's port registers | 50 ps | 8.6 ps at SS (run 38) | `make signoff` |
 | starting utilization, partition | 58% | 57.7% of the placed netlist (run 39) | `make check-floorplan` |
 | outline | 10,400 um2 partition, 139,500 um2 top | 10,361 um2 (102.06 x 101.52 um); 139,128 um2 (518.4 x 268.38 um) | `make signoff`, goals |
 | top channels | 12 um | 9.83 to 10.26 um | `make check-channels` |
-| SLVT share | 32% | 12.0% over the whole design, 20.9% of the top's own cells | `make check-slvt` |
+| SLVT share | 32% | 11.5% over the whole design, 20.8% of the top's own cells (run 41) | `make check-slvt` |
 | static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38% (run 39); top 1.92% VDD, 1.86% VSS (estimate, run 38) | `make signoff-chain`; `make signoff` |
-| slew at SS | 320 ps | no pin over at either level, nor at the partition pins in flat timing | `make signoff`, `make check-flat` |
-| flat timing, SS and FF, both modes | met | func setup +13.2 ps at SS, hold +8.0 ps at FF; shift hold +20.3 ps at SS, +8.0 ps at FF | `make check-flat` |
-| power, workload at TT | | partition 27.51 mW (run 39); top 290.0 mW (estimate, run 38), of which 219.5 mW in the eight partitions of run 38, 54.6 mW in the banks and 16.0 mW in the top's own cells | `make signoff-chain`; `make signoff` |
+| slew at SS | 320 ps | no pin over at either level, nor at the partition pins in flat timing (run 41) | `signoff run`, `make check-flat` |
+| flat timing, SS and FF, both modes | met | func setup -29.6 ps at SS (miss), hold +30.6 ps at SS and +8.4 ps at FF; shift hold +19.5 ps at SS, +8.4 ps at FF (run 41) | `make check-flat` |
+| power, workload at TT | | partition 27.51 mW (run 39); top 290.6 mW (estimate, run 41); in run 38, 219.5 of 290.0 mW in the eight partitions, 54.6 mW in the banks and 16.0 mW in the top's own cells | `make signoff-chain`; `make signoff` |
 | partition cells | about 26,000 | 32,589 synthesized, 36,535 in the routed layout (run 39) | `make signoff-chain` |
-| top cells of its own | about 16,000 | 42,890 synthesized, 48,341 in the routed layout (run 38) | `make signoff` |
+| top cells of its own | about 16,000 | 42,807 synthesized (run 41); 48,341 in the routed layout of run 38 | `make signoff` |
 | bench coverage | 90% lines and branches | partition 100% and 98.2%; top 99.8% and 99.2% | `signoff run --only lock,design,bench,coverage,mutants` at both levels on commit `c96b104` with the cases of `025b79f` |
 | mutants caught | 26 of 30, 14 of 20 | partition 29 of 30, 18 of 20 (28 of 30 by the top's bench alone); top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, one open (partition 27) | partition: `signoff run --only bench,mutants` on `feb40a3`; top: as coverage |
 
@@ -96,9 +90,10 @@ runs gives the runs on each):
 | `aea831b` | Both stages of `sync_cell` are read through inverters (synthesis wrapper). | The second stage held the inverse of the RTL's `stage2`. |
 
 The last two change only the cells that the wrappers map to, not the RTL.
-After release 1.1's sign-off five RTL faults were fixed, each shown by a
-generated case that fails on the RTL of `bfd7e42` and passes after the fix
-(the design review gives the cases):
+After release 1.1's sign-off six RTL faults were fixed, each shown by a
+generated case that fails on the RTL before its fix (`bfd7e42`, and
+`ceb0418` for DR-22) and passes after it (the design review gives the
+cases):
 
 | commit | change | fault |
 |---|---|---|
@@ -106,6 +101,7 @@ generated case that fails on the RTL of `bfd7e42` and passes after the fix
 | `bcbbfe6` | `sweep_control` holds a chain's credit count clear for two cycles after a start, and drops a chain whose flush reaches the top in the window's closing cycle. | DR-17, DR-18 |
 | `d5dfddb` | The marker window closes on the count of any chain that shows its marker, not on one reference chain's. | DR-19 |
 | `c96b104` | The core marks its answer aborted while in reset, and the cfg side sends a command again when it reads its answer with the core in reset. | DR-20 |
+| `e7765ef` | The cfg side inverts its request toggle again as soon as it reads a voided answer, so the command waits for the core in the toggle and a cfg reset after the core reset does not lose it (top). | DR-22 |
 Coverage is checked in CI (`make ci`). An RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
 
@@ -123,7 +119,7 @@ Debian packages that the project uses on top of those tools.
 | `make place-chain`, `make place-top` | the flow of a level through global and detailed placement |
 | `make route-chain` | the partition's clock tree, routing, the routed ECO (`make eco-chain`: repair in func and shift on its own extraction, then the whole partition routed again) and GDS |
 | `make views-chain` | the partition's LEF and Liberty views, one corner a session |
-| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour toward the routed registers' mean clock, a buffer beside every partition input pin with a slow edge, then repair in func and shift on its own extraction, the scan links between the ports and the partitions guided onto M6 and M7, and an incremental route with the flow's route settings, or a full route where a pin has no access, up to three rounds while misses remain) and the merged GDS |
+| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour toward the routed registers' mean clock, a buffer beside every partition input pin with a slow edge, scan link nets over 120 um split, one delay buffer on the clock pin of a partition whose scan input misses, then repair in func and shift on its own extraction with the scan links held, far pins over the slew limit split off, and every signal net routed again along the guides of the incremental global route, with the scan links guided onto M6 and M7, up to three rounds while misses remain) and the merged GDS |
 | `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
 | `make own-checks` | the project's own checks, four at a time: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with slews and both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest: GDS, LEF, netlists, sign-off SPEF, Liberty at SS and FF with a 320 ps slew limit on every input and a 5 fF load limit on every output, the sign-off constraints, and stand-alone constraints for each mode and corner with their port references as numbers. Each view is read back in OpenROAD, OpenSTA and KLayout, and each stand-alone constraint file is timed against the original |
@@ -156,25 +152,20 @@ them: a run that reads both the old and the new files fails.
 
 `signoff/pending` is empty. Open at this commit:
 
-- The top's layout of the current RTL, its sign-off, and the own checks
-  that read it (scan, floorplan, Gray buses, SLVT share, channels, clocks
-  over both levels, flat timing). Run 40 (`runs/040-top-eco.rst`) ran the
-  top's routed ECO from `dc7d569`, whose repairs now take the flow's list
-  of cells not to use (run 39's rounds had put 119 ps `HB4xp67` delay cells
-  on ranker paths). Every round's incremental detailed route stopped on a
-  pin without an access point (DRT-1231) on a cell that the ECO had not
-  changed. Rounds 1 and 2 then routed every net again (about 65 minutes
-  each), and each full route moved the ranker's clock skew and the
-  partition clock pins: func SS setup -22.4 ps after round 1, -59.9 ps
-  after round 2. Round 3 routed again in the same session, which left
-  3,128 violations; its timing met everything but the scan links into
-  `u_chain_7` (-30.2 ps) and two more partitions. That retry is removed
-  (`b1e7e54`), and re-running pin access ahead of the route stopped on the
-  same pin. The partition clock taps are all RVT and cannot be set later,
-  so the ECO cannot follow the top's registers once a route moves them.
-  A whole `make signoff` from an empty build folder has not been run on
-  the current RTL. On this machine the partition's flow alone took 178
-  minutes.
+- The sign-off of the current RTL at both levels. Run 41's top
+  (`runs/041-top-relayout.rst`) failed `levels` in `signoff run --record`,
+  because that check read the partition's report of an earlier `--record`
+  run made before the crossing change; a `--record` run of the partition
+  at the same commit clears it. The project's flat timing of run 41 missed
+  func setup at SS by 29.6 ps from `scan_in[7]` into `u_chain_7` and by
+  1.5 ps into `u_chain_3`: the partition view reads the link about 36 ps
+  more optimistically than the flat design, and the top's ECO repairs to
+  the view. Round 4 of run 41's ECO ran outside the Makefile, so no single
+  `make` run has produced that layout, and the Makefile's loop stops after
+  three rounds. A whole `make signoff` from an empty build folder has not
+  been run on the current RTL. On this machine the partition's flow alone
+  took 178 minutes (run 39), the top's flow to its detailed route about 90
+  minutes and each ECO round 47 to 54 minutes (run 41).
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
