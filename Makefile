@@ -172,9 +172,11 @@ route-top: grt-top
 # Routed ECO of a level: repair on its own extraction, in func and shift, then route the changed nets.
 # The repair at global route works on estimates, and routed wires moved slack, slew and shift hold past it (runs/033).
 # A further round repairs what the last round's new nets missed once routed (their estimates read up to 23 ps
-# short in run 34), up to three rounds and only while the last one reports misses on its new extraction (release
-# run: one slew left after the second). The result replaces the database that the final stage reads, and the ECO
-# runs again whenever the routed database, the scripts or the constraints change.
+# short in run 34), up to four rounds and only while the last one reports misses on its new extraction (release
+# run: one slew left after the second; run 41: four slew pins left after the third). The result replaces the
+# database that the final stage reads, and the ECO runs again whenever the routed database, the scripts or the
+# constraints change. Each round keeps a stamp of the ECO's inputs and of its own input database, so that a
+# loop that was stopped goes on from the first round whose stamp or output no longer matches.
 TOP_RESULTS := $(call results,rxss_top)
 TOP_LOGS := build/rxss_top/logs/asap7/rxss_top/base
 ECO_SCRIPTS := flow/route_eco.tcl flow/route_eco_extract.tcl flow/route_eco_rc.tcl scripts/spef_drop_nets.py
@@ -192,17 +194,27 @@ eco-$(2):
 	  echo "eco-$(2): up to date"; \
 	else \
 	  rm -f build/$(1)/stamps/eco build/$(1)/stamps/eco.result; \
-	  results=$$(call results,$(1)); logs=build/$(1)/logs/asap7/$(1)/base; \
+	  results=$$(call results,$(1)); logs=build/$(1)/logs/asap7/$(1)/base; stamps=build/$(1)/stamps; \
 	  input=5_3_fillcell.odb; \
-	  for round in 1 2 3; do \
+	  for round in 1 2 3 4; do \
 	    output=5_$$$$((round + 3))_eco.odb; stem=$$$${output%.odb}; \
-	    echo "eco-$(2): round $$$$round"; \
-	    rm -f $$$$results/$$$$output; \
-	    RXSS_ECO_INPUT=$$$$input RXSS_ECO_OUTPUT=$$$$output $$(NO_FLOW_SDC) $$(call eco_run_$(1),RUN_SCRIPT=$$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=$$$${stem}_extract); \
-	    grep -q "^eco_extract: done" $$$$logs/$$$${stem}_extract.log || { tail -30 $$$$logs/$$$${stem}_extract.log; exit 1; }; \
-	    RXSS_ECO_INPUT=$$$$input RXSS_ECO_OUTPUT=$$$$output $$(NO_FLOW_SDC) $$(call eco_run_$(1),RUN_SCRIPT=$$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$$$$stem); \
-	    grep -q "^eco: done" $$$$logs/$$$$stem.log && [ -f $$$$results/$$$$output ] \
-	      || { tail -30 $$$$logs/$$$$stem.log; echo "eco-$(2): failed"; exit 1; }; \
+	    { cat $$$$stamps/eco.new; (cd $$$$results && sha256sum $$$$input); } > $$$$stamps/eco_round$$$$round.new; \
+	    if cmp -s $$$$stamps/eco_round$$$$round.new $$$$stamps/eco_round$$$$round \
+	      && (cd $$$$results && sha256sum --status -c $$(CURDIR)/$$$$stamps/eco_round$$$$round.result) \
+	      && grep -q "^eco: done" $$$$logs/$$$$stem.log; then \
+	      rm $$$$stamps/eco_round$$$$round.new; \
+	      echo "eco-$(2): round $$$$round up to date"; \
+	    else \
+	      echo "eco-$(2): round $$$$round"; \
+	      rm -f $$$$stamps/eco_round$$$$round $$$$stamps/eco_round$$$$round.result $$$$results/$$$$output; \
+	      RXSS_ECO_INPUT=$$$$input RXSS_ECO_OUTPUT=$$$$output $$(NO_FLOW_SDC) $$(call eco_run_$(1),RUN_SCRIPT=$$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=$$$${stem}_extract); \
+	      grep -q "^eco_extract: done" $$$$logs/$$$${stem}_extract.log || { tail -30 $$$$logs/$$$${stem}_extract.log; exit 1; }; \
+	      RXSS_ECO_INPUT=$$$$input RXSS_ECO_OUTPUT=$$$$output $$(NO_FLOW_SDC) $$(call eco_run_$(1),RUN_SCRIPT=$$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$$$$stem); \
+	      grep -q "^eco: done" $$$$logs/$$$$stem.log && [ -f $$$$results/$$$$output ] \
+	        || { tail -30 $$$$logs/$$$$stem.log; echo "eco-$(2): failed"; exit 1; }; \
+	      (cd $$$$results && sha256sum $$$$output) > $$$$stamps/eco_round$$$$round.result; \
+	      mv $$$$stamps/eco_round$$$$round.new $$$$stamps/eco_round$$$$round; \
+	    fi; \
 	    grep -h "^eco:" $$$$logs/$$$$stem.log | grep -v " s$$$$"; \
 	    input=$$$$output; \
 	    if grep -q "^eco: 0 misses left" $$$$logs/$$$$stem.log; then break; fi; \

@@ -119,7 +119,7 @@ Debian packages that the project uses on top of those tools.
 | `make place-chain`, `make place-top` | the flow of a level through global and detailed placement |
 | `make route-chain` | the partition's clock tree, routing, the routed ECO (`make eco-chain`: repair in func and shift on its own extraction, then the whole partition routed again) and GDS |
 | `make views-chain` | the partition's LEF and Liberty views, one corner a session |
-| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour toward the routed registers' mean clock, a buffer beside every partition input pin with a slow edge, scan link nets over 120 um split, one delay buffer on the clock pin of a partition whose scan input misses, then repair in func and shift on its own extraction with the scan links held, far pins over the slew limit split off, and every signal net routed again along the guides of the incremental global route, with the scan links guided onto M6 and M7, up to three rounds while misses remain) and the merged GDS |
+| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour toward the routed registers' mean clock, a buffer beside every partition input pin with a slow edge, scan link nets over 120 um split, one delay buffer on the clock pin of a partition whose scan input misses, then repair in func and shift on its own extraction with the scan links held, far pins over the slew limit split off, and every signal net routed again along the guides of the incremental global route, with the scan links guided onto M6 and M7, up to four rounds while misses remain, each round taken again only when its inputs change) and the merged GDS |
 | `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
 | `make own-checks` | the project's own checks, four at a time: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with slews and both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest: GDS, LEF, netlists, sign-off SPEF, Liberty at SS and FF with a 320 ps slew limit on every input and a 5 fF load limit on every output, the sign-off constraints, and stand-alone constraints for each mode and corner with their port references as numbers. Each view is read back in OpenROAD, OpenSTA and KLayout, and each stand-alone constraint file is timed against the original |
