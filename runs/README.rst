@@ -268,6 +268,18 @@ file named in the last column.
      - 42,807 own synthesized
      - die 139,128
      - 041-top-relayout.rst
+   * - 42
+     - both levels of the current RTL from an empty build folder
+     - ``make views-chain``, ``make gds-top`` (four ECO rounds), sign-off
+       of both levels (SIGNOFF PASS), own checks; flat func SS -27.5
+     - +7.8 (sign-off)
+     -
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 48,846 own placed
+     - die 139,128
+     - 042-both-levels-from-empty.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

@@ -11,70 +11,66 @@ hardened once and placed eight times in the top `rxss_top`.
 
 ![rxss_top routed](doc/images/rxss_top.png)
 
-The picture shows the routed top of run 41 (`runs/041-top-relayout.rst`),
-the current RTL's top after four rounds of its routed ECO, as `make
-pictures` draws it (`scripts/layout_picture.py`). The eight partitions and
-the eight banks are outlined with their instance names and orientations,
-the top's own cells in the spine are coloured by module, the placement
-blockages are hatched, the PLL keep-out at the northeast corner is marked,
-and the pins are labelled on their edges. Routing on M3 to M7 is drawn
-faintly, and the M8 and M9 supply mesh is left out. The routed partition is
-in `doc/images/rxss_chain_routed.png`.
+The picture shows the routed top of run 42
+(`runs/042-both-levels-from-empty.rst`), the current RTL's top after four
+rounds of its routed ECO, as `make pictures` draws it
+(`scripts/layout_picture.py`). The eight partitions and the eight banks are
+outlined with their instance names and orientations, the top's own cells in
+the spine are coloured by module, the placement blockages are hatched, the
+PLL keep-out at the northeast corner is marked, and the pins are labelled on
+their edges. Routing on M3 to M7 is drawn faintly, and the M8 and M9 supply
+mesh is left out. The routed partition is in
+`doc/images/rxss_chain_routed.png`.
 
-**The current commit is not signed off.** Six RTL faults that lose records
-or a command in cases that the specification allows are fixed (DR-17 to
-DR-22 in the design review). The partition of the current RTL (run 39)
-gives SIGNOFF PASS with 28 checks passed in `signoff run` at `231b507`
-(`build/signoff/rxss_chain_full`). The top was laid out again in run 41 for
-the crossing fix of DR-22, and `signoff run --record` on it at `231b507`
-passed 28 checks, with setup +6.4 ps and hold +9.9 ps, and failed one,
-`levels`, which read the partition's older sign-off report
-(`build/signoff/rxss_chain_record`, from before the crossing change that
-the partition's bench reads) and not the newer passing one. The project's
-flat timing of both levels fails func setup at SS by 29.6 ps on
-`scan_in[7]` to the first scan flop of `u_chain_7` (and -1.5 ps into
-`u_chain_3`), which the top's own timing through the partition view reads
-as met. Every other own check passes on run 41. Round 4 of run 41's ECO ran
-outside the Makefile, so no single `make` run has produced this layout. The
-last signed-off layouts are those of run 38 (`runs/038-release-1.1.rst`),
-made from commit `89a0008` before these fixes, and all six faults are open
-in them. Release 1.1 was never released. The databases of runs 39 to 41
-were lost with the machine that held them, so no layout of the current RTL
-can be handed over until the flow is run again. The integration notes tell you how to place the block in a chip.
+**The current commit is not signed off, because one own check fails.** Six
+RTL faults that lose records or a command in cases that the specification
+allows are fixed (DR-17 to DR-22 in the design review). Run 42 laid out both
+levels of the current RTL from an empty build folder with the Makefile's
+targets alone, at commit `10df26c`: `signoff run` gives SIGNOFF PASS at both
+levels (partition 28 passed, top 30 passed, `levels` and `record` among
+them). Every own check passes but one: the project's flat timing of both
+levels misses func setup at SS by 27.5 ps from `scan_in[7]` to the first
+scan flop of `u_chain_7`, and by 1.6 ps into `u_chain_3`, which the top's
+own timing through the partition view reads as met (open items). `make
+signoff` therefore fails. The last layouts with every own check passing are
+those of run 38 (`runs/038-release-1.1.rst`), made from commit `89a0008`
+before these fixes, and all six faults are open in them. Release 1.1 was
+never released. The integration notes tell you how to place the block in a
+chip.
 
 ## Targets and results
 
-Figures of the partition come from run 39 and its sign-off at `231b507`,
-figures of the top and of both levels together from run 41 and its
-`signoff run --record` at `231b507` (SIGNOFF FAIL on `levels` only) and the
-own checks on the same databases. The bench, coverage and mutant figures
-are those of the current RTL. The banks have a typical-only view, so every
-figure through them is an estimate.
+Every figure comes from run 42 (`runs/042-both-levels-from-empty.rst`):
+the layouts of both levels at commit `10df26c`, their `signoff run`
+(`make signoff-chain`, `make signoff-top`; SIGNOFF PASS at both levels) and
+the own checks on the same databases. The bench, coverage and mutant
+figures are those of the same runs. The banks have a typical-only view, so
+every figure through them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | partition +67.0 ps; top +6.4 ps; flat -29.6 ps (miss, `scan_in[7]` into `u_chain_7`) | `signoff run`; `make check-flat` |
-| hold at SS and FF, both modes | met | partition +8.4 ps; top +9.9 ps | `signoff run` at both levels |
+| core clock, setup at SS | 1.0 GHz | partition +67.0 ps; top +7.8 ps; flat -27.5 ps (miss, `scan_in[7]` into `u_chain_7`) | `make signoff-chain`, `make signoff-top`; `make check-flat` |
+| hold at SS and FF, both modes | met | partition +8.4 ps; top +9.9 ps | `make signoff-chain`, `make signoff-top` |
 | beam report latency | 2,200 cycles | 47 cycles | bench `workload` in `make signoff` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` in `make signoff` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench in `make signoff`; the 16 and 17 entry runs are the bench's at `622dbcb` |
-| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 107.6 ps, 8.1 ps; read 116.7 ps, 18.9 ps (flat, run 41) | `make check-gray`, the Gray bus report |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 499.7 to 581.6 ps, 81.8 ps (run 41) | `make check-flat-clocks` |
-| core_clk inside the partition | 250 ps | 196.4 to 239.4 ps, skew 43.1 ps, on the sign-off parasitics (run 39) | `make check-clock-tree` |
-| lane_rclk insertion, skew | 350 ps, 80 ps | 131.5 to 146.9 ps, at most 15.0 ps (run 41) | `make check-flat-clocks` |
-| core_clk port skew at the top's port registers | 50 ps | 8.6 ps at SS (run 38) | `make signoff` |
-| starting utilization, partition | 58% | 57.7% of the placed netlist (run 39) | `make check-floorplan` |
+| Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 107.6 ps, 8.1 ps; read 116.7 ps, 18.9 ps (flat) | `make check-gray`, the Gray bus report |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 502.3 to 582.5 ps, 80.2 ps | `make check-flat-clocks` |
+| core_clk inside the partition | 250 ps | 196.4 to 239.4 ps, skew 43.1 ps, on the sign-off parasitics | `make check-clock-tree` |
+| lane_rclk insertion, skew | 350 ps, 80 ps | 131.5 to 146.9 ps, at most 15.0 ps | `make check-flat-clocks` |
+| core_clk port skew at the top's port registers | 50 ps | 27.0 ps at SS | `make signoff-top` |
+| starting utilization, partition | 58% | 57.7% of the placed netlist | `make check-floorplan` |
 | outline | 10,400 um2 partition, 139,500 um2 top | 10,361 um2 (102.06 x 101.52 um); 139,128 um2 (518.4 x 268.38 um) | `make signoff`, goals |
 | top channels | 12 um | 9.83 to 10.26 um | `make check-channels` |
-| SLVT share | 32% | 11.5% over the whole design, 20.8% of the top's own cells (run 41) | `make check-slvt` |
-| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38% (run 39); top 1.92% VDD, 1.86% VSS (estimate, run 38) | `make signoff-chain`; `make signoff` |
-| slew at SS | 320 ps | no pin over at either level, nor at the partition pins in flat timing (run 41) | `signoff run`, `make check-flat` |
-| flat timing, SS and FF, both modes | met | func setup -29.6 ps at SS (miss), hold +30.6 ps at SS and +8.4 ps at FF; shift hold +19.5 ps at SS, +8.4 ps at FF (run 41) | `make check-flat` |
-| power, workload at TT | | partition 27.51 mW (run 39); top 290.6 mW (estimate, run 41); in run 38, 219.5 of 290.0 mW in the eight partitions, 54.6 mW in the banks and 16.0 mW in the top's own cells | `make signoff-chain`; `make signoff` |
-| partition cells | about 26,000 | 32,589 synthesized, 36,535 in the routed layout (run 39) | `make signoff-chain` |
-| top cells of its own | about 16,000 | 42,807 synthesized (run 41); 48,341 in the routed layout of run 38 | `make signoff` |
-| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 99.8% and 99.2% | `signoff run --only lock,design,bench,coverage,mutants` at both levels on commit `c96b104` with the cases of `025b79f` |
-| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30, 18 of 20 (28 of 30 by the top's bench alone); top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, one open (partition 27) | partition: `signoff run --only bench,mutants` on `feb40a3`; top: as coverage |
+| SLVT share | 32% | 11.5% over the whole design, 20.8% of the top's own cells | `make check-slvt` |
+| static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38%; top 1.92% and 1.86% (estimate) | `make signoff-chain`; `make signoff-top` |
+| slew at SS | 320 ps | no pin over at either level, nor at the partition pins in flat timing | `make signoff-chain`, `make signoff-top`, `make check-flat` |
+| flat timing, SS and FF, both modes | met | func setup -27.5 ps at SS (miss) and +175.4 ps at FF, hold +30.6 ps at SS and +8.4 ps at FF; shift hold +13.8 ps at SS, +8.4 ps at FF | `make check-flat` |
+| power, workload at TT | | partition 27.51 mW; top 290.6 mW (estimate), of which 274.7 mW in the partitions and banks | `make signoff-chain`; `make signoff-top` |
+| partition cells | about 26,000 | 32,589 synthesized, 36,535 in the routed layout | `make signoff-chain` |
+| top cells of its own | about 16,000 | 42,807 synthesized, 48,846 in the routed layout; 291,531 over both levels | `make signoff-top` |
+| bench coverage | 90% lines and branches | partition 100% and 98.2%; top 99.8% and 99.2% | `make signoff-chain`, `make signoff-top` |
+| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30, 18 of 20; top 28 of 30, 20 of 20; four survivors proved unreachable in `tests/formal`, one open (partition 27) | `make signoff-chain`, `make signoff-top` |
 
 
 ## RTL freeze
@@ -152,20 +148,26 @@ them: a run that reads both the old and the new files fails.
 
 `signoff/pending` is empty. Open at this commit:
 
-- The sign-off of the current RTL at both levels. Run 41's top
-  (`runs/041-top-relayout.rst`) failed `levels` in `signoff run --record`,
-  because that check read the partition's report of an earlier `--record`
-  run made before the crossing change; a `--record` run of the partition
-  at the same commit clears it. The project's flat timing of run 41 missed
-  func setup at SS by 29.6 ps from `scan_in[7]` into `u_chain_7` and by
-  1.5 ps into `u_chain_3`: the partition view reads the link about 36 ps
-  more optimistically than the flat design, and the top's ECO repairs to
-  the view. Round 4 of run 41's ECO ran outside the Makefile, so no single
-  `make` run has produced that layout, and the Makefile's loop stops after
-  three rounds. A whole `make signoff` from an empty build folder has not
-  been run on the current RTL. On this machine the partition's flow alone
-  took 178 minutes (run 39), the top's flow to its detailed route about 90
-  minutes and each ECO round 47 to 54 minutes (run 41).
+- Flat func timing at SS of run 42 misses by 27.5 ps from `scan_in[7]` to
+  the first scan flop of `u_chain_7` and by 1.6 ps into `u_chain_3`, so
+  `make signoff` fails on its own checks although `signoff run` passes at
+  both levels. The top's own timing reads the two links 36 ps better than
+  flat timing (`runs/042-both-levels-from-empty.rst`): the port delays
+  count from the mean clock arrival, which flat timing takes over both
+  levels and finds 17.4 ps later than the top alone; and the partition
+  view gives 20.0 ps of setup at `scan_in[0]` where flat timing reads 36.0
+  ps through the same pin, which fits a view written without the 5%
+  derates on its inner paths (not yet confirmed). The top's ECO keeps a flat
+  margin of 25 ps on `scan_in` but has no step that acts on it for the
+  links, and the clock pin of `u_chain_7` cannot take a second delay buffer
+  within the 600 ps insertion limit. Inside the partition the path from
+  `scan_in[0]` runs through about 206 ps of hold buffers (an HB4xp67 and
+  three BUFx2).
+- A whole `make signoff` in one command from an empty build folder has not
+  been run; run 42 ran its stages as separate targets in the same order.
+  On this machine the partition's flow took 88 minutes, the top's flow to
+  its detailed route 40 minutes, each ECO round 23 to 27 minutes and each
+  level's `signoff run` 20 to 50 minutes (run 42).
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
