@@ -131,9 +131,13 @@ in two parts:
   ps (falling data, a scalar). Flat timing reads 206.4 ps of data from the
   pin to the flop's SI (an HB4xp67 and three BUFx2 hold buffers), 185.9 ps of
   clock from the pin to the flop and 15.5 ps of setup, which is 36.0 ps.
-  Without the 5% derates the same paths give 16.4 ps, so the view seems to
-  be written without the derates on its inner paths; this has not been
-  confirmed in the view writer.
+  Without the 5% derates the same paths give 16.4 ps. The view writer
+  leaves the derates out: a slow view written in a scratch session with
+  ``set_timing_derate`` made a no-op while the constraints were read gives
+  the same setup and hold values at ``scan_in[0]`` to five places
+  (-8.63246, 20.00753, 44.47950, 22.90187 ps). Every check and arc of the
+  views is therefore about 5% of its inner path short of what flat timing
+  reads.
 
 The ECO's flat margin on ``scan_in`` (25 ps) is smaller than these 36 ps,
 and nothing in the ECO acts on it for the links: they are kept out of the

@@ -156,8 +156,9 @@ them: a run that reads both the old and the new files fails.
   count from the mean clock arrival, which flat timing takes over both
   levels and finds 17.4 ps later than the top alone; and the partition
   view gives 20.0 ps of setup at `scan_in[0]` where flat timing reads 36.0
-  ps through the same pin, which fits a view written without the 5%
-  derates on its inner paths (not yet confirmed). The top's ECO keeps a flat
+  ps through the same pin, because the view writer leaves out the 5%
+  derates on the view's inner paths (a view written with the derates made a
+  no-op gives the same values). The top's ECO keeps a flat
   margin of 25 ps on `scan_in` but has no step that acts on it for the
   links, and the clock pin of `u_chain_7` cannot take a second delay buffer
   within the 600 ps insertion limit. Inside the partition the path from
