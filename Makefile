@@ -180,7 +180,10 @@ route-top: grt-top
 TOP_RESULTS := $(call results,rxss_top)
 TOP_LOGS := build/rxss_top/logs/asap7/rxss_top/base
 ECO_SCRIPTS := flow/route_eco.tcl flow/route_eco_extract.tcl flow/route_eco_rc.tcl scripts/spef_drop_nets.py
-ECO_INPUTS = $(ECO_SCRIPTS) $(wildcard flow/$(1)/route_eco_*.tcl) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(call results,$(1))/5_3_fillcell.odb
+# The top's ECO also reads the partition's count and mean of its registers, written with its views.
+ECO_VIEW_INPUTS_rxss_top = $(TOP_CHAIN_VIEWS)/rxss_chain_slow_clock.tcl
+ECO_INPUTS = $(ECO_SCRIPTS) $(wildcard flow/$(1)/route_eco_*.tcl) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(ECO_VIEW_INPUTS_$(1)) \
+  $(call results,$(1))/5_3_fillcell.odb
 eco_run_rxss_top = $(call top_backend,$(ROUTE_SETTINGS_rxss_top) run $(1)) > /dev/null
 eco_run_rxss_chain = $(call backend_step,$(DROUTE_SETTINGS_rxss_chain) run $(1))
 

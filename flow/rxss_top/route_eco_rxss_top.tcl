@@ -268,6 +268,37 @@ proc split_scan_links {} {
   puts "eco: $count scan link nets split"
 }
 
+# Drive the scan links with strong SLVT buffers
+# The links are buffered by the placement's repair with buffers of every size and flavour, and in run 42
+# the one from scan_in[7] took 244 ps at SS through six of them to u_chain_7/scan_in[0], 27.5 ps more
+# than flat timing allows. A chain of BUFx12f (SLVT) at 110 um spacing on M6 takes about 140 ps over
+# the same 440 um on the platform's layer RC, against about 230 ps with BUFx12f (RVT) and 227 ps with
+# BUFx4f (SLVT), so every buffer on a link takes that cell where it stands. The links stay dont_touch in
+# the repairs that follow, and the legalization moves the larger cells.
+proc upsize_scan_links {} {
+  set cell BUFx12f_ASAP7_75t_SL
+  set count 0
+  set kept 0
+  foreach net [scan_link_nets 0] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUF} $master]} {
+      continue
+    }
+    if {$master eq $cell} {
+      incr kept
+      continue
+    }
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $cell
+    incr count
+  }
+  puts "eco: $count scan link buffers replaced by $cell, $kept already of that cell"
+}
+
 # Keep the repairs off the scan links
 # The setup repair reads a link net whose wires it has destroyed on placement estimates, which are far
 # slower than the M6 and M7 route that the link gets, and in run 41 it rebuffered the links into u_chain_3
@@ -281,13 +312,37 @@ proc hold_scan_links {} {
 
 # Margins on the top's ports for flat timing
 # The port delays count from the register nearest the mean clock arrival, which flat timing takes over
-# both levels. In run 36 its reference for core_clk at SS arrived 8.4 ps later than the top's own
-# (u_chain_7/u_correlator/component[0].nb6[0][10] against u_crossbar/stage_b_data[353]), which the func
-# margin on scan_in covers with the rest of the view's error. The shift margin on the register port
-# stays from an earlier flat reading (-21.9 ps at SS into u_registers).
+# the registers of both levels and the top's own timing over the top's alone: in run 42 a u_chain_5
+# register at 582.9 ps at SS against u_crossbar at 565.5 ps. The func margin on scan_in is that
+# difference, estimated from the partition pins' arrivals and the partition's own count and mean of its
+# registers (written with its views), and 8 ps for the estimate, or 25 ps if that is more. The shift
+# margin on the register port stays from an earlier flat reading (-21.9 ps at SS into u_registers).
+proc flat_reference_shift {} {
+  source $::env(RXSS_CHAIN_VIEWS)/rxss_chain_slow_clock.tcl
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {![dict exists $means slow]} {
+    error "eco: no mean core_clk arrival at the slow corner"
+  }
+  set top_mean [sta::time_sta_ui [dict get $means slow]]
+  set top_count [dict size $pins]
+  set sum [expr {$top_mean * $top_count}]
+  set count $top_count
+  foreach inst [get_cells -filter "ref_name == rxss_chain"] {
+    set vertex [lindex [[get_pins [get_full_name $inst]/core_clk] vertices] 0]
+    set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk slow]]
+    set sum [expr {$sum + $rxss_chain_registers * ($arrival + $rxss_chain_mean_arrival)}]
+    incr count $rxss_chain_registers
+  }
+  set shift [expr {$sum / $count - $top_mean}]
+  puts [format "eco: mean core_clk arrival at SS %.1f ps over %d top registers, %.1f ps over both levels (%d registers)" \
+    $top_mean $top_count [expr {$sum / $count}] $count]
+  return $shift
+}
 proc flat_margins {mode} {
   if {$mode eq "func"} {
-    set_input_delay {*}$::core_edge -max 475 -add_delay [get_ports {scan_in[*]}]
+    set margin [expr {max(25.0, [flat_reference_shift] + 8.0)}]
+    puts [format "eco: scan_in budget for flat timing %.1f ps" [expr {450.0 + $margin}]]
+    set_input_delay {*}$::core_edge -max [expr {450.0 + $margin}] -add_delay [get_ports {scan_in[*]}]
   } else {
     set_input_delay {*}$::scan_edge -min -30 -add_delay [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
   }
@@ -403,8 +458,14 @@ proc eco_before_figures {} {
 # by 55.0 ps once routed, and by 98.4 ps after the second round (79 and 133 such cells in the two rounds).
 proc eco_before_repair {} {
   set_dont_use $::env(DONT_USE_CELLS)
-  buffer_partition_inputs
   split_scan_links
+  upsize_scan_links
+  # The timer and the estimator read the swapped masters afresh before the next buffer goes in (EST-0104).
+  # The partition inputs are buffered after the links are upsized, so that a link that now drives its
+  # pin with a sharp edge takes no further buffer there.
+  read_mode func $::routed_spef
+  set_dont_use $::env(DONT_USE_CELLS)
+  buffer_partition_inputs
   delay_partition_clocks
   hold_scan_links
 }
