@@ -130,7 +130,10 @@ proc balance_partition_taps {} {
 # scan_in[6] at -16.5 ps where the top read +53.0 ps. The ctl_*, aln_*, rst_core_n and test_mode pins had
 # edges of up to 653 ps, against the 320 ps limit of the partition's first cells. A buffer beside each
 # such pin leaves the slow edge on a top cell, which the top times and repairs. The scan inputs, which are
-# timed against the core clock with the least slack, are buffered above 60 ps, the others above 250 ps.
+# timed against the core clock with the least slack, are buffered whatever their edge, the others above
+# 250 ps: flat timing reads the edge at the partition's first hold buffer, past its inner wire, which the
+# view does not show, and on this layout's routed database before the ECO the HB4xp67 behind
+# u_chain_7/scan_in[0] took 190.1 ps behind a link buffer that drove the pin from 100 um away.
 proc buffer_partition_inputs {} {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -144,7 +147,12 @@ proc buffer_partition_inputs {} {
       if {[regexp {clk} $pin_name]} {
         continue
       }
-      set limit [expr {$pin_name eq "scan_in\[0\]" ? 60.0 : 250.0}]
+      set limit 250.0
+      if {$pin_name eq "scan_in\[0\]"} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set buffered [expr {[llength $driver] == 1 && [string match *_input_buffer [get_full_name [get_cells -of_objects $driver]]]}]
+        set limit [expr {$buffered ? 1e9 : 0.0}]
+      }
       set slew [get_property $pin slew_max]
       if {$slew <= $limit} {
         continue
@@ -458,14 +466,12 @@ proc eco_before_figures {} {
 # by 55.0 ps once routed, and by 98.4 ps after the second round (79 and 133 such cells in the two rounds).
 proc eco_before_repair {} {
   set_dont_use $::env(DONT_USE_CELLS)
+  buffer_partition_inputs
   split_scan_links
   upsize_scan_links
-  # The timer and the estimator read the swapped masters afresh before the next buffer goes in (EST-0104).
-  # The partition inputs are buffered after the links are upsized, so that a link that now drives its
-  # pin with a sharp edge takes no further buffer there.
+  # The timer and the estimator read the swapped masters afresh before the next buffer goes in (EST-0104)
   read_mode func $::routed_spef
   set_dont_use $::env(DONT_USE_CELLS)
-  buffer_partition_inputs
   delay_partition_clocks
   hold_scan_links
 }
