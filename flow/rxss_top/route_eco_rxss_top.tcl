@@ -150,7 +150,7 @@ proc buffer_partition_inputs {} {
       set limit 250.0
       if {$pin_name eq "scan_in\[0\]"} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set buffered [expr {[llength $driver] == 1 && [string match *_input_buffer [get_full_name [get_cells -of_objects $driver]]]}]
+        set buffered [expr {[llength $driver] == 1 && [string match *_input_buffer* [get_full_name [get_cells -of_objects $driver]]]}]
         set limit [expr {$buffered ? 1e9 : 0.0}]
       }
       set slew [get_property $pin slew_max]
@@ -241,11 +241,15 @@ proc delay_partition_clocks {} {
 # On M6 and M7 a link net's delay grows with the square of its length: in run 41's first round the 162 um
 # net between place8707 and place8706 on the link into u_chain_7 took 88 ps, against 37 to 48 ps for the
 # nets of 86 to 100 um beside it. The repairs read such a net on placement estimates and did not split it,
-# so every link net longer than 120 um gets a buffer of the link's own kind at its midpoint.
+# so every link net longer than 200 um gets a buffer of the link's own kind at its midpoint. Behind the
+# BUFx12f (SLVT) that every link buffer now is, a split of a shorter net adds more than it takes: on the
+# platform's M6 RC the chain over 440 um takes about 134 ps with two buffers and 161 ps with five, and in
+# this layout's first ECO round with splits above 120 um the link into u_chain_7 took 227 ps through six
+# of them and its pin buffer.
 proc split_scan_links {} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
-  foreach net [scan_link_nets 120] {
+  foreach net [scan_link_nets 200] {
     set driver ""
     set load ""
     foreach iterm [$net getITerms] {
@@ -261,7 +265,7 @@ proc split_scan_links {} {
     set from [$driver getBBox]
     set to [$load getBBox]
     set length [expr {double(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / $units}]
-    if {$length <= 120.0} {
+    if {$length <= 200.0} {
       continue
     }
     set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $units}]
