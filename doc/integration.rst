@@ -155,6 +155,15 @@ was closed for and what load it was closed to drive, so your tool reports
 an input edge slower than 320 ps or an output load above 5 fF at the block's
 pins.
 
+The setup and hold checks at a view's input pins include the constraints'
+5% derates on the level's inner paths. OpenSTA's timing model writer leaves
+``set_timing_derate`` out, and a level above derates a view's delay arcs but
+not its checks, so the view script raises each input's checks by what the
+derates take from its worst path to each capture clock. Keep your own
+derates on the views' delay arcs as on any cell. A check that the level's
+own constraints cut (the hold of the partition's ``rst_core_n`` against
+``lane_rclk``) is left as written.
+
 For timing the block in your own flow, use the stand-alone constraints:
 ``rxss_top_func_slow.sdc`` and ``rxss_top_func_fast.sdc`` for functional
 timing at SS and FF, and the ``shift`` files for scan shift. They are in ps

@@ -31,19 +31,28 @@ levels (partition 28 passed, top 30 passed, `levels` and `record` among
 them). Every own check passes but one: the project's flat timing of both
 levels misses func setup at SS by 27.5 ps from `scan_in[7]` to the first
 scan flop of `u_chain_7`, and by 1.6 ps into `u_chain_3`, which the top's
-own timing through the partition view reads as met (open items). `make
-signoff` therefore fails. The last layouts with every own check passing are
-those of run 38 (`runs/038-release-1.1.rst`), made from commit `89a0008`
-before these fixes, and all six faults are open in them. Release 1.1 was
-never released. The integration notes tell you how to place the block in a
-chip.
+own timing through the partition view read as met. `make signoff`
+therefore fails. Since run 42 the partition's views carry the constraints'
+derates in their input checks, which the view writer had left out, and the
+top's routed ECO drives the scan links with BUFx12f (SLVT) and buffers every
+partition scan input at its pin. Run 43 (`runs/043-derated-views.rst`)
+builds both levels with these changes: the partition is the same as in run
+42 and passes `signoff run` again; the top's layout did not finish its ECO
+loop, and after one round flat timing still misses on the link into
+`u_chain_7` (-28.0 ps) (open items). The last layouts with every own check
+passing are those of run 38 (`runs/038-release-1.1.rst`), made from commit
+`89a0008` before these fixes, and all six faults are open in them. Release
+1.1 was never released. The integration notes tell you how to place the
+block in a chip.
 
 ## Targets and results
 
 Every figure comes from run 42 (`runs/042-both-levels-from-empty.rst`):
 the layouts of both levels at commit `10df26c`, their `signoff run`
 (`make signoff-chain`, `make signoff-top`; SIGNOFF PASS at both levels) and
-the own checks on the same databases. The bench, coverage and mutant
+the own checks on the same databases. That top was built and signed off on
+partition views whose input checks lacked the derates. Run 43's partition
+gives the same partition figures; its top did not finish. The bench, coverage and mutant
 figures are those of the same runs. The banks have a typical-only view, so
 every figure through them is an estimate.
 
@@ -114,8 +123,8 @@ Debian packages that the project uses on top of those tools.
 | `make ci` | the test command: model self-test, lock, design, bench, coverage and mutants at both levels, the four-state reset check, the partition flow through placement with its floorplan check, the top's synthesis, and `signoff run --early` on both levels |
 | `make place-chain`, `make place-top` | the flow of a level through global and detailed placement |
 | `make route-chain` | the partition's clock tree, routing, the routed ECO (`make eco-chain`: repair in func and shift on its own extraction, then the whole partition routed again) and GDS |
-| `make views-chain` | the partition's LEF and Liberty views, one corner a session |
-| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour toward the routed registers' mean clock, a buffer beside every partition input pin with a slow edge, scan link nets over 120 um split, one delay buffer on the clock pin of a partition whose scan input misses, then repair in func and shift on its own extraction with the scan links held, far pins over the slew limit split off, and every signal net routed again along the guides of the incremental global route, with the scan links guided onto M6 and M7, up to four rounds while misses remain, each round taken again only when its inputs change) and the merged GDS |
+| `make views-chain` | the partition's LEF and Liberty views, one corner a session, with the constraints' derates in the setup and hold checks at the input pins, and the count and mean clock arrival of its core_clk registers for the top's ECO |
+| `make gds-top` | the top, built on the partition's views, through routing, the routed ECO (`make eco-top`: the partition clock pins balanced by tap threshold flavour toward the routed registers' mean clock, a buffer beside every partition scan input and beside every other partition input pin with a slow edge, scan link nets over 200 um split and every scan link buffer made a BUFx12f (SLVT), one delay buffer on the clock pin of a partition whose scan input misses, then repair in func and shift on its own extraction with the scan links held, far pins over the slew limit split off, and every signal net routed again along the guides of the incremental global route, with the scan links guided onto M6 and M7, up to four rounds while misses remain, each round taken again only when its inputs change) and the merged GDS |
 | `make signoff` | the partition's views, `signoff run` on both levels, and the own checks; it fails if any of them fails |
 | `make own-checks` | the project's own checks, four at a time: the four-state reset simulation on the RTL and the netlists, floorplan and starting utilization, the 16 Gray buses from the flat design, clock trees, SLVT share, scan shift through every chain of both levels, channels, and flat timing with slews and both levels' clock trees from the sign-off runs (in OpenSTA). The SDCs set no clock-path transition limit, so no clock-pin slew check is made |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` with a manifest: GDS, LEF, netlists, sign-off SPEF, Liberty at SS and FF with a 320 ps slew limit on every input and a 5 fF load limit on every output, the sign-off constraints, and stand-alone constraints for each mode and corner with their port references as numbers. Each view is read back in OpenROAD, OpenSTA and KLayout, and each stand-alone constraint file is timed against the original |
@@ -148,27 +157,39 @@ them: a run that reads both the old and the new files fails.
 
 `signoff/pending` is empty. Open at this commit:
 
-- Flat func timing at SS of run 42 misses by 27.5 ps from `scan_in[7]` to
-  the first scan flop of `u_chain_7` and by 1.6 ps into `u_chain_3`, so
-  `make signoff` fails on its own checks although `signoff run` passes at
-  both levels. The top's own timing reads the two links 36 ps better than
-  flat timing (`runs/042-both-levels-from-empty.rst`): the port delays
-  count from the mean clock arrival, which flat timing takes over both
-  levels and finds 17.4 ps later than the top alone; and the partition
-  view gives 20.0 ps of setup at `scan_in[0]` where flat timing reads 36.0
-  ps through the same pin, because the view writer leaves out the 5%
-  derates on the view's inner paths (a view written with the derates made a
-  no-op gives the same values). The top's ECO keeps a flat
-  margin of 25 ps on `scan_in` but has no step that acts on it for the
-  links, and the clock pin of `u_chain_7` cannot take a second delay buffer
-  within the 600 ps insertion limit. Inside the partition the path from
-  `scan_in[0]` runs through about 206 ps of hold buffers (an HB4xp67 and
-  three BUFx2).
+- Flat func timing at SS misses on the scan link from `scan_in[7]` into
+  the first scan flop of `u_chain_7`: -27.5 ps in run 42, and -19.6 and
+  -28.0 ps after the first ECO round of run 43's two loops (flat timing
+  read in scratch sessions on each round's database and extraction,
+  `runs/043-derated-views.rst`). Of the 36 ps by which run 42's top read
+  the link better than flat timing, the partition view's share is mended:
+  the views now carry the derates in their input checks (the slow view gives
+  39.2 ps of setup at `scan_in[0]`, flat timing read 36.0 ps, run 42's view
+  20.0 ps). The other share is the reference of the port delays: flat
+  timing counts them from the late arrival of the register nearest the mean
+  over both levels (a `u_chain_2` register at 583.4 ps in run 43), and the
+  top's ECO keeps a margin of 25 ps on `scan_in` for it. Its estimate of
+  the mean over both levels came within 4 ps of flat timing's (539.8
+  against 543.6 ps), but the chosen register's late arrival does not follow
+  from the mean, so the 25 ps floor held. What remains is the path: the
+  link takes 227 to 234 ps from the port to the pin through BUFx12f (SLVT)
+  buffers on M6 and M7, the partition's HB4xp67 and three BUFx2 hold buffers
+  take 206 ps behind the pin, and the flop's clock comes 82 ps before the
+  reference register's late edge. `u_chain_7`'s registers end at 576.9 ps
+  in flat timing, about 20 ps under the 600 ps insertion limit. Candidate
+  mends, none tried: fewer hold buffers behind the partition's
+  `scan_in[0]`, which its own sign-off constraints do not ask for in full
+  (read on run 43's routed partition: func hold slack +114.0 ps at SS and
+  +53.0 ps at FF through them, and the shift constraints time no path from
+  that port), so that its ECO takes them out and the top pads the short
+  links from the west ports instead (flat shift hold at FF into `u_chain_0`
+  is +3.9 ps with them, into `u_chain_7` +122.7 ps; both levels again); and
+  a finer delay step on that clock pin sized on flat insertion.
 - A whole `make signoff` in one command from an empty build folder has not
   been run; run 42 ran its stages as separate targets in the same order.
-  On this machine the partition's flow took 88 minutes, the top's flow to
-  its detailed route 40 minutes, each ECO round 23 to 27 minutes and each
-  level's `signoff run` 20 to 50 minutes (run 42).
+  On this machine the partition's flow took 83 to 88 minutes, the top's flow
+  to its detailed route 40 to 50 minutes, each ECO round 23 to 35 minutes
+  and each level's `signoff run` 20 to 50 minutes (runs 42 and 43).
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
