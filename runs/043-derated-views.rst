@@ -89,6 +89,38 @@ to a buffer's name and the test for an existing pin buffer did not match
 it, so the round put a second buffer in front of each of the eight
 ``scan_in[0]`` pins.
 
+Third loop, ``af0f97e``, rounds taken in the Makefile's loop. Figures from
+each round's own extraction in the top's timing (with the flat margin), and
+flat timing at SS of the round's database on the next round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - top func SS setup
+     - flat ``scan_in[7]``
+     - flat ``scan_in[3]``
+     - flat worst
+   * - 1 (34.6 minutes)
+     - -72.4 ps, 92 (``u_ranker/list_beam[663]``)
+     - -28.0 ps
+     - +0.5 ps
+     - -72.4 ps (the same path); -50.8 ps from ``u_sweep`` into
+       ``u_chain_7/slot_length[1]`` through a new pin buffer driven over
+       a long net
+   * - 2
+     - -47.2 ps, 28 (``u_ranker/list_beam[663]``)
+     - -20.6 ps
+     - +3.2 ps
+     - -47.2 ps (the same path)
+
+Round 1 buffered every ``scan_in[0]`` pin, split 2 link nets over 200 um,
+made 33 link buffers BUFx12f (SLVT) and delayed ``u_chain_7``'s clock pin by
+one BUFx4f. In round 1 the link into ``u_chain_7`` took 234.4 ps to the pin
+through four link buffers and the pin buffer, the last two stages 82.4 and
+48.5 ps behind nets of 38.1 and 22.5 fF; the flop's clock came at 502.1 ps
+against the reference register's 584.5 ps.
+
 The partition's hold buffers behind ``scan_in[0]``
 --------------------------------------------------
 

@@ -280,6 +280,19 @@ file named in the last column.
      - 48,846 own placed
      - die 139,128
      - 042-both-levels-from-empty.rst
+   * - 43
+     - both levels with derated partition views
+     - ``make views-chain``, ``make signoff-chain`` (SIGNOFF PASS),
+       ``make gds-top`` with its ECO loop stopped twice and not finished;
+       flat func SS -20.6 after the third loop's second round
+     - -47.2 (ECO, round 2)
+     -
+     - +10.4 (ECO, round 2)
+     - 0
+     - 0
+     -
+     - die 139,128
+     - 043-derated-views.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.
