@@ -113,6 +113,16 @@ flat timing at SS of the round's database on the next round's extraction:
      - -20.6 ps
      - +3.2 ps
      - -47.2 ps (the same path)
+   * - 3 (29.8 minutes)
+     - -39.3 ps, 18 (``u_ranker/list_beam[663]``)
+     - -29.0 ps
+     - -2.0 ps
+     - -39.3 ps (the same path)
+
+The links are held out of the repairs, but every round routes every signal
+net again, and the link into ``u_chain_7`` moved by 7 to 8 ps from round
+to round. The top's own misses are the ranker's paths, as in run 42's
+rounds.
 
 Round 1 buffered every ``scan_in[0]`` pin, split 2 link nets over 200 um,
 made 33 link buffers BUFx12f (SLVT) and delayed ``u_chain_7``'s clock pin by

@@ -284,10 +284,10 @@ file named in the last column.
      - both levels with derated partition views
      - ``make views-chain``, ``make signoff-chain`` (SIGNOFF PASS),
        ``make gds-top`` with its ECO loop stopped twice and not finished;
-       flat func SS -20.6 after the third loop's second round
-     - -47.2 (ECO, round 2)
+       flat func SS -29.0 after the third loop's third round
+     - -39.3 (ECO, round 3)
      -
-     - +10.4 (ECO, round 2)
+     - +10.6 (ECO, round 3)
      - 0
      - 0
      -

@@ -38,8 +38,8 @@ top's routed ECO drives the scan links with BUFx12f (SLVT) and buffers every
 partition scan input at its pin. Run 43 (`runs/043-derated-views.rst`)
 builds both levels with these changes: the partition is the same as in run
 42 and passes `signoff run` again; the top's layout did not finish its ECO
-loop, and after one round flat timing still misses on the link into
-`u_chain_7` (-28.0 ps) (open items). The last layouts with every own check
+loop, and after three rounds flat timing still misses on the link into
+`u_chain_7` (-29.0 ps) and into `u_chain_3` (-2.0 ps) (open items). The last layouts with every own check
 passing are those of run 38 (`runs/038-release-1.1.rst`), made from commit
 `89a0008` before these fixes, and all six faults are open in them. Release
 1.1 was never released. The integration notes tell you how to place the
@@ -158,10 +158,11 @@ them: a run that reads both the old and the new files fails.
 `signoff/pending` is empty. Open at this commit:
 
 - Flat func timing at SS misses on the scan link from `scan_in[7]` into
-  the first scan flop of `u_chain_7`: -27.5 ps in run 42, and -19.6 and
-  -28.0 ps after the first ECO round of run 43's two loops (flat timing
-  read in scratch sessions on each round's database and extraction,
-  `runs/043-derated-views.rst`). Of the 36 ps by which run 42's top read
+  the first scan flop of `u_chain_7`: -27.5 ps in run 42, and -20.6 to
+  -29.0 ps after each ECO round of run 43 (flat timing read in scratch
+  sessions on each round's database and extraction,
+  `runs/043-derated-views.rst`), where the top's own timing also misses on
+  the ranker's paths (-39.3 ps after the third round). Of the 36 ps by which run 42's top read
   the link better than flat timing, the partition view's share is mended:
   the views now carry the derates in their input checks (the slow view gives
   39.2 ps of setup at `scan_in[0]`, flat timing read 36.0 ps, run 42's view
