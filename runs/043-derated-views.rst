@@ -66,8 +66,9 @@ buffers became BUFx12f (SLVT), and ``u_chain_7``'s clock pin took one
 BUFx4f. Flat timing of the result at SS:
 
 - ``scan_in[7]`` into ``u_chain_7``: -19.6 ps. The link took 227.2 ps from
-  the port to the pin through six BUFx12f (SLVT) and the pin buffer, 30 to
-  44 ps each; the HB4xp67 inside took 106.1 ps.
+  the port to the output of the pin buffer through five link buffers and
+  the pin buffer, all BUFx12f (SLVT), 21.5 to 44.6 ps each; the HB4xp67
+  inside took 106.1 ps.
 - ``scan_in[3]`` into ``u_chain_3``: +1.0 ps; ``scan_in[6]`` into
   ``u_chain_6``: +20.7 ps.
 - the worst path of the top, ``u_ranker/list_beam[598]``: -47.0 ps, as in
@@ -108,7 +109,7 @@ flat timing at SS of the round's database on the next round's extraction:
      - -72.4 ps (the same path); -50.8 ps from ``u_sweep`` into
        ``u_chain_7/slot_length[1]`` through a new pin buffer driven over
        a long net
-   * - 2
+   * - 2 (31.4 minutes)
      - -47.2 ps, 28 (``u_ranker/list_beam[663]``)
      - -20.6 ps
      - +3.2 ps
