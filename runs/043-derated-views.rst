@@ -119,6 +119,14 @@ flat timing at SS of the round's database on the next round's extraction:
      - -29.0 ps
      - -2.0 ps
      - -39.3 ps (the same path)
+   * - 4 (27.3 minutes)
+     - -47.0 ps, 28 (``u_ranker/list_beam[663]``)
+     - -28.2 ps
+     - +0.2 ps
+     - -47.0 ps (the same path)
+
+The loop ended after its fourth round with 28 misses, and ``make gds-top``
+wrote the final database and GDS of that round; no sign-off was run on it.
 
 The links are held out of the repairs, but every round routes every signal
 net again, and the link into ``u_chain_7`` moved by 7 to 8 ps from round

@@ -283,11 +283,11 @@ file named in the last column.
    * - 43
      - both levels with derated partition views
      - ``make views-chain``, ``make signoff-chain`` (SIGNOFF PASS),
-       ``make gds-top`` with its ECO loop stopped twice and not finished;
-       flat func SS -29.0 after the third loop's third round
-     - -39.3 (ECO, round 3)
+       ``make gds-top`` with its ECO loop stopped twice, four rounds in the
+       third, 28 misses left, not signed off; flat func SS -28.2
+     - -47.0 (ECO, round 4)
      -
-     - +10.6 (ECO, round 3)
+     - +10.5 (ECO, round 4)
      - 0
      - 0
      -

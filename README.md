@@ -37,9 +37,10 @@ derates in their input checks, which the view writer had left out, and the
 top's routed ECO drives the scan links with BUFx12f (SLVT) and buffers every
 partition scan input at its pin. Run 43 (`runs/043-derated-views.rst`)
 builds both levels with these changes: the partition is the same as in run
-42 and passes `signoff run` again; the top's layout did not finish its ECO
-loop, and after three rounds flat timing still misses on the link into
-`u_chain_7` (-29.0 ps) and into `u_chain_3` (-2.0 ps) (open items). The last layouts with every own check
+42 and passes `signoff run` again; the top's ECO loop ended after four
+rounds with 28 misses on the ranker's paths (-47.0 ps), the top was not
+signed off, and flat timing still misses on the link into `u_chain_7`
+(-28.2 ps) (open items). The last layouts with every own check
 passing are those of run 38 (`runs/038-release-1.1.rst`), made from commit
 `89a0008` before these fixes, and all six faults are open in them. Release
 1.1 was never released. The integration notes tell you how to place the
@@ -162,7 +163,7 @@ them: a run that reads both the old and the new files fails.
   -29.0 ps after each ECO round of run 43 (flat timing read in scratch
   sessions on each round's database and extraction,
   `runs/043-derated-views.rst`), where the top's own timing also misses on
-  the ranker's paths (-39.3 ps after the third round). Of the 36 ps by which run 42's top read
+  the ranker's paths (-47.0 ps after the fourth round). Of the 36 ps by which run 42's top read
   the link better than flat timing, the partition view's share is mended:
   the views now carry the derates in their input checks (the slow view gives
   39.2 ps of setup at `scan_in[0]`, flat timing read 36.0 ps, run 42's view
