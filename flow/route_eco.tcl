@@ -362,6 +362,8 @@ step_done "fill and write"
 # Figures after, on a new extraction
 set final_spef $::env(OBJECTS_DIR)/${stage}.spef
 extract_routed $final_spef
+# A level's own step on the routed cells, which changes no wire and writes the database again if it changes any
+level_step eco_after_route
 set ::eco_misses 0
 # Against the sign-off constraints alone, without the flat margins
 read_mode func $final_spef 0

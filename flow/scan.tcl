@@ -394,14 +394,16 @@ proc scan_restitch {chain_count {first_port 0}} {
         incr steps_after
       }
 
-      # Keep a synchronizer's first stage off the end of the chain
-      if {$kind eq "port"} {
-        set last [expr {[llength $order] - 1}]
-        while {[string match *stage1 [[lindex $order $last] getName]]} {
-          incr last -1
-        }
-        set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
+      # Keep a synchronizer's first stage off the end of every run: the run's last flop drives
+      # a lockup latch or scan_out, and a first stage may feed only its second stage
+      set last [expr {[llength $order] - 1}]
+      while {$last >= 0 && [string match *stage1 [[lindex $order $last] getName]]} {
+        incr last -1
       }
+      if {$last < 0} {
+        error "scan: chain $port has a run of synchronizer first stages only"
+      }
+      set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
 
       # Connect the run again in its new order
       set previous_net $source

@@ -688,3 +688,118 @@ proc ::detailed_route {args} {
   route_scan_links
   ::eco_stock_detailed_route {*}$args
 }
+
+# Setup left by the route, mended in place
+# Each round routes every signal net again along its guides, which moves the ranker's paths by tens of ps
+# (runs/043), so a repair made on the last extraction may not hold once routed. A cell swapped for its twin
+# of a lower threshold voltage keeps its outline and pins, so the routed wires and the round's final
+# extraction stand. Only threshold swaps are taken, on the final extraction with the flat margins; a swap
+# whose outline or pins differ, or that lies on a hold path that misses in either mode at either corner,
+# is taken back.
+proc same_footprint {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set twin [$new findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set twin_shapes {}
+    foreach mpin [$twin getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend twin_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $twin_shapes]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$old getMTerms]] == [llength [$new getMTerms]]}]
+}
+
+proc swap_back {name master} {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    error "eco: no single cell named $name"
+  }
+  replace_cell $cell $master
+}
+
+proc eco_after_route {} {
+  set block [ord::get_db_block]
+  read_mode func $::final_spef
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {[llength [path_ends slow max 0.0 1]] == 0} {
+    puts "eco: no setup miss on the routed cells, no threshold swap"
+    return
+  }
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
+
+  # What changed: only masters, each of the same outline and pins
+  set swapped {}
+  set refused 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "eco: the threshold swap added [$name]"
+    }
+    set old [dict get $masters $name]
+    if {[[$inst getMaster] getName] eq $old} {
+      continue
+    }
+    if {![same_footprint [[ord::get_db] findMaster $old] [$inst getMaster]]} {
+      swap_back $name $old
+      incr refused
+      continue
+    }
+    dict set swapped $name $old
+  }
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    error "eco: the threshold swap removed cells"
+  }
+  puts "eco: [dict size $swapped] cells swapped to a lower threshold voltage, $refused of another outline taken back"
+
+  # Take back the swaps on hold paths that miss
+  set taken_back 0
+  foreach mode {func shift} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+      read_mode $mode $::final_spef 0
+      set back 0
+      foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[$pin is_top_level_port]} {
+            continue
+          }
+          set name [[sta::sta_to_db_inst [$pin instance]] getName]
+          if {[dict exists $swapped $name]} {
+            swap_back $name [dict get $swapped $name]
+            dict unset swapped $name
+            incr back
+          }
+        }
+      }
+      incr taken_back $back
+      if {$back == 0} {
+        break
+      }
+    }
+  }
+  puts "eco: $taken_back swaps on missing hold paths taken back, [dict size $swapped] kept"
+  if {[dict size $swapped] + $taken_back + $refused > 0} {
+    write_db $::env(RESULTS_DIR)/$::env(RXSS_ECO_OUTPUT)
+  }
+  step_done "threshold swaps on the routed cells"
+}
