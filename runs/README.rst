@@ -293,6 +293,19 @@ file named in the last column.
      -
      - die 139,128
      - 043-derated-views.rst
+   * - 44
+     - first stages kept inside every chain run, threshold swaps after
+       each ECO route
+     - ``make views-chain``, ``make signoff-chain`` (SIGNOFF PASS),
+       ``make gds-top`` stopped in its second ECO round, not signed off
+     - -53.3 (ECO, round 1)
+     -
+     - -4.2 (ECO, round 1, shift FF)
+     - 0
+     - 0
+     -
+     - die 139,128
+     - 044-first-stage-and-swaps.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

@@ -22,7 +22,7 @@ their edges. Routing on M3 to M7 is drawn faintly, and the M8 and M9 supply
 mesh is left out. The routed partition is in
 `doc/images/rxss_chain_routed.png`.
 
-**The current commit is not signed off, because one own check fails.** Six
+**The current commit is not signed off: no layout made from it has passed `make signoff`.** Six
 RTL faults that lose records or a command in cases that the specification
 allows are fixed (DR-17 to DR-22 in the design review). Run 42 laid out both
 levels of the current RTL from an empty build folder with the Makefile's
@@ -40,7 +40,18 @@ builds both levels with these changes: the partition is the same as in run
 42 and passes `signoff run` again; the top's ECO loop ended after four
 rounds with 28 misses on the ranker's paths (-47.0 ps), the top was not
 signed off, and flat timing still misses on the link into `u_chain_7`
-(-28.2 ps) (open items). The last layouts with every own check
+(-28.2 ps) (open items). `make signoff` at `e75175d` failed at the top on
+that slack, on the recorded top slack, and on `crossings`: a
+synchronizer's first stage ended a run of a scan chain at a lockup latch.
+Since `9c98697` no run of a chain ends on a first stage, and each ECO round
+ends by swapping cells of missing setup paths for their lower-threshold
+twins on the routed layout. Run 44 (`runs/044-first-stage-and-swaps.rst`)
+builds both levels with these changes: the partition is again the same and
+passes `signoff run`; its top's first ECO round ended with 120 misses
+(func SS setup -53.3 ps at `u_chain_7/ctl_slot_length[11]`, 57 pins over
+the slew limit, shift FF hold -4.2 ps) after 8 threshold swaps, and the
+run was stopped in the second round, so no top made from the current commit
+has a final layout. The last layouts with every own check
 passing are those of run 38 (`runs/038-release-1.1.rst`), made from commit
 `89a0008` before these fixes, and all six faults are open in them. Release
 1.1 was never released. The integration notes tell you how to place the
@@ -52,8 +63,8 @@ Every figure comes from run 42 (`runs/042-both-levels-from-empty.rst`):
 the layouts of both levels at commit `10df26c`, their `signoff run`
 (`make signoff-chain`, `make signoff-top`; SIGNOFF PASS at both levels) and
 the own checks on the same databases. That top was built and signed off on
-partition views whose input checks lacked the derates. Run 43's partition
-gives the same partition figures; its top did not finish. The bench, coverage and mutant
+partition views whose input checks lacked the derates. Runs 43 and 44
+give the same partition figures; their tops did not finish. The bench, coverage and mutant
 figures are those of the same runs. The banks have a typical-only view, so
 every figure through them is an estimate.
 
@@ -158,6 +169,22 @@ them: a run that reads both the old and the new files fails.
 
 `signoff/pending` is empty. Open at this commit:
 
+- `make signoff` at `e75175d` failed at the top on three `signoff run`
+  items: `crossings` (`u_crossing.g_status[28].u_status_sync.stage1` fed
+  the lockup latch `scan_lockup_0_1` as well as its second stage), `slack`
+  (func setup at SS -47.0 ps from `u_ranker/candidate[55]` to
+  `u_ranker/list_beam[663]`, 28 endpoints, after four ECO rounds) and
+  `record` (top setup slack recorded as +6.4 ps from run 42). `9c98697`
+  mends the first two in the flow (a first stage ends no run of a chain;
+  each ECO round ends with threshold swaps on the routed cells). In run 44
+  no first stage feeds a lockup latch on the clock tree database, and
+  its first ECO round ended with 120 misses (func SS setup
+-53.3 ps, 5 endpoints, worst at `u_chain_7/ctl_slot_length[11]`; 57 pins
+over the slew limit; shift FF hold -4.2 ps) after 8 threshold swaps; its
+second round was stopped unfinished. No `signoff run` has read a top
+  made from `9c98697`, so all three stay open until one does, and
+  `runs/signoff.csv` keeps run 42's top figures until a run with `--record`
+  on such a top.
 - Flat func timing at SS misses on the scan link from `scan_in[7]` into
   the first scan flop of `u_chain_7`: -27.5 ps in run 42, and -20.6 to
   -29.0 ps after each ECO round of run 43 (flat timing read in scratch
@@ -189,9 +216,11 @@ them: a run that reads both the old and the new files fails.
   a finer delay step on that clock pin sized on flat insertion.
 - A whole `make signoff` in one command from an empty build folder has not
   been run; run 42 ran its stages as separate targets in the same order.
-  On this machine the partition's flow took 83 to 88 minutes, the top's flow
-  to its detailed route 40 to 50 minutes, each ECO round 23 to 35 minutes
-  and each level's `signoff run` 20 to 50 minutes (runs 42 and 43).
+  On the machines of runs 42 and 43 the partition's flow took 83 to 88
+  minutes, the top's flow to its detailed route 40 to 50 minutes, each ECO
+  round 23 to 35 minutes and each level's `signoff run` 20 to 50 minutes. In
+  run 44 the partition's flow took 172 minutes (its ECO 72), the top's flow
+  to its detailed route 91 minutes and its first ECO round 64 minutes.
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
