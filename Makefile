@@ -172,10 +172,12 @@ route-top: grt-top
 # Routed ECO of a level: repair on its own extraction, in func and shift, then route the changed nets.
 # The repair at global route works on estimates, and routed wires moved slack, slew and shift hold past it (runs/033).
 # A further round repairs what the last round's new nets missed once routed (their estimates read up to 23 ps
-# short in run 34), up to four rounds and only while the last one reports misses on its new extraction (release
-# run: one slew left after the second; run 41: four slew pins left after the third). The result replaces the
-# database that the final stage reads, and the ECO runs again whenever the routed database, the scripts or the
-# constraints change. Each round keeps a stamp of the ECO's inputs and of its own input database, so that a
+# short in run 34), up to three rounds and only while the last one reports misses on its new extraction and fewer
+# than every round before it. Each round of the top routes every signal net again, which moves paths by tens of
+# ps, so a round can leave more misses than its input (run 43: 28 misses after four rounds, on paths that an
+# earlier round had met), and a round takes about an hour there. The output of the round with the fewest misses,
+# the earliest of equals, replaces the database that the final stage reads, and the ECO runs again whenever the
+# routed database, the scripts or the constraints change. Each round keeps a stamp of the ECO's inputs and of its own input database, so that a
 # loop that was stopped goes on from the first round whose stamp or output no longer matches.
 TOP_RESULTS := $(call results,rxss_top)
 TOP_LOGS := build/rxss_top/logs/asap7/rxss_top/base
@@ -184,7 +186,9 @@ ECO_SCRIPTS := flow/route_eco.tcl flow/route_eco_extract.tcl flow/route_eco_rc.t
 ECO_VIEW_INPUTS_rxss_top = $(TOP_CHAIN_VIEWS)/rxss_chain_slow_clock.tcl
 ECO_INPUTS = $(ECO_SCRIPTS) $(wildcard flow/$(1)/route_eco_*.tcl) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(ECO_VIEW_INPUTS_$(1)) \
   $(call results,$(1))/5_3_fillcell.odb
-eco_run_rxss_top = $(call top_backend,$(ROUTE_SETTINGS_rxss_top) run $(1)) > /dev/null
+# The top's rounds run on 14 threads (fixed, so that a round repeats), which leaves one core free: most of a
+# round is its detailed route, about 48 minutes on 8 threads here (run 44).
+eco_run_rxss_top = $(call top_backend,$(ROUTE_SETTINGS_rxss_top) NUM_CORES=14 run $(1)) > /dev/null
 eco_run_rxss_chain = $(call backend_step,$(DROUTE_SETTINGS_rxss_chain) run $(1))
 
 define eco_level
@@ -198,8 +202,8 @@ eco-$(2):
 	else \
 	  rm -f build/$(1)/stamps/eco build/$(1)/stamps/eco.result; \
 	  results=$$(call results,$(1)); logs=build/$(1)/logs/asap7/$(1)/base; stamps=build/$(1)/stamps; \
-	  input=5_3_fillcell.odb; \
-	  for round in 1 2 3 4; do \
+	  input=5_3_fillcell.odb; best=; best_misses=; \
+	  for round in 1 2 3; do \
 	    output=5_$$$$((round + 3))_eco.odb; stem=$$$${output%.odb}; \
 	    { cat $$$$stamps/eco.new; (cd $$$$results && sha256sum $$$$input); } > $$$$stamps/eco_round$$$$round.new; \
 	    if cmp -s $$$$stamps/eco_round$$$$round.new $$$$stamps/eco_round$$$$round \
@@ -220,9 +224,15 @@ eco-$(2):
 	    fi; \
 	    grep -h "^eco:" $$$$logs/$$$$stem.log | grep -v " s$$$$"; \
 	    input=$$$$output; \
-	    if grep -q "^eco: 0 misses left" $$$$logs/$$$$stem.log; then break; fi; \
+	    misses=$$$$(sed -n 's/^eco: \([0-9][0-9]*\) misses left$$$$/\1/p' $$$$logs/$$$$stem.log); \
+	    [ -n "$$$$misses" ] || { echo "eco-$(2): no count of misses in $$$$stem.log"; exit 1; }; \
+	    if [ -n "$$$$best" ] && [ "$$$$misses" -ge "$$$$best_misses" ]; then \
+	      echo "eco-$(2): round $$$$round left $$$$misses misses, no fewer than $$$$best ($$$$best_misses), which goes on"; break; \
+	    fi; \
+	    best=$$$$output; best_misses=$$$$misses; \
+	    if [ "$$$$misses" -eq 0 ]; then break; fi; \
 	  done; \
-	  cp $$$$results/$$$$input $$$$results/5_route.odb; \
+	  cp $$$$results/$$$$best $$$$results/5_route.odb; \
 	  (cd $$$$results && sha256sum 5_route.odb) > build/$(1)/stamps/eco.result; \
 	  mv build/$(1)/stamps/eco.new build/$(1)/stamps/eco; \
 	fi

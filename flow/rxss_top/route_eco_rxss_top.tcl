@@ -642,6 +642,98 @@ proc route_scan_links {} {
   puts "eco: $guided scan link nets guided on M6 and M7, $kept kept on their M6 and M7 wires"
 }
 
+# Route the round's long nets on M6 and M7
+# The incremental global route gives a net whose pins changed new guides, and for long nets it took the
+# low layers: in run 44's first round the ctl_* nets from u_sweep to the partitions, each given a buffer
+# at its partition pins, had 2% of their guides on M1 to M3 in the flow's route and 44 to 100% in the
+# round's (net6967, 227 um: 61 M2 and 28 M3 guides against 220.9 um of M6 wire before). Routed there, the
+# buffer behind u_chain_7/ctl_slot_length[11] saw a 1,003 ps edge at SS and its path missed by 53.3 ps,
+# and 57 such buffer inputs went over the 320 ps slew limit, which the repair had met on estimates. A net
+# whose guides are new (it has no wire when the round routes), that spans 80 um or more and that has a
+# third of its guides on M1 to M3 gets the guides of a trunk: a stack at each pin, M6 along x in the
+# driver's rows across every pin, and M7 along y from the trunk to each load, in bands as wide as the scan
+# links' (route_scan_links).
+proc low_guide_share {net} {
+  set low 0.0
+  set all 0.0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {double(max([$box dx], [$box dy]))}]
+    set all [expr {$all + $length}]
+    if {[[$guide getLayer] getName] in {M1 M2 M3}} {
+      set low [expr {$low + $length}]
+    }
+  }
+  expr {$all > 0 ? $low / $all : 0.0}
+}
+
+proc route_long_nets {nets} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set die [$block getDieArea]
+  set guided 0
+  set length_sum 0.0
+  foreach net $nets {
+    set box [$net getTermBBox]
+    set span [expr {double([$box dx] + [$box dy]) / $units}]
+    if {$span < 80.0 || [low_guide_share $net] < 1.0 / 3.0} {
+      continue
+    }
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set point [list [$pin xCenter] [$pin yCenter]]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $point
+      } else {
+        lappend loads $point
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set pin [$bterm getBBox]
+      set point [list [$pin xCenter] [$pin yCenter]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend drivers $point
+      } else {
+        lappend loads $point
+      }
+    }
+    if {[llength $drivers] != 1 || [llength $loads] == 0} {
+      continue
+    }
+    set driver [lindex $drivers 0]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    lassign [cell_span $driver $step 1 1] x0 y0 x1 y1
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      guide_box $net $layer $x0 $y0 $x1 $y1
+    }
+    lassign [cell_span $driver $step 1 12] - row0 - row1
+    set left [lindex $driver 0]
+    set right [lindex $driver 0]
+    foreach load $loads {
+      set left [expr {min($left, [lindex $load 0])}]
+      set right [expr {max($right, [lindex $load 0])}]
+      lassign [cell_span $load $step 1 1] x0 y0 x1 y1
+      foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        guide_box $net $layer $x0 $y0 $x1 $y1
+      }
+      lassign [cell_span $load $step 10 1] column0 - column1 -
+      guide_box $net M7 $column0 [expr {min($row0, $y0)}] $column1 [expr {max($row1, $y1)}]
+    }
+    lassign [cell_span [list $left [lindex $driver 1]] $step 10 12] trunk0
+    lassign [cell_span [list $right [lindex $driver 1]] $step 10 12] - - trunk1
+    guide_box $net M6 $trunk0 $row0 $trunk1 $row1
+    incr guided
+    set length_sum [expr {$length_sum + $span}]
+  }
+  puts [format "eco: %d long nets of the round guided on M6 and M7, %.0f um of span" $guided $length_sum]
+}
+
 # Routing commands of the shared ECO script, as the flow's route stage runs them
 # The flow's route of the top reads the top's layer adjustments (global_route.tcl), finds the pin access
 # ahead of the global route, and routes with the top's arguments; the shared ECO script sets none of them.
@@ -674,18 +766,26 @@ proc ::global_route {args} {
 # from a new global route, which moved the ranker's clock skew by tens of ps and the partition clock pins by
 # up to 15 ps from round to round. The top therefore destroys every signal wire at once and routes along
 # the guides of the incremental global route, which keeps the untouched nets, the clock nets among them,
-# in the global cells of the flow's route.
+# in the global cells of the flow's route. The nets that have no wire before that are the round's own,
+# whose guides the incremental global route made, and the long ones among them are guided on M6 and M7.
 rename ::detailed_route ::eco_stock_detailed_route
 proc ::detailed_route {args} {
   set destroyed 0
+  set unrouted {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[signal_net $net] && [$net getWire] ne "NULL"} {
+    if {![signal_net $net]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
+    } elseif {[$net getSigType] ne "CLOCK"} {
+      lappend unrouted $net
     }
   }
   puts "eco: every signal net routed again along its guides, $destroyed wires destroyed"
   route_scan_links
+  route_long_nets $unrouted
   ::eco_stock_detailed_route {*}$args
 }
 
@@ -798,8 +898,46 @@ proc eco_after_route {} {
     }
   }
   puts "eco: $taken_back swaps on missing hold paths taken back, [dict size $swapped] kept"
-  if {[dict size $swapped] + $taken_back + $refused > 0} {
-    write_db $::env(RESULTS_DIR)/$::env(RXSS_ECO_OUTPUT)
+  if {[dict size $swapped] > 0} {
+    apply_swaps $swapped
   }
   step_done "threshold swaps on the routed cells"
+}
+
+# Write the kept swaps into the round's database
+# The setup repair destroys the wires of the nets at each cell that it swaps, although the outline and pins
+# stay: run 44's first round wrote its database after 8 swaps with 80 routed nets left without wires,
+# net6967 behind u_chain_7/ctl_slot_length[11] among them, while its final figures came from the extraction
+# made before. So the session's database is not written. The swaps go into a copy of the database read from
+# the round's output, by master swaps of the database alone, which keep every wire, and the copy replaces
+# the output once the count of routed nets without wires is the same as before.
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[signal_net $net] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+proc apply_swaps {swapped} {
+  set output $::env(RESULTS_DIR)/$::env(RXSS_ECO_OUTPUT)
+  set copy_db [odb::dbDatabase_create]
+  odb::read_db $copy_db $output
+  set copy [[$copy_db getChip] getBlock]
+  set before [unrouted_nets $copy]
+  dict for {name old} $swapped {
+    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    set inst [$copy findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      error "eco: $name is not of $old in $output"
+    }
+    $inst swapMaster [$copy_db findMaster $master]
+  }
+  set after [unrouted_nets $copy]
+  if {$after != $before} {
+    error "eco: the swaps left [expr {$after - $before}] more nets without wires"
+  }
+  odb::write_db $copy_db $output
+  puts "eco: [dict size $swapped] swaps written into $::env(RXSS_ECO_OUTPUT), $after routed nets without wires before and after"
 }
