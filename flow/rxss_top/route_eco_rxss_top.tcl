@@ -474,10 +474,37 @@ proc eco_before_repair {} {
   split_scan_links
   upsize_scan_links
   # The timer and the estimator read the swapped masters afresh before the next buffer goes in (EST-0104)
-  read_mode func $::routed_spef
+  read_mode func [spef_without_rewired_nets]
   set_dont_use $::env(DONT_USE_CELLS)
   delay_partition_clocks
   hold_scan_links
+}
+
+# The round's extraction without the nets whose pins the steps above changed
+# A net keeps its name when a buffer takes over some of its loads, and the extraction of its old connection
+# then reads as its parasitics without reaching the new loads: with it, the repair saw the buffers put at the
+# partition pins behind the long ctl_* nets within the slew limit, while the same nets read up to 830 ps at
+# SS once routed. Left out of the extraction, such a net keeps its placement estimate, as the nets of the
+# shift repair do. A net whose cells were only resized keeps its extraction, which still matches its pins.
+proc spef_without_rewired_nets {} {
+  set rewired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      lappend rewired $name
+    }
+  }
+  set list $::env(OBJECTS_DIR)/${::stage}_rewired.txt
+  set stream [open $list w]
+  puts $stream [join $rewired "\n"]
+  close $stream
+  set spef $::env(OBJECTS_DIR)/${::stage}_rewired.spef
+  exec python3 $::env(RXSS_ROOT)/scripts/spef_drop_nets.py $::routed_spef $list $spef >@ stdout
+  puts "eco: [llength $rewired] nets with new pins read on placement estimates"
+  return $spef
 }
 
 proc eco_after_shift_repair {} {
@@ -643,16 +670,17 @@ proc route_scan_links {} {
 }
 
 # Route the round's long nets on M6 and M7
-# The incremental global route gives a net whose pins changed new guides, and for long nets it took the
-# low layers: in run 44's first round the ctl_* nets from u_sweep to the partitions, each given a buffer
-# at its partition pins, had 2% of their guides on M1 to M3 in the flow's route and 44 to 100% in the
-# round's (net6967, 227 um: 61 M2 and 28 M3 guides against 220.9 um of M6 wire before). Routed there, the
-# buffer behind u_chain_7/ctl_slot_length[11] saw a 1,003 ps edge at SS and its path missed by 53.3 ps,
-# and 57 such buffer inputs went over the 320 ps slew limit, which the repair had met on estimates. A net
-# whose guides are new (it has no wire when the round routes), that spans 80 um or more and that has a
-# third of its guides on M1 to M3 gets the guides of a trunk: a stack at each pin, M6 along x in the
-# driver's rows across every pin, and M7 along y from the trunk to each load, in bands as wide as the scan
-# links' (route_scan_links).
+# The incremental global route gives a net whose pins changed new guides, and it puts long ones on the low
+# layers: the ctl_* nets from u_sweep to the east partitions, once buffered at their partition pins, had 44
+# to 100% of their guides on M1 to M3, against 2% in the flow's route, and a 227 um one routed there gave a
+# 1,003 ps edge at SS. A net whose guides are new (it has no wire when the round routes), that spans 150 um
+# or more and that has a third of its guides on M1 to M3 gets the guides of a trunk: a stack at each pin,
+# M6 along x across every pin in a band of 25 global cells (14 um) around the driver's row, and M7 along y
+# from the trunk to each load in a band of 21 (12 um), as wide as the scan links' (route_scan_links).
+# The repair buffers the long nets that it reads, so few nets are left that long. With a bound of 80 um,
+# 83 nets took such trunks in the rows of the scan links to the east partitions, and the link from
+# scan_in[7] to u_chain_7 took about 60 ps more at SS, with a 30 um detour on M4 and M5 in its second last
+# net and half again the capacitance on its last.
 proc low_guide_share {net} {
   set low 0.0
   set all 0.0
@@ -672,13 +700,12 @@ proc route_long_nets {nets} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set grid [$block getGCellGrid]
   set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
-  set die [$block getDieArea]
   set guided 0
   set length_sum 0.0
   foreach net $nets {
     set box [$net getTermBBox]
     set span [expr {double([$box dx] + [$box dy]) / $units}]
-    if {$span < 80.0 || [low_guide_share $net] < 1.0 / 3.0} {
+    if {$span < 150.0 || [low_guide_share $net] < 1.0 / 3.0} {
       continue
     }
     set drivers {}
@@ -905,12 +932,11 @@ proc eco_after_route {} {
 }
 
 # Write the kept swaps into the round's database
-# The setup repair destroys the wires of the nets at each cell that it swaps, although the outline and pins
-# stay: run 44's first round wrote its database after 8 swaps with 80 routed nets left without wires,
-# net6967 behind u_chain_7/ctl_slot_length[11] among them, while its final figures came from the extraction
-# made before. So the session's database is not written. The swaps go into a copy of the database read from
-# the round's output, by master swaps of the database alone, which keep every wire, and the copy replaces
-# the output once the count of routed nets without wires is the same as before.
+# The setup repair destroys the wires of the nets at each cell that it swaps, although outline and pins stay
+# the same, so the session's database is not written after it. The kept swaps go into a copy read from the
+# round's output, by master swaps of the database alone, which keep every wire; the round's final figures
+# come from its extraction, made before the swaps, with the swapped masters. The copy replaces the output
+# once its count of signal nets of two pins or more without wires is the same as before the swaps.
 proc unrouted_nets {block} {
   set count 0
   foreach net [$block getNets] {
@@ -939,5 +965,5 @@ proc apply_swaps {swapped} {
     error "eco: the swaps left [expr {$after - $before}] more nets without wires"
   }
   odb::write_db $copy_db $output
-  puts "eco: [dict size $swapped] swaps written into $::env(RXSS_ECO_OUTPUT), $after routed nets without wires before and after"
+  puts "eco: [dict size $swapped] swaps written into $::env(RXSS_ECO_OUTPUT), $after nets of two pins or more without wires before and after"
 }
