@@ -306,6 +306,21 @@ file named in the last column.
      -
      - die 139,128
      - 044-first-stage-and-swaps.rst
+   * - 45
+     - the top's ECO with rewired nets on estimates and swaps that keep
+       the wires
+     - ``make gds-top`` on run 44's partition (three ECO rounds, 1 miss
+       left), ``make signoff-top`` (one slack miss, in
+       ``signoff/pending``), own checks; flat func SS -39.3, flat shift FF
+       hold -1.8
+     - -29.3 (sign-off)
+     -
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     -
+     - die 139,128
+     - 045-rewired-nets-and-kept-wires.rst
 
 Testbench runs that decided something are recorded in
 005-mutants.rst.

@@ -11,9 +11,9 @@ hardened once and placed eight times in the top `rxss_top`.
 
 ![rxss_top routed](doc/images/rxss_top.png)
 
-The picture shows the routed top of run 42
-(`runs/042-both-levels-from-empty.rst`), the current RTL's top after four
-rounds of its routed ECO, as `make pictures` draws it
+The picture shows the routed top of run 45
+(`runs/045-rewired-nets-and-kept-wires.rst`), the current RTL's top after three
+rounds of its routed ECO at commit `afe5ee5`, as `make pictures` draws it
 (`scripts/layout_picture.py`). The eight partitions and the eight banks are
 outlined with their instance names and orientations, the top's own cells in
 the spine are coloured by module, the placement blockages are hatched, the
@@ -33,25 +33,24 @@ levels misses func setup at SS by 27.5 ps from `scan_in[7]` to the first
 scan flop of `u_chain_7`, and by 1.6 ps into `u_chain_3`, which the top's
 own timing through the partition view read as met. `make signoff`
 therefore fails. Since run 42 the partition's views carry the constraints'
-derates in their input checks, which the view writer had left out, and the
-top's routed ECO drives the scan links with BUFx12f (SLVT) and buffers every
-partition scan input at its pin. Run 43 (`runs/043-derated-views.rst`)
-builds both levels with these changes: the partition is the same as in run
-42 and passes `signoff run` again; the top's ECO loop ended after four
-rounds with 28 misses on the ranker's paths (-47.0 ps), the top was not
-signed off, and flat timing still misses on the link into `u_chain_7`
-(-28.2 ps) (open items). `make signoff` at `e75175d` failed at the top on
-that slack, on the recorded top slack, and on `crossings`: a
-synchronizer's first stage ended a run of a scan chain at a lockup latch.
-Since `9c98697` no run of a chain ends on a first stage, and each ECO round
-ends by swapping cells of missing setup paths for their lower-threshold
-twins on the routed layout. Run 44 (`runs/044-first-stage-and-swaps.rst`)
-builds both levels with these changes: the partition is again the same and
-passes `signoff run`; its top's first ECO round ended with 120 misses
-(func SS setup -53.3 ps at `u_chain_7/ctl_slot_length[11]`, 57 pins over
-the slew limit, shift FF hold -4.2 ps) after 8 threshold swaps, and the
-run was stopped in the second round, so no top made from the current commit
-has a final layout. The last layouts with every own check
+derates in their input checks, the top's routed ECO drives the scan links
+with BUFx12f (SLVT) and buffers every partition scan input at its pin, and
+no run of a scan chain ends on a synchronizer's first stage (`9c98697`).
+Runs 43 and 44 give the same partition, which passes `signoff run`; their
+tops did not finish (`runs/043-derated-views.rst`,
+`runs/044-first-stage-and-swaps.rst`). Since `afe5ee5` the
+top's routed ECO reads the nets that its pin buffers rewire on estimates,
+guides long nets of a round onto M6 and M7, writes its threshold swaps
+without losing wires, and keeps the round with the fewest misses. Run 45
+(`runs/045-rewired-nets-and-kept-wires.rst`) laid out the top at `afe5ee5` on
+run 44's partition: `signoff run` of the top passes 28 checks
+(`crossings` among them) and fails `slack` and `record`: func setup at SS
+misses by 29.3 ps on one endpoint, the scan link from `scan_in[7]` into
+`u_chain_7`, and the recorded top slack follows from it; both stand in
+`signoff/pending`; flat timing misses the same link by 39.3 ps and the link
+from `scan_in[3]` into `u_chain_3` by 6.7 ps. `make signoff` therefore
+fails; flat shift hold at FF also misses by 1.8 ps into `u_chain_0`.
+The last layouts with every own check
 passing are those of run 38 (`runs/038-release-1.1.rst`), made from commit
 `89a0008` before these fixes, and all six faults are open in them. Release
 1.1 was never released. The integration notes tell you how to place the
@@ -62,21 +61,23 @@ block in a chip.
 Every figure comes from run 42 (`runs/042-both-levels-from-empty.rst`):
 the layouts of both levels at commit `10df26c`, their `signoff run`
 (`make signoff-chain`, `make signoff-top`; SIGNOFF PASS at both levels) and
-the own checks on the same databases. That top was built and signed off on
-partition views whose input checks lacked the derates. Runs 43 and 44
-give the same partition figures; their tops did not finish. The bench, coverage and mutant
+the own checks on the same databases, except where a row names run 45
+(`runs/045-rewired-nets-and-kept-wires.rst`), the top of the current commit
+on the same partition. Run 42's top was built and signed off on partition
+views whose input checks lacked the derates. Runs 43, 44 and 45 give the
+same partition figures. The bench, coverage and mutant
 figures are those of the same runs. The banks have a typical-only view, so
 every figure through them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | partition +67.0 ps; top +7.8 ps; flat -27.5 ps (miss, `scan_in[7]` into `u_chain_7`) | `make signoff-chain`, `make signoff-top`; `make check-flat` |
-| hold at SS and FF, both modes | met | partition +8.4 ps; top +9.9 ps | `make signoff-chain`, `make signoff-top` |
+| core clock, setup at SS | 1.0 GHz | partition +67.0 ps; top -29.3 ps in run 45 (miss, one endpoint: `scan_in[7]` into `u_chain_7`; run 42: +7.8 ps); flat -39.3 ps in run 45 (miss, same link) | `make signoff-chain`, `make signoff-top`; `make check-flat` |
+| hold at SS and FF, both modes | met | partition +8.4 ps; top +9.7 ps in run 45 (run 42: +9.9 ps) | `make signoff-chain`, `make signoff-top` |
 | beam report latency | 2,200 cycles | 47 cycles | bench `workload` in `make signoff` |
 | sustained lane rate | 14.08 Gsample/s | 14.08 | bench `workload` in `make signoff` |
 | deskew tolerance | 32 samples at depth 16 | 39 samples; aligned at exactly 16 entries (`skew`, `workload`) and at 17 entries (`beyond`, 9 seeds) | bench in `make signoff`; the 16 and 17 entry runs are the bench's at `622dbcb` |
 | Gray bus delay, spread | 800 ps, 200 ps | all 16 buses: write 107.6 ps, 8.1 ps; read 116.7 ps, 18.9 ps (flat) | `make check-gray`, the Gray bus report |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 502.3 to 582.5 ps, 80.2 ps | `make check-flat-clocks` |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 509.1 to 581.7 ps, 72.6 ps in run 45 (run 42: 502.3 to 582.5 ps, 80.2 ps) | `make check-flat-clocks` |
 | core_clk inside the partition | 250 ps | 196.4 to 239.4 ps, skew 43.1 ps, on the sign-off parasitics | `make check-clock-tree` |
 | lane_rclk insertion, skew | 350 ps, 80 ps | 131.5 to 146.9 ps, at most 15.0 ps | `make check-flat-clocks` |
 | core_clk port skew at the top's port registers | 50 ps | 27.0 ps at SS | `make signoff-top` |
@@ -86,7 +87,7 @@ every figure through them is an estimate.
 | SLVT share | 32% | 11.5% over the whole design, 20.8% of the top's own cells | `make check-slvt` |
 | static IR drop | 3% per rail over both levels (0.5% partition, 2.5% top) | partition 0.38%; top 1.92% and 1.86% (estimate) | `make signoff-chain`; `make signoff-top` |
 | slew at SS | 320 ps | no pin over at either level, nor at the partition pins in flat timing | `make signoff-chain`, `make signoff-top`, `make check-flat` |
-| flat timing, SS and FF, both modes | met | func setup -27.5 ps at SS (miss) and +175.4 ps at FF, hold +30.6 ps at SS and +8.4 ps at FF; shift hold +13.8 ps at SS, +8.4 ps at FF | `make check-flat` |
+| flat timing, SS and FF, both modes | met | run 45: func setup -39.3 ps at SS (miss, `scan_in[7]` into `u_chain_7`; -6.7 ps into `u_chain_3`) and +157.4 ps at FF, hold +30.6 ps at SS and +8.4 ps at FF; shift hold +18.0 ps at SS and -1.8 ps at FF (miss, `scan_in[0]` into `u_chain_0`, 2 endpoints) | `make check-flat` |
 | power, workload at TT | | partition 27.51 mW; top 290.6 mW (estimate), of which 274.7 mW in the partitions and banks | `make signoff-chain`; `make signoff-top` |
 | partition cells | about 26,000 | 32,589 synthesized, 36,535 in the routed layout | `make signoff-chain` |
 | top cells of its own | about 16,000 | 42,807 synthesized, 48,846 in the routed layout; 291,531 over both levels | `make signoff-top` |
@@ -167,60 +168,45 @@ them: a run that reads both the old and the new files fails.
 
 ## Open items
 
-`signoff/pending` is empty. Open at this commit:
+`signoff/pending` holds the top's setup and record misses and the flat timing misses. Open at this commit:
 
-- `make signoff` at `e75175d` failed at the top on three `signoff run`
-  items: `crossings` (`u_crossing.g_status[28].u_status_sync.stage1` fed
-  the lockup latch `scan_lockup_0_1` as well as its second stage), `slack`
-  (func setup at SS -47.0 ps from `u_ranker/candidate[55]` to
-  `u_ranker/list_beam[663]`, 28 endpoints, after four ECO rounds) and
-  `record` (top setup slack recorded as +6.4 ps from run 42). `9c98697`
-  mends the first two in the flow (a first stage ends no run of a chain;
-  each ECO round ends with threshold swaps on the routed cells). In run 44
-  no first stage feeds a lockup latch on the clock tree database, and
-  its first ECO round ended with 120 misses (func SS setup
--53.3 ps, 5 endpoints, worst at `u_chain_7/ctl_slot_length[11]`; 57 pins
-over the slew limit; shift FF hold -4.2 ps) after 8 threshold swaps; its
-second round was stopped unfinished. No `signoff run` has read a top
-  made from `9c98697`, so all three stay open until one does, and
-  `runs/signoff.csv` keeps run 42's top figures until a run with `--record`
-  on such a top.
-- Flat func timing at SS misses on the scan link from `scan_in[7]` into
-  the first scan flop of `u_chain_7`: -27.5 ps in run 42, and -20.6 to
-  -29.0 ps after each ECO round of run 43 (flat timing read in scratch
-  sessions on each round's database and extraction,
-  `runs/043-derated-views.rst`), where the top's own timing also misses on
-  the ranker's paths (-47.0 ps after the fourth round). Of the 36 ps by which run 42's top read
-  the link better than flat timing, the partition view's share is mended:
-  the views now carry the derates in their input checks (the slow view gives
-  39.2 ps of setup at `scan_in[0]`, flat timing read 36.0 ps, run 42's view
-  20.0 ps). The other share is the reference of the port delays: flat
-  timing counts them from the late arrival of the register nearest the mean
-  over both levels (a `u_chain_2` register at 583.4 ps in run 43), and the
-  top's ECO keeps a margin of 25 ps on `scan_in` for it. Its estimate of
-  the mean over both levels came within 4 ps of flat timing's (539.8
-  against 543.6 ps), but the chosen register's late arrival does not follow
-  from the mean, so the 25 ps floor held. What remains is the path: the
-  link takes 227 to 234 ps from the port to the pin through BUFx12f (SLVT)
-  buffers on M6 and M7, the partition's HB4xp67 and three BUFx2 hold buffers
-  take 206 ps behind the pin, and the flop's clock comes 82 ps before the
-  reference register's late edge. `u_chain_7`'s registers end at 576.9 ps
-  in flat timing, about 20 ps under the 600 ps insertion limit. Candidate
-  mends, none tried: fewer hold buffers behind the partition's
+- Top func setup at SS: -29.3 ps on one endpoint, the scan link from
+  `scan_in[7]` into the first scan flop of `u_chain_7` (`make signoff-top`
+  in run 45, `signoff/pending`). Every other check of the top's
+  `signoff run` passes, hold in both modes and every slew limit among
+  them. The port delay of 450 ps counts from a top register whose late
+  clock edge comes at about 573 ps at SS; the link crosses the die from
+  the west port in about 235 ps at best, through five BUFx12f (SLVT) on M6
+  and M7; the partition view asks 39.2 ps of setup at `scan_in[0]`, behind
+  which the partition has an HB4xp67 and three BUFx2 hold buffers (206 ps);
+  and the ECO's one delay buffer on `u_chain_7`'s clock pin is all that the
+  paths that `u_chain_7` launches allow. Each ECO round routes every signal
+  net again, and the three rounds of run 45 left -28.7 to -32.0 ps there.
+  Candidate mend, not tried: fewer hold buffers behind the partition's
   `scan_in[0]`, which its own sign-off constraints do not ask for in full
   (read on run 43's routed partition: func hold slack +114.0 ps at SS and
   +53.0 ps at FF through them, and the shift constraints time no path from
-  that port), so that its ECO takes them out and the top pads the short
-  links from the west ports instead (flat shift hold at FF into `u_chain_0`
-  is +3.9 ps with them, into `u_chain_7` +122.7 ps; both levels again); and
-  a finer delay step on that clock pin sized on flat insertion.
+  that port), with the top padding the short links from the west ports
+  instead; both levels would be laid out again.
+- Flat func timing at SS misses the same link by 39.3 ps and the link from
+  `scan_in[3]` into `u_chain_3` by 6.7 ps, and flat shift hold at FF misses
+  by 1.8 ps from `scan_in[0]` into `u_chain_0` on 2 endpoints (`make
+  check-flat` on run 45's top; `signoff/pending`). Flat timing counts the port delays from the late arrival of the
+  register nearest the mean over both levels, which the top's ECO covers
+  with a margin of 25 ps on `scan_in`.
+- `runs/signoff.csv` keeps run 42's top figures, since no top of the
+  current commit passes `signoff run`; the top's `record` check fails on its
+  setup slack (-0.029254 ns against +0.006425 ns) and stands in
+  `signoff/pending`.
 - A whole `make signoff` in one command from an empty build folder has not
   been run; run 42 ran its stages as separate targets in the same order.
   On the machines of runs 42 and 43 the partition's flow took 83 to 88
   minutes, the top's flow to its detailed route 40 to 50 minutes, each ECO
-  round 23 to 35 minutes and each level's `signoff run` 20 to 50 minutes. In
-  run 44 the partition's flow took 172 minutes (its ECO 72), the top's flow
-  to its detailed route 91 minutes and its first ECO round 64 minutes.
+  round 23 to 35 minutes and each level's `signoff run` 20 to 50 minutes. On
+  the machine of runs 44 and 45 the partition's flow took 172 minutes (its
+  ECO 72), the top's flow to its detailed route 91 minutes, each of the
+  top's ECO rounds 42 to 49 minutes on 14 threads, and the top's `signoff
+  run` about 80 minutes, 76 of them in `drc`.
 - Release 1.1 was not released (see above), and no release has been made
   of the current RTL.
 - Partition mutant 27 survives the bench: a write into a full deskew buffer
